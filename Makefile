@@ -244,8 +244,8 @@ signoff:
 	status=0; \
 	signoff run signoff/bse_panel.toml -j $(THREADS) || status=1; \
 	signoff run signoff/bse_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) LEVEL=bse_panel STAGE=final checks || status=1; \
-	$(MAKE) LEVEL=bse_top STAGE=final checks || status=1; \
+	$(MAKE) LEVEL=bse_panel STAGE=eco checks || status=1; \
+	$(MAKE) LEVEL=bse_top STAGE=eco checks || status=1; \
 	$(MAKE) check_flat_timing || status=1; \
 	exit $$status
 

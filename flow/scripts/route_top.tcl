@@ -57,7 +57,10 @@ if {$setup_wns < -20.0 || $hold_wns < -5.0} {
 check_antennas -report_file ${prefix}_antenna.txt
 
 # DETAILED ROUTE
-detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+# The repaired global route is kept, so that detailed routing can be studied or restarted without it. The
+# router writes its violations after every pass, since a run stopped early writes none otherwise.
+write_db $out/7_groute.odb
+detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 1 -verbose 1
 write_db $out/7_route_unfilled.odb
 
 # FILL
