@@ -372,6 +372,18 @@ In scan shift both run at 10 ns. Clock gates (``bse_clock_gate`` on
 no work in flight; an output stage holding valid data is never gated.
 Synchronizers (``bse_sync``) are two flops.
 
+The ingress receives beats in every symbol, but only the beats of a DMRS
+symbol go on to the DFT, and such a symbol can start only on a DMRS record in
+the queue. The ingress gate is therefore open while a DMRS symbol is in
+progress, while a DMRS record is queued, and in the cycle in which one stands
+in the record register. The antenna data and written-flag registers, the skid
+entry, the beat counters and the subband record fields are behind it. The
+port's valid, first, slot and symbol registers, the record register and the
+queue stay on the free clock, because every symbol's first beat is matched
+against the queue and a gate for the port registers would need its enable
+straight from the pins. The estimate memories' read-data registers are clocked
+only in the cycle after a read.
+
 Each reset is synchronized in assertion and release in its own domain by a
 ``bse_reset_sync``, so the clock must run during reset, and is also
 synchronized into the other domain. ``test_mode`` bypasses the reset
@@ -400,7 +412,7 @@ The clock gates are the RTL's ``bse_clock_gate`` wrappers on ``ICGx1``, one
 for each group of registers that shares an enable. Every gate takes its
 free-running clock, and no gate sits behind another. The tree builder treats
 each gate as a sink of the upper tree and builds a subtree below it. The
-partition has 32 gates.
+partition has 37 gates.
 
 The tree builder would give the SRAMs a tree of their own, balanced apart from
 the registers. Their clock pins are therefore taken off the net before the
@@ -495,7 +507,10 @@ selection table                ``fakeram_256x128`` 2     top strip
 Each macro stands behind a wrapper (``bse_sram_256x64``,
 ``bse_sram_256x128``) that captures read data only in the cycle after a read
 and holds it otherwise, because the kit model drives X on a cycle without
-``ce_in``. The kit model also ORs each write into the old word, so the
+``ce_in``. In ``bse_sram_256x64`` the capture register is behind a clock gate
+that opens in that cycle alone. ``bse_sram_256x128`` keeps a load enable
+instead, because in the top its wrappers already stand behind the table's
+gates. The kit model also ORs each write into the old word, so the
 project's own models in ``rtl/models/`` replace it in every simulation and are
 named as the macros' models for sign-off. The macros have a typical timing
 view only, so their paths carry a 10% derate and figures that rest on them

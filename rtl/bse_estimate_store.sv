@@ -96,12 +96,13 @@ module bse_estimate_store (
     assign back_here  = back_valid && HALF == 1 && back_buffer == 1'(BUFFER);
 
     bse_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (write_here | read_here | back_here),
-      .we    (write_here),
-      .addr  (write_here ? write_address[HALF] : read_here ? read_address[7:0] : back_address),
-      .wdata (write_data[HALF]),
-      .rdata (memory_data[m])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (write_here | read_here | back_here),
+      .we      (write_here),
+      .addr    (write_here ? write_address[HALF] : read_here ? read_address[7:0] : back_address),
+      .wdata   (write_data[HALF]),
+      .rdata   (memory_data[m])
     );
   end
 

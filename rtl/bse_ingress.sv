@@ -44,7 +44,10 @@ module bse_ingress #(
 
   // PORT REGISTERS
   // The antenna registers load only while ing_ready is high; a beat that the
-  // framing does not take moves to the skid entry, and ing_ready falls.
+  // framing does not take moves to the skid entry, and ing_ready falls. Only a
+  // DMRS symbol reads the antenna data and the written flags, so they stand on
+  // the unit clock; the matching fields and the records stay on the free clock.
+  logic        unit_clk;
   logic        port_valid;
   logic        port_first;
   logic [4:0]  port_slot;
@@ -59,10 +62,15 @@ module bse_ingress #(
       port_first  <= ing_first;
       port_slot   <= ing_slot;
       port_symbol <= ing_symbol;
-      port_data   <= ing_data;
     end
     record_data <= sym_data;
-    written     <= sym_written;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (ing_ready) begin
+      port_data <= ing_data;
+    end
+    written <= sym_written;
   end
 
   always_ff @(posedge clk) begin
@@ -98,7 +106,7 @@ module bse_ingress #(
   assign offered_symbol = skid_valid ? skid_symbol : port_symbol;
   assign offered_data   = skid_valid ? skid_data : port_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!skid_valid && port_valid && !accept) begin
       skid_first  <= port_first;
       skid_slot   <= port_slot;
@@ -132,6 +140,7 @@ module bse_ingress #(
   logic             matched;
   logic [99:0]      taken;
   logic             take_record;
+  logic             dmrs_queued;        // a DMRS record waits for its symbol
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic entry_clk;
@@ -165,6 +174,15 @@ module bse_ingress #(
     matched   = |age_match;
     match_age = age_match[0] ? 2'd0 : age_match[1] ? 2'd1 : age_match[2] ? 2'd2 : 2'd3;
     taken     = entries[2'(queue_head + match_age)];
+  end
+
+  always_comb begin
+    dmrs_queued = 1'b0;
+    for (int age = 0; age < 4; age++) begin
+      if (3'(age) < queue_count && entries[2'(queue_head + 2'(age))][17]) begin
+        dmrs_queued = 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -203,6 +221,17 @@ module bse_ingress #(
   logic       subband_open;         // the subband has taken a buffer
   logic       subband_buffer;
   logic       subband_selecting;
+
+  // CLOCK GATE
+  // A beat reaches the DFT only in a DMRS symbol, and such a symbol starts
+  // only on a queued DMRS record. Without one in the queue or on its way, and
+  // outside a DMRS symbol, every beat is dropped and the unit clock stops.
+  bse_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (mode == MODE_DMRS || dmrs_queued || (record_valid && record_data[17])),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   // FRAMING DECISIONS
   logic       symbol_start;         // first beat of a DMRS symbol is taken
@@ -281,7 +310,7 @@ module bse_ingress #(
   end
 
   // Counters hold the position of the next beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (symbol_start) begin
       beat       <= 3'd1;
       subcarrier <= '0;
@@ -361,7 +390,8 @@ module bse_ingress #(
   // A closed subband gives one record; a cut gives one record for the subband
   // in progress and the rest of the symbol, all bad. Records and filter jobs
   // leave through a register, so the filter's queue keeps one entry for a
-  // record still on its way.
+  // record still on its way. Pushes happen only in a DMRS symbol, while the
+  // unit clock runs, and the fields hold between them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_push <= 1'b0;
@@ -372,7 +402,7 @@ module bse_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     record_fields <= {subband_selecting && !cut, cut, subband_buffer && !cut,
                       cut ? last_subband : subband, subband,
                       symbol_prbs, symbol_ports, symbol_table, symbol_number, symbol_slot, symbol_sequence};

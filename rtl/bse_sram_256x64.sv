@@ -1,6 +1,7 @@
 // Single-port 256 x 64 memory with its read data held between reads.
 module bse_sram_256x64 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -10,6 +11,7 @@ module bse_sram_256x64 (
 
   logic [63:0] macro_rdata;
   logic        read_done;
+  logic        read_clk;
 
   fakeram_256x64 u_macro (
     .clk     (clk),
@@ -25,10 +27,15 @@ module bse_sram_256x64 (
     read_done <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= macro_rdata;
-    end
+  bse_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule
