@@ -262,6 +262,28 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - cc3fb56
      - top_route.rst
+   * - P6
+     - bse_panel
+     - placement, before the idle clock gating, idle ratio 0.171
+     - +89.2
+     - 0
+     - 23.5
+     - n/a
+     - n/a
+     - 7323
+     - 9842dec
+     - idle_gating.rst
+   * - P7
+     - bse_panel
+     - placement, idle clock gating, idle ratio 0.122
+     - +111.4
+     - 0
+     - 23.6
+     - n/a
+     - n/a
+     - 7277
+     - b4e69d2
+     - idle_gating.rst
 
 Function runs
 -------------
@@ -301,3 +323,15 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - pass (F3's bench failed only on the instance name, fixed in 851216f)
      - as F1
      - 851216f
+   * - F5
+     - bse_panel
+     - lock, design, bench, coverage, mutants
+     - pass, 12 runs
+     - lines 100%, branches 100%, mutants 28 of 30 and 18 of 20 caught
+     - b4e69d2
+   * - F6
+     - bse_top
+     - lock, design, bench, coverage, mutants
+     - pass, 12 runs
+     - lines 100%, branches 100%, mutants 27 of 30 and 16 of 20 caught
+     - b4e69d2
