@@ -144,3 +144,32 @@ the R5 figures from ``eco_summary.txt`` beside it. The route report's own
 wire-length and router-count lines failed (``expected integer but got
 "_b0073968177f0000_p_uint64_t"``, a pointer where the script expected a
 length); the router count above is from the router's log.
+
+E1: trial of the partition fixes on the R5 finish database
+----------------------------------------------------------
+
+Two fixes for the open items of S3 change inputs of every partition stage, so
+they were tried first on a copy of R5's finish database, with ``eco.tcl`` at
+4 threads in a scratch folder. The functional constraints now give the scan
+outputs the 508 ps output budget of the other outputs. The ECO stage now times
+``scan_en`` as in shift mode, from the mean register arrival with no delay,
+and puts a ``BUFx2`` in front of every scan-enable pin within 10 ps of a hold
+miss at SS or FF, one a round. Two rounds added four buffers; the router then
+met 259 violations in its first pass and none after three more::
+
+    Scan enable round 0: 8 pins short of the margin, 1 buffers in all
+    Scan enable round 1: 30 pins short of the margin, 4 buffers in all
+
+The second round's 30 pins are an estimate's artefact: a buffer inserted into
+an extracted net leaves its other loads without wire parasitics, and so
+faster. The ECO summary gave setup +29.9 ps, hold +14.2 ps at SS and +9.2 ps at
+FF, as R5. ``signoff run`` of the partition's configuration with the
+trial database in place of ``eco.odb`` and ``--only slack,constrained`` then
+passed both checks, shift mode included::
+
+    PASS  slack        36 of 36 items passed, 183 s
+    PASS  constrained  19 of 19 items passed, 404 s
+    figures: period_ns=1.017 setup_slack_ns=0.029883 hold_slack_ns=0.009152 timed_endpoints=55173
+
+The partition's own database is not rebuilt by this trial: S3 stays its last
+whole sign-off run until the partition runs again from its floorplan.

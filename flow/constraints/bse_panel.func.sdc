@@ -25,11 +25,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # PORT BUDGETS
 # Every port is registered on both sides of the partition edge, so each side gets half the period.
-# The scan outputs carry nothing in functional mode and are timed in shift mode alone.
+# A scan output shows its chain's last register in functional mode too, and takes the same budget.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [get_ports -filter "direction == input" {rst_n ing_* sym_* nrg_* rd_* buf_release}]
-set outputs [get_ports -filter "direction == output" {ing_* nrg_* rd_* err_*}]
+set outputs [get_ports -filter "direction == output" {ing_* nrg_* rd_* err_* scan_out*}]
 set_input_delay {*}$outside -max 508 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 508 $outputs

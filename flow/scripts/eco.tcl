@@ -109,6 +109,37 @@ foreach bterm [$block getBTerms] {
 }
 puts "$scan_holds scan hold buffers"
 
+# SCAN ENABLE HOLD
+# The flow cuts scan_en as a false path, so no stage repairs its hold, and sign-off found eight scan-enable
+# pins of late-clocked flops short of hold in shift mode by up to 14.4 ps at SS. Here the port is timed as in
+# shift mode, from the mean register arrival with no delay, and each pin within 10 ps of a hold miss at SS or
+# FF gets one LVT BUFx2 in front of it a round, until none is left.
+unset_path_exceptions -from [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set enable_holds 0
+for {set round 0} {$round < 4} {incr round} {
+  set short [dict create]
+  foreach scene {ss ff} {
+    foreach path [find_timing_paths -from [get_ports scan_en] -scenes $scene -path_delay min \
+                    -group_path_count 10000 -endpoint_path_count 1 -slack_max 10.0] {
+      set pin [get_property $path endpoint]
+      dict set short [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] 1
+    }
+  }
+  if {![dict size $short]} {
+    break
+  }
+  set pin_count 0
+  dict for {net pins} $short {
+    incr pin_count [dict size $pins]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [dict keys $pins]] \
+      -buffer_name scan_enable_hold
+    incr enable_holds
+  }
+  puts [format "Scan enable round %d: %d pins short of the margin, %d buffers in all" $round \
+    $pin_count $enable_holds]
+}
+
 # Only the new cells move, and only their nets are routed again
 set changed {}
 set kept {}
@@ -163,6 +194,7 @@ source [file join [file dirname [info script]] report_corners.tcl]
 set summary [open ${prefix}_summary.txt a]
 puts $summary "slvt_swaps     [llength $swapped]"
 puts $summary "scan_holds     $scan_holds"
+puts $summary "enable_holds   $enable_holds"
 set violations 0
 set report [open ${prefix}_drc.rpt]
 foreach line [split [read $report] "\n"] {
