@@ -160,20 +160,30 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R29
      - The panel's idle standard-cell power is 17.4% of full load against 15%: the ingress takes antenna data in every symbol, and the estimate memories' read-data registers stay on the free clock
      - moderate
-     - None yet: gate both while no DMRS symbol is in flight, an RTL change that holds the RTL freeze
-     - the idle-power check on the final panel (runs/own_checks.rst)
+     - The ingress's data, skid, counter and record-field registers are gated while no DMRS symbol or DMRS record is in flight, and each estimate memory's read data behind a gate opened by a read (b4e69d2): the placed panel went from 0.171 to 0.122. The history memory's wrapper stays ungated
+     - the idle-power check on the placed panel, runs P6 and P7 (runs/idle_gating.rst); the routed figure waits for the panel's rerun
    * - R30
      - The flow never times the scan ports in shift mode: it holds the scan inputs in functional mode and cuts the scan enable as a false path, so sign-off found hold misses behind them
      - moderate
-     - Scan inputs: hold chains in the ECO stage (run R5). Scan enable: none yet, 8 endpoints short by up to 14.4 ps (run S2)
-     - sign-off runs S1 and S2 of the panel
+     - Scan inputs: hold chains in the ECO stage (run R5). Scan enable: the ECO stage times it as in shift mode and buffers each pin within 10 ps of a miss (deb2bb9)
+     - sign-off runs S1 and S2 of the panel; trial E1 passed sign-off's slack check
    * - R31
      - The panel's functional constraints give the scan outputs no output delay
      - minor
-     - None yet: the fix is one line, but it changes an input of every stage from the floorplan on
-     - sign-off's constrained check, early and whole runs
+     - The scan outputs take the 508 ps budget of the other outputs (deb2bb9)
+     - sign-off's constrained check, early and whole runs; trial E1 passed it
    * - R32
      - The top's register clock arrivals spread over 218 ps, and leaf buffers of gated subtrees drive long wires whose delay placement parasitics understate
      - moderate
      - Clock gates moved beside their subtrees; the spread and the long leaves remain (runs/top_route.rst)
      - the top's clock tree and global route runs
+   * - R33
+     - The top's detailed route converges slowly (726 violations after four passes, about 30 minutes a pass): the band of rows above the partitions' north edges holds the join FIFOs, port and hold buffers at up to 0.86 of the row area, and four in five of the remaining violations lie there
+     - moderate
+     - None yet: padding every cell by two sites cut the first pass by 13% (T8); a partial placement blockage over the band is on trial
+     - the top's routing runs T7 to T9 (runs/top_route.rst)
+   * - R34
+     - The idle clock gating leaves the history memory's wrapper and the ingress's record register on the free clock, and opens the ingress gate in the symbol before each DMRS symbol while its record waits
+     - minor
+     - None: in the top the same wrapper stands behind the table's own gates, where a second gate may not follow, and the record register must see every first beat (runs/idle_gating.rst)
+     - the idle-gating change (b4e69d2)

@@ -9,11 +9,11 @@ interface note.
 Outline
 -------
 
-The trial floorplans (runs T2 and P5) give a die of 694.656 x 218.700 um
-(151,921 um2, aspect 3.18) for ``bse_top``, and 161.136 x 118.260 um for each
-``bse_panel``, whose standard cells take 53% of the core less its macros and
-halos. These are trial figures: the outline is fixed at RTL freeze, which has
-not been declared yet.
+The outline is fixed at the RTL freeze (b4e69d2). The die of ``bse_top`` is
+692.928 x 218.700 um (151,543 um2, aspect 3.17), and each ``bse_panel`` is
+160.704 x 118.260 um, whose standard cells take 53% of the core less its
+macros and halos (run P7). The top's figure follows from its floorplan script
+with that partition.
 
 Clocks
 ------

@@ -262,6 +262,39 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - cc3fb56
      - top_route.rst
+   * - T7
+     - bse_top
+     - detailed route of T6 to convergence, violations after each pass; running
+     - +2.8
+     - 0
+     - +10.0
+     - 0
+     - 726 after pass 4
+     - n/a
+     - 7004ffd
+     - top_route.rst
+   * - T8
+     - bse_top
+     - padded placement (2 sites), first router pass, stopped
+     - +12.4
+     - 0
+     - +1.5
+     - 0
+     - 12,407 after pass 1
+     - n/a
+     - 7004ffd and scratch scripts
+     - top_route.rst
+   * - T9
+     - bse_top
+     - padding and density 0.40, stopped in global route
+     - n/a
+     - n/a
+     - n/a
+     - not settled
+     - n/a
+     - n/a
+     - 7004ffd and scratch scripts
+     - top_route.rst
    * - P6
      - bse_panel
      - placement, before the idle clock gating, idle ratio 0.171
@@ -284,6 +317,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 7277
      - b4e69d2
      - idle_gating.rst
+   * - E1
+     - bse_panel
+     - ECO stage with the scan-enable hold pass on a copy of R3, new constraints; sign-off slack and constrained pass
+     - +29.9
+     - 0
+     - SS +14.2, FF +9.2
+     - 0
+     - 0
+     - 8216
+     - deb2bb9
+     - panel_route.rst
 
 Function runs
 -------------

@@ -118,6 +118,65 @@ SS; after the first round of repair setup was -69.5 ps, after the second
 
 The first pass of detailed routing grew as in T5 (5,082 violations at 30% of
 the die, 9,698 at 70%, against 5,448 and 10,008), so the blocked pins were not
-the main cause. The router's report of violation types is written only when
-the run ends, and the run had not ended when this record was written; the
-cause is not known yet.
+the main cause. The run was stopped in its second pass.
+
+T7: the same route, to convergence
+----------------------------------
+
+The routing stage now keeps its repaired global route (``7_groute.odb``) and
+has the router write its violations after every pass. T7 reran the stage of
+T6 unchanged at 8 threads and came out the same up to detailed routing
+(setup +2.8 ps, hold +10.0 ps). This time the router ran on, and it does
+converge, slowly:
+
+============ ============ ======================
+Pass         Violations   Minutes (about)
+============ ============ ======================
+1            14,348       30
+2            4,074        55
+3            3,200        30
+4            726          30
+============ ============ ======================
+
+The reports name the cause. The violations are metal spacing, end-of-line
+and shorts on M2 to M4 between signal wires and the rails' via stacks, and
+after the fourth pass four in five lie in the 16 um band of rows just above
+the partitions' north edges (y from 124 to 140 um), against 55% after the
+second:
+
+============ ========= ========== ========= ===============
+After pass   All       In band    Share     With VDD or VSS
+============ ========= ========== ========= ===============
+2            4,397     2,436      0.55      1,467
+3            3,524     2,011      0.57      1,125
+4            776       631        0.81      162
+============ ========= ========== ========= ===============
+
+(The report of a pass also lists the router's rechecks, so its count is a
+little above the log's.) That band holds the beam sorter's four join FIFOs,
+whose 32 entries each have their own clock gate and a two-leaf tree, the
+partitions' port buffers and most hold buffers. Placement packs it: in
+10 um bins the cell area reaches 0.86 of the rows there after the clock tree
+(0.62 on average in the partition), against 0.55 asked of the placer, since
+the hold and repair buffers are legalized next to their loads.
+
+T8: padded placement, first pass
+--------------------------------
+
+A scratch run (4 threads, scripts copied outside the repository) padded every
+cell by two sites on each side in global and detailed placement, at the same
+density. The densest 10 um bin fell to 0.70, and 7 bins were over 0.6 against
+20. The global route read setup -73.7 ps and hold -32.2 ps, and after the two
+rounds of repair +12.4 ps and +1.5 ps, in 13 minutes instead of 30. The
+router's first pass ended with 12,407 violations against T7's 14,348; the run
+was stopped there, so whether it converges faster is not known.
+
+T9: padding and density 0.40, stopped in global route
+-----------------------------------------------------
+
+The same padding with the placer's density at 0.40 met setup (+8.2 ps) and
+hold (+12.2 ps at SS) after the clock tree, but its first global route was
+still removing overflow after 35 minutes (140 overflow iterations, four clock
+nets' non-default rules dropped) and was stopped. Where it overflowed was
+not read, since the global router writes its congestion report only at its
+end.
