@@ -27,9 +27,11 @@ read_built_clock_setup
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM takes its clock from the net that feeds its nearest leaf buffer, through a leaf buffer of its
-# own placed beside that one, so that it is clocked as deep in the tree as the registers around it. Its long
-# wire to the pin at the macro's north corner then loads its own buffer, not the tree. The SRAMs are hung
+# Each SRAM takes its clock from the net that feeds its nearest leaf buffer, through a BUFx16f placed beside
+# that one and a BUFx8 at its clock pin, so that it is clocked as deep in the tree as the registers around it.
+# The long wire to the pin at the macro's north corner then loads its own buffers, not the tree. Once the
+# estimate memories' read data was gated, the nearest free leaf stood up to 80 um from the pins, and a single
+# buffer beside it gave 163 ps of slew at the pin. The SRAMs are hung
 # before the balancing below and left out of it, so that they stay ahead of the delays it adds: their inputs
 # need 50 ps of hold at every corner, while they had 300 ps of setup slack or more.
 proc clock_driver {iterm} {
@@ -109,8 +111,11 @@ estimate_parasitics -placement
 foreach tap $sram_taps {
   lassign $tap name nearest
   lassign [center_of $nearest] x y
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $name/clk] \
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins $name/clk] \
     -buffer_name clkbuf_sram -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lassign [center_of [[$block findInst $name] findITerm clk]] x y
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -buffer_name clkbuf_sram_pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   puts [format "SRAM clock %s beside %s, %.1f ps" $name [$nearest getName] \
     [get_property [get_pins $name/clk] arrival_max_rise]]
 }
@@ -168,10 +173,28 @@ dict for {leaf pins} [register_groups leaf] {
 }
 set means [lsort -real $means]
 set balance_target [lindex $means [expr {int(0.9 * [llength $means])}]]
+proc drives_tree {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    set name [[[$load getInst] getMaster] getName]
+    if {[$load isInputSignal] && ([string match BUF* $name] || [string match ICG* $name])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A register hung on a trunk buffer is delayed at its own pin: a delay at the trunk's input once put every
+# leaf below it 100 ps late
 set delay_buffers 0
 foreach level {gate leaf} {
   dict for {driver pins} [register_groups $level] {
     set input [get_pins [$driver getName]/[clock_input $driver]]
+    if {$level eq "leaf" && [drives_tree $driver]} {
+      set input $pins
+    }
     while {[mean_arrival $pins] < $balance_target - 10.0} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input -buffer_name clkdelay_$delay_buffers
       incr delay_buffers

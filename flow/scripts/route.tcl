@@ -28,6 +28,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# SECOND REPAIR
+# Legalizing the first round's 357 hold buffers of the gated panel moved some by up to 21 um, and hold read
+# -12.2 ps again on the new global route; a second round repairs setup first, then hold
+puts [format "Global route, first repair: setup %.1f ps, hold %.1f ps" [sta::worst_slack -scene ss -max] \
+  [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]]
+report_checks -scenes {ss ff} -path_delay min -group_path_count 5 -format end
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair2.rpt
+estimate_parasitics -global_routing
+
 # Detailed routing starts only from a global route that nearly meets timing
 set setup_wns [sta::worst_slack -scene ss -max]
 set hold_wns [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
@@ -41,7 +54,9 @@ if {$setup_wns < -20.0 || $hold_wns < -5.0} {
 check_antennas -report_file ${prefix}_antenna.txt
 
 # DETAILED ROUTE
-detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+# The repaired global route is kept, and the router writes its violations after every pass
+write_db $out/7_groute.odb
+detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 1 -verbose 1
 write_db $out/7_route_unfilled.odb
 
 # FILL
