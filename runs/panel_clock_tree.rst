@@ -93,3 +93,28 @@ What was not checked here: clock-pin slew at TT, which sign-off limits to
 60 ps on ASAP7 (64.0 ps at SS on an SRAM pin, the flops' largest being lower),
 and the FF hold left at -0.5 ps on one scan pin, which the repair after global
 routing takes up.
+
+C2: the tree of the gated panel (run P8)
+----------------------------------------
+
+The idle clock gating (b4e69d2) took 494 flops off the free clock, among them
+the estimate memories' read-data registers beside the SRAMs. The first build
+of the rerun on the unchanged script then had two faults, both read from its
+clock report at SS on placement parasitics:
+
+* The nearest free leaf buffer now stood up to 80 um from the SRAM clock
+  pins, and the single buffer beside it drove that wire into the pin: 163 ps
+  of slew at the history memory and 147 ps at estimate memory 0. Each SRAM now
+  takes a ``BUFx16f`` beside the leaf and a ``BUFx8`` at its clock pin; the
+  five pins then read 36 to 37 ps.
+* The balancing step delays an early leaf group at its leaf buffer's input.
+  One group's "leaf" was a trunk buffer that also drove a register, so five
+  delay buffers went in front of the trunk and every leaf below it came late:
+  register arrivals spread from 352.4 to 474.7 ps. A register hung on a trunk
+  buffer is now delayed at its own pin, and the spread is 352.4 to 397.6 ps.
+
+The routing stage's one round of repair on the global route then left hold at
+-12.2 ps (the round itself had reached +10 ps, but legalizing its 357 hold
+buffers moved some by up to 21 um), and the stage stopped before detailed
+routing, as its guard demands. The partition now repairs twice on the global
+route, as the top does.
