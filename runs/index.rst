@@ -264,12 +264,12 @@ state the run was made from. A record of each decisive run is beside this file.
      - top_route.rst
    * - T7
      - bse_top
-     - detailed route of T6 to convergence, violations after each pass; running
+     - detailed route of T6 with violations after each pass; stopped in pass 7
      - +2.8
      - 0
      - +10.0
      - 0
-     - 726 after pass 4
+     - 310 after pass 6
      - n/a
      - 7004ffd
      - top_route.rst
@@ -328,6 +328,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 8216
      - deb2bb9
      - panel_route.rst
+   * - P8
+     - bse_panel
+     - frozen RTL from synthesis, clock tree C2; routing at 8 threads running at landing
+     - +56.2
+     - 0
+     - SS +11.5, FF +5.2
+     - n/a
+     - n/a
+     - 7917
+     - 57873ac
+     - panel_clock_tree.rst
 
 Function runs
 -------------

@@ -118,3 +118,23 @@ The routing stage's one round of repair on the global route then left hold at
 buffers moved some by up to 21 um), and the stage stopped before detailed
 routing, as its guard demands. The partition now repairs twice on the global
 route, as the top does.
+
+With both fixes the tree of P8 reads, on placement parasitics after repair:
+
+======================================== ====================
+Figure                                   P8 (clock tree)
+======================================== ====================
+Setup WNS at SS                          +56.2 ps
+Hold WNS at SS / FF                      +11.5 / +5.2 ps
+Mean register clock arrival, SS and FF   343.4 and 201.7 ps
+Register clock arrival at SS (late)      352.4 to 397.6 ps
+Largest clock-pin slew at SS             83.1 ps
+Delay buffers added by balancing         91
+Hold buffers, share of cell area         5,782, 5.32%
+Cells, cell area                         49,294, 7,917.0 um2
+SLVT share of cells                      4.4%
+======================================== ====================
+
+The figures are from ``build/flow/bse_panel/reports/6_cts_summary.txt``.
+Against C1 setup gained 31 ps and the hold buffers fell by a third; why the
+hold repair needed fewer buffers was not analysed.

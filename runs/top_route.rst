@@ -126,8 +126,9 @@ T7: the same route, to convergence
 The routing stage now keeps its repaired global route (``7_groute.odb``) and
 has the router write its violations after every pass. T7 reran the stage of
 T6 unchanged at 8 threads and came out the same up to detailed routing
-(setup +2.8 ps, hold +10.0 ps). This time the router ran on, and it does
-converge, slowly:
+(setup +2.8 ps, hold +10.0 ps). This time the router ran on for six passes
+and three hours. It converges, but slowly, and the run was stopped in its
+sixth pass to give its cores to the partition's rerun:
 
 ============ ============ ======================
 Pass         Violations   Minutes (about)
@@ -136,6 +137,9 @@ Pass         Violations   Minutes (about)
 2            4,074        55
 3            3,200        30
 4            726          30
+5            374          25
+6            310          25
+7            272 at 70%   stopped
 ============ ============ ======================
 
 The reports name the cause. The violations are metal spacing, end-of-line
