@@ -199,6 +199,21 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+proc drives_tree {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    set name [[[$load getInst] getMaster] getName]
+    if {[$load isInputSignal] && ([string match BUF* $name] || [string match ICG* $name])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A register hung on a trunk buffer is delayed at its own pin, since a delay at the trunk's input delays every
+# leaf below it (in the partition, one such delay put a leaf group 100 ps late)
 set delay_buffers 0
 foreach clock {clk pclk} {
   set means {}
@@ -210,6 +225,9 @@ foreach clock {clk pclk} {
   foreach level {gate leaf} {
     dict for {driver pins} [register_groups $level $clock] {
       set input [get_pins [$driver getName]/[clock_input $driver]]
+      if {$level eq "leaf" && [drives_tree $driver]} {
+        set input $pins
+      }
       while {[mean_arrival $pins] < $balance_target - 10.0} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input -buffer_name clkdelay_$delay_buffers
         incr delay_buffers
