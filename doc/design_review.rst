@@ -173,9 +173,9 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - The scan outputs take the 508 ps budget of the other outputs (deb2bb9)
      - sign-off's constrained check, early and whole runs; trial E1 passed it
    * - R32
-     - The top's register clock arrivals spread over 218 ps, and leaf buffers of gated subtrees drive long wires whose delay placement parasitics understate
+     - The top's leaf buffers of gated subtrees drive long wires whose delay placement parasitics understate. The stage summary's register arrival range (425 to 643 ps) mixes clk and pclk registers; on clk alone they arrive within 601 to 650 ps
      - moderate
-     - Clock gates moved beside their subtrees; the spread and the long leaves remain (runs/top_route.rst)
+     - Clock gates moved beside their subtrees; the long leaves remain, and the summary's range is to be given per clock (runs/top_route.rst)
      - the top's clock tree and global route runs
    * - R33
      - The top's detailed route converges slowly (726 violations after four passes, about 30 minutes a pass): the band of rows above the partitions' north edges holds the join FIFOs, port and hold buffers at up to 0.86 of the row area, and four in five of the remaining violations lie there

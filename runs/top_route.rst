@@ -64,9 +64,14 @@ Cells, cell area                         39,656, 4,914.0 um2
 SLVT share of cells                      4.6%
 ======================================== ====================
 
-The spread of 218 ps between the top's earliest and latest registers is the
-tree's main weakness: balancing raises early groups to the arrival that nine
-leaf groups in ten reach, but nothing pulls the late groups in.
+The spread of 218 ps between the top's earliest and latest registers was
+first read as the tree's main weakness. It is not one tree's spread: the
+stage's summary takes the registers of both clocks, and the APB registers on
+``pclk`` arrive near 430 ps. Read per clock on a rebuild of the same tree
+(the trial of 50f37f1, at 4 threads), the registers on ``clk`` arrive
+between 601.1 and 650.1 ps at SS on placement parasitics, 610.4 to 631.3 ps
+from the 5th to the 95th percentile. The latest are join FIFO entries of the
+beam sorter, each behind its own clock gate.
 
 T4: global route
 ----------------
