@@ -69,7 +69,7 @@ The workload's figures did not move (ingress 26,208 cycles, select latency
 check on the RTL and on the synthesized panel netlist, its bad case, and the
 top's unit benches (``top_tb``, ``sorter_tb``, ``gather_tb``) pass.
 
-To check the outputs directly, we also made the bench's twelve runs with the
+To check the outputs directly, the bench's twelve runs were also made with the
 old and the new partition side by side in each of the four places, both fed
 the same inputs, comparing every output in every cycle. The harness was a
 run-time copy under ``build/`` and is not kept. From zero start

@@ -1,7 +1,7 @@
 Own checks on the ECO databases
 ===============================
 
-We ran the project's own checks (``scripts/checks.mk``) on the panel's ECO
+The project's own checks (``scripts/checks.mk``) ran on the panel's ECO
 database, ``build/flow/bse_panel/eco.odb``, as the ECO stage
 (``flow/scripts/eco.tcl`` at 139778d) wrote it from the finish stage's
 ``final.odb`` (``flow/scripts/finish.tcl`` at 5ffa6bc). It is the level's
@@ -164,7 +164,7 @@ but it failed on the trial below.
 Trial runs on the top
 ---------------------
 
-While the top was routed, we ran three checks on databases it already had, to
+While the top was routed, three checks ran on databases it already had, to
 find faults of the checks before the ECO database came. Their figures do not
 judge the design.
 

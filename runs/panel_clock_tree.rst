@@ -46,7 +46,7 @@ The SRAMs were first hung through a buffer of their own at the pin, fed from
 the net above their nearest leaf, which clocked them 390 to 401 ps, later than
 their neighbours. Their inputs need 50 ps of hold at every corner (hold slack
 -36 to -73 ps at FF before repair) while they had 300 to 600 ps of setup slack,
-so we tried to clock them earlier. Taps higher in the tree ran a 60 to 90 um
+so clocking them earlier was tried. Taps higher in the tree ran a 60 to 90 um
 wire to the pins at the macros' north corners and came out no earlier (334 to
 390 ps). The kept form feeds each SRAM's buffer from the net of its nearest
 leaf, places it beside that leaf, and hangs the SRAMs before the balancing,

@@ -97,7 +97,7 @@ T5: first detailed route, stopped
 
 Detailed routing then started from T4. Its first pass ended after about 40
 minutes with 18,886 violations, against 17,351 for the whole partition in 11
-minutes, and the second pass began no better; we stopped the run. One fault
+minutes, and the second pass began no better; the run was stopped. One fault
 was found in the partition's abstract: the view blocks each layer that the
 partition uses with one rectangle over the whole die, and on M5 that
 rectangle also covered the 349 signal pins on the north and south edges
