@@ -169,6 +169,15 @@ partitions' port buffers and most hold buffers. Placement packs it: in
 (0.62 on average in the partition), against 0.55 asked of the placer, since
 the hold and repair buffers are legalized next to their loads.
 
+.. image:: pictures/bse_top_route_violations.png
+   :width: 700
+
+The picture shows the placement of T7's repaired global route with the 317
+violations left after the fifth pass in magenta: four clusters, each in the
+dense cells against a partition's north edge. It was drawn by
+``scripts/layout_picture.py`` from a DEF written of ``7_groute.odb``, with the
+partition's abstract and ``reports/7_route_drc.rpt-5.rpt`` as arguments.
+
 T8: padded placement, first pass
 --------------------------------
 

@@ -1,4 +1,4 @@
-"""Draws the placement of a DEF as a small PNG for the run records."""
+"""Draws the placement of a DEF, and any router violations, as a small PNG for the run records."""
 import glob
 import os
 import re
@@ -14,6 +14,7 @@ COLORS = {
     "flop": (31, 78, 140),
     "clock": (204, 0, 0),
     "cell": (159, 197, 232),
+    "violation": (255, 0, 255),
 }
 
 
@@ -59,7 +60,8 @@ def write_png(path, image):
 def main():
     definition, picture = sys.argv[1], sys.argv[2]
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lef_files = sorted(glob.glob(os.path.join(platform, "*.lef"))) + sys.argv[3:]
+    extra = [path for path in sys.argv[3:] if not path.endswith(".rpt")]
+    lef_files = sorted(glob.glob(os.path.join(platform, "*.lef"))) + extra
     sizes = master_sizes(lef_files)
 
     # DIE AND COMPONENTS
@@ -95,6 +97,14 @@ def main():
         bottom = height - int((y + size_y) * scale)
         top = max(bottom + 1, height - int(y * scale))
         image[max(bottom, 0):min(top, height), max(left, 0):min(right, width)] = COLORS[kind]
+
+    # Router violations over the layout, one dot each, when a report is given
+    for report in [path for path in sys.argv[3:] if path.endswith(".rpt")]:
+        corner = re.compile(r"bbox = \( *(\S+), (\S+)\)")
+        for match in corner.finditer(open(report).read()):
+            column = int((float(match.group(1)) - die[0]) * scale)
+            row = height - 1 - int((float(match.group(2)) - die[1]) * scale)
+            image[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = COLORS["violation"]
 
     image[0, :] = 0
     image[-1, :] = 0
