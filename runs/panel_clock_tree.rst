@@ -116,8 +116,11 @@ clock report at SS on placement parasitics:
 The routing stage's one round of repair on the global route then left hold at
 -12.2 ps (the round itself had reached +10 ps, but legalizing its 357 hold
 buffers moved some by up to 21 um), and the stage stopped before detailed
-routing, as its guard demands. The partition now repairs twice on the global
-route, as the top does.
+routing, as its guard demands. A second round of repair, as the top has, then held
+the incremental global route in maze routing for over 45 minutes, and the run
+was stopped. The partition keeps one round, and its guard now lets detailed
+routing start with hold short by up to 15 ps, which the finish stage repairs
+on the extracted layout.
 
 With both fixes the tree of P8 reads, on placement parasitics after repair:
 
