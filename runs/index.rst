@@ -330,7 +330,7 @@ state the run was made from. A record of each decisive run is beside this file.
      - panel_route.rst
    * - P8
      - bse_panel
-     - frozen RTL from synthesis, clock tree C2; routing at 8 threads running at landing
+     - frozen RTL from synthesis, clock tree C2; global route hold -12.2 ps after repair; detailed route at 8 threads running at landing (11,618 violations after pass 1)
      - +56.2
      - 0
      - SS +11.5, FF +5.2

@@ -186,8 +186,10 @@ cell by two sites on each side in global and detailed placement, at the same
 density. The densest 10 um bin fell to 0.70, and 7 bins were over 0.6 against
 20. The global route read setup -73.7 ps and hold -32.2 ps, and after the two
 rounds of repair +12.4 ps and +1.5 ps, in 13 minutes instead of 30. The
-router's first pass ended with 12,407 violations against T7's 14,348; the run
-was stopped there, so whether it converges faster is not known.
+router's first pass ended with 12,407 violations against T7's 14,348. A
+second run of the router from the same global route, at 4 threads, repeated
+that first pass and was in its second when this was written, so whether the
+padded placement converges faster is not known yet.
 
 T9: padding and density 0.40, stopped in global route
 -----------------------------------------------------
