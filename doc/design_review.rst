@@ -180,8 +180,8 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R33
      - The top's detailed route converges slowly (726 violations after four passes, about 30 minutes a pass): the band of rows above the partitions' north edges holds the join FIFOs, port and hold buffers at up to 0.86 of the row area, and four in five of the remaining violations lie there
      - moderate
-     - None yet: padding every cell by two sites cut the first pass by 13% (T8); a partial placement blockage over the band is on trial
-     - the top's routing runs T7 to T9 (runs/top_route.rst)
+     - The routers' reports name the join FIFOs' gated clock nets, which the tree builder gave double spacing: the top's tree script now keeps the non-default rule on the free trees only. On trial T10 the first two passes left 12,057 and 2,461 violations in 28 and 32 minutes at 3 threads, against T7's 14,348 and 4,074 in 36 and 55 at 8. Padding every cell by two sites had cut the first pass by 13% (T8); a partial placement blockage stopped placement's own check
+     - the top's routing runs T7 to T10 (runs/top_route.rst)
    * - R34
      - The idle clock gating leaves the history memory's wrapper and the ingress's record register on the free clock, and opens the ingress gate in the symbol before each DMRS symbol while its record waits
      - minor

@@ -330,7 +330,7 @@ state the run was made from. A record of each decisive run is beside this file.
      - panel_route.rst
    * - P8
      - bse_panel
-     - frozen RTL from synthesis, clock tree C2; global route hold -12.2 ps after repair; detailed route at 8 threads running at landing (11,618 violations after pass 1)
+     - frozen RTL from synthesis, clock tree C2; global route hold -12.2 ps after repair; detailed route at 8 threads killed by the kernel for memory in its third pass, with two top trials beside it (three routers, over 50 GB); rerun as P8c at 10 threads
      - +56.2
      - 0
      - SS +11.5, FF +5.2
@@ -339,6 +339,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 7917
      - 57873ac
      - panel_clock_tree.rst
+   * - T10
+     - bse_top
+     - trial on R5's views and T7's placement: gated clock nets without the non-default rule, 3 threads; first router passes 12,057 and 2,461
+     - +17.5
+     - 0
+     - +10.0
+     - 0
+     - see record
+     - n/a
+     - this commit's cts_top.tcl, scratch
+     - top_route.rst
 
 Function runs
 -------------

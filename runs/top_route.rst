@@ -200,3 +200,48 @@ still removing overflow after 35 minutes (140 overflow iterations, four clock
 nets' non-default rules dropped) and was stopped. Where it overflowed was
 not read, since the global router writes its congestion report only at its
 end.
+
+T10: the gated clock nets without a non-default rule
+----------------------------------------------------
+
+Read again, T7's router reports name the clock: after its fifth pass, 223 of
+the 317 violations had a clock net among their sources, mostly
+``clknet_0_u_beam_sorter.g_join[N].u_join_fifo.g_entry[N].entry_clk`` and the
+gate outputs above them (in the report of the second pass, 864 of 3,524). The
+tree builder gives every subtree's root net a non-default rule of double
+spacing, the gated subtrees too; the 124 join FIFO entries, each with its own
+clock gate, then put 248 such nets into the few 10 um bins above the
+partitions' pin clusters (457 nets with the rule in all after T7's tree).
+
+``cts_top.tcl`` now takes the rule off every net at or below a clock gate
+(a gated subtree spans one leaf cluster, at most 30 um) and keeps it on the
+free trees of ``clk`` and ``pclk`` and on the partitions' branch::
+
+    Non-default rule taken off 417 gated clock nets, kept on 35
+
+T10 is a scratch trial of that script on T7's placement and R5's views, at
+3 threads beside the partition's rerun. Up to the global route it came out
+as T7 did, a little better repaired:
+
+========================================== ================ ================
+Figure                                     T7 (8 threads)   T10 (3 threads)
+========================================== ================ ================
+Global route, before repair, SS            -30.1 / -109.1   -46.7 / -67.1
+(setup / hold, ps)
+Global route repaired (setup / hold, ps)   +2.8 / +10.0     +17.5 / +10.0
+Global route overflow                      0                0
+Router pass 1: violations, minutes         14,348, 36       12,057, 28
+Router pass 1: CPU time                    2 h 38 min       1 h 21 min
+Router pass 2: violations, minutes         4,074, 55        2,461, 32
+========================================== ================ ================
+
+At under half the threads, each pass took less time than T7's and left
+fewer violations; the CPU time of the first pass halved. The router spent
+T7's late passes in a few workers around the join FIFOs' clock nets (pass 5:
+40 minutes of CPU in 19 of wall time), which is what the rule's removal
+relieves.
+
+A second trial beside it, the same script with the placer's density at 0.45
+instead of 0.55, was stopped in its first router pass: with three routers on
+the machine (about 18 GB each) the kernel killed the partition's rerun P8 for
+memory, and this trial gave its memory to the partition's restart.

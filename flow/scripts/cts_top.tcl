@@ -348,6 +348,34 @@ if {abs($top_arrival - $panel_arrival) > 20.0} {
 
 global_connect
 
+# NON-DEFAULT RULES ON THE FREE TREES ONLY
+# The tree builder gives the root net of every subtree double spacing, gated subtrees too. The beam sorter's
+# join FIFOs have a clock gate for each of their 124 entries, so 248 such nets crowd a few 10 um bins above
+# the partitions' pin clusters; after the fifth pass of T7's detailed routing, 223 of the 317 violations
+# left named one of them. A gated subtree spans at most a leaf cluster (30 um), so its nets drop the rule;
+# the free trees of clk and pclk, and the partitions' branch, keep it.
+set ndr_cleared 0
+set ndr_kept 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      break
+    }
+  }
+  if {$driver ne "" && [regexp {^(BUF|ICG)} [[$driver getMaster] getName]] && [gate_above $driver] ne ""} {
+    $net setNonDefaultRule NULL
+    incr ndr_cleared
+  } else {
+    incr ndr_kept
+  }
+}
+puts "Non-default rule taken off $ndr_cleared gated clock nets, kept on $ndr_kept"
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
