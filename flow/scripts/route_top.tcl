@@ -97,16 +97,10 @@ if {[catch {
     }
     close $report
   }
-  set length 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-      incr length [$wire getLength]
-    }
-  }
+  # No wire length here: this OpenROAD hands dbWire's length to Tcl as a pointer, which stopped the reports
+  # ("expected integer"); sign-off reports the routed wire length
   set summary [open ${prefix}_summary.txt a]
   puts $summary "router_drc     $violations"
-  puts $summary [format "wire_length_um %.0f" [ord::dbu_to_microns $length]]
   close $summary
 } message]} {
   puts "Route reports failed: $message"
