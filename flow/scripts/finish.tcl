@@ -30,6 +30,76 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
+
+# THE ROUTER'S LEFTOVERS
+# A violation that the router's last passes could not mend between a signal wire and a supply via stack is
+# a pin that the stack's track shadows: P8's router ended on one short between VDD and the D pins of four
+# flops stacked in one column at the stack's x. The cell of each such net nearest the violation moves four
+# sites east, legalization settles it, and its nets are routed again below with the repaired ones.
+set leftovers 0
+set route_drc $out/reports/7_route_drc.rpt
+if {[file exists $route_drc]} {
+  set report [open $route_drc]
+  set lines [split [read $report] "\n"]
+  close $report
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved {}
+  set sources {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {[string match "srcs:*" $line]} {
+      set sources [regexp -all -inline {net:(\S+)} $line]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set nets {}
+      set supply 0
+      foreach {match name} $sources {
+        if {$name in {VDD VSS}} {
+          set supply 1
+        } else {
+          lappend nets $name
+        }
+      }
+      set sources {}
+      if {!$supply} {
+        continue
+      }
+      set cx [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
+      set cy [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "router violation names net $name, which the database does not hold"
+        }
+        set nearest ""
+        set best 1e18
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock] || [$inst getName] in $moved} {
+            continue
+          }
+          set box [$inst getBBox]
+          set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+          }
+        }
+        if {$nearest ne ""} {
+          lassign [$nearest getLocation] x y
+          $nearest setLocation [expr {$x + 4 * $site_width}] $y
+          lappend moved [$nearest getName]
+          incr leftovers
+          puts "Router leftover on $name: [$nearest getName] moved four sites east"
+        }
+      }
+    }
+  }
+}
+puts "$leftovers cells moved off the router's leftover violations"
+
 global_route -start_incremental
 repair_slew_limit
 repair_design
@@ -39,7 +109,7 @@ set changed {}
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   } else {
     lappend kept [list $inst [$inst getPlacementStatus]]
