@@ -59,8 +59,11 @@ check_antennas -report_file ${prefix}_antenna.txt
 # DETAILED ROUTE
 # The repaired global route is kept, so that detailed routing can be studied or restarted without it. The
 # router writes its violations after every pass, since a run stopped early writes none otherwise.
+# Trial T10 reached zero in its eighth pass. The partition's rerun P8c held one short for over 40 passes
+# (the router's limit is 64, and late passes took up to ten minutes), so the router stops after 24, and the
+# finish stage moves a cell off any short to a supply net that is left.
 write_db $out/7_groute.odb
-detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 24 -verbose 1
 write_db $out/7_route_unfilled.odb
 
 # FILL
