@@ -180,10 +180,20 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R33
      - The top's detailed route converges slowly (726 violations after four passes, about 30 minutes a pass): the band of rows above the partitions' north edges holds the join FIFOs, port and hold buffers at up to 0.86 of the row area, and four in five of the remaining violations lie there
      - moderate
-     - The routers' reports name the join FIFOs' gated clock nets, which the tree builder gave double spacing: the top's tree script now keeps the non-default rule on the free trees only. On trial T10 the first two passes left 12,057 and 2,461 violations in 28 and 32 minutes at 3 threads, against T7's 14,348 and 4,074 in 36 and 55 at 8. Padding every cell by two sites had cut the first pass by 13% (T8); a partial placement blockage stopped placement's own check
+     - The routers' reports name the join FIFOs' gated clock nets, which the tree builder gave double spacing: the top's tree script now keeps the non-default rule on the free trees only. On trial T10 the first two passes left 12,057 and 2,461 violations in 28 and 32 minutes at 3 threads, against T7's 14,348 and 4,074 in 36 and 55 at 8, and the router reached zero in its eighth pass after 85 minutes. Padding every cell by two sites had cut the first pass by 13% (T8); a partial placement blockage stopped placement's own check
      - the top's routing runs T7 to T10 (runs/top_route.rst)
    * - R34
      - The idle clock gating leaves the history memory's wrapper and the ingress's record register on the free clock, and opens the ingress gate in the symbol before each DMRS symbol while its record waits
      - minor
      - None: in the top the same wrapper stands behind the table's own gates, where a second gate may not follow, and the record register must see every first beat (runs/idle_gating.rst)
      - the idle-gating change (b4e69d2)
+   * - R35
+     - The top's hold buffers come near the limit of a tenth of the cell area: 9.41% after finish on trial T10, most on short register-to-register paths in the beam sorter and the gather unit
+     - moderate
+     - None yet: balancing the tree to its latest leaf group instead of the 90th percentile put in more hold buffers, not fewer (runs/top_route.rst, T10)
+     - the top's own cell check on its final database, once the top runs on the frozen partition
+   * - R36
+     - The selection record's registers in the strip's centre drive the symbol data of all four partitions; the path to the farthest partition's pin took eight buffers and missed setup by 35 ps after finish on trial T10
+     - minor
+     - The ECO stage's threshold-voltage swaps mended it (8 cells, +33.5 ps); a register stage nearer each partition would give margin
+     - trial T10 (runs/top_route.rst)

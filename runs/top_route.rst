@@ -245,3 +245,29 @@ A second trial beside it, the same script with the placer's density at 0.45
 instead of 0.55, was stopped in its first router pass: with three routers on
 the machine (about 18 GB each) the kernel killed the partition's rerun P8 for
 memory, and this trial gave its memory to the partition's restart.
+
+T10 went on through the finish and ECO stages (the committed scripts, copied
+to the scratch folder, at 4 threads), on the same views:
+
+* The router reached zero violations in its eighth pass, 85 minutes after
+  it began; the routed stage read setup +12.5 ps, hold -0.4 ps at SS and
+  -2.0 ps at FF. Its reports stopped on the wire length, which this OpenROAD
+  hands to Tcl as a pointer; ``route_top.tcl`` no longer reports it.
+* Finish repaired 150 slew violations (151 buffers) and 102 hold endpoints
+  (103 buffers) on the extracted layout; its router reached zero again.
+  Setup was then -35.0 ps at SS on one path, from a selection record register
+  in the strip's centre through eight buffers to ``u_panel3/sym_data[10]``, the
+  farthest partition's pin; hold +9.2 ps at SS and +7.6 ps at FF.
+* The ECO stage swapped the 8 logic cells of that path to SLVT (setup
+  +33.5 ps), renamed 37 port buffers and put 185 scan hold buffers on the
+  37 scan inputs.
+
+After finish the top had 42,891 cells of 5,202.5 um2, 4.6% of them SLVT, and
+6,696 hold buffers, 9.41% of the cell area: 4,324 came with the clock tree's
+repair and 2,269 more with the global route's. Most of them sit on short
+register-to-register paths inside the beam sorter (1,752 hold-buffered
+endpoints) and the gather unit (864). A tree balanced to the latest leaf group
+instead of the 90th percentile (386.8 against 379.0 ps) was tried on the same
+placement and put in more hold buffers after the tree (4,490), so the share
+is not a balancing target's artefact; it is listed as a risk to the limit of
+10%.
