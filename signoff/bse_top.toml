@@ -43,6 +43,59 @@ sdc = ["flow/constraints/bse_top.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/bse_top.shift.sdc"]
 
+# Unread inputs: the registers are 32-bit words at word addresses, so the byte address's two low bits are
+# not decoded (interface note, APB port table)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB registers are whole 32-bit words; the byte address's bits 1:0 are ignored, as the interface note says"
+
+# Clock-domain crossings between clk and pclk (specification, "Clocks, resets and test"): the commit, event
+# and table-read handshakes and the current-table flag pass through two-flop synchronizers; each handshake's
+# data are held while its request is up and taken by the destination only on the synchronized request or
+# acknowledge. Each reset is synchronized in its own domain and into the other one.
+[[crossing]]
+scheme = "synchroniser"
+from = ["table_current", "u_apb_regs.config_ack", "u_apb_regs.config_request", "u_apb_regs.event_ack", "u_apb_regs.event_request", "u_apb_regs.table_ack", "u_apb_regs.table_request"]
+reason = "request and acknowledge of the commit, event and table-read handshakes, and the current-table flag, each through a two-flop bse_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+reason = "the core reset pin, asynchronous, into its bse_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_sync.stage1"]
+reason = "the APB reset pin, asynchronous, into its bse_reset_sync on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.synced_n", "u_core_reset_sync.synced_n"]
+reason = "each domain's synchronized reset is brought into the other domain by a bse_reset_sync, and every handshake end clears on either reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.committed_config", "u_apb_regs.committed_clear"]
+reason = "committed configuration and clear, held on pclk while the commit request is up and taken on clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.table_index"]
+reason = "table-read index, held on pclk while the table request is up and used on clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.table_word"]
+reason = "fetched table word, held on clk while the acknowledge is up and taken on pclk only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.sent_count", "u_apb_regs.sent_flags"]
+reason = "event count and flags, held on clk while the event request is up and taken on pclk only on the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
