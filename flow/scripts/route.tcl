@@ -47,7 +47,9 @@ check_antennas -report_file ${prefix}_antenna.txt
 # DETAILED ROUTE
 # The repaired global route is kept, and the router writes its violations after every pass
 write_db $out/7_groute.odb
-detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 1 -verbose 1
+# The router stops after 24 passes: P8c held one short between VDD and a flop's pin from its 17th pass, and
+# its 53rd pass ran for over an hour. The finish stage moves a cell off such a leftover.
+detailed_route -output_drc ${prefix}_drc.rpt -drc_report_iter_step 1 -droute_end_iter 24 -verbose 1
 write_db $out/7_route_unfilled.odb
 
 # FILL
@@ -84,16 +86,10 @@ if {[catch {
     }
     close $report
   }
-  set length 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-      incr length [$wire getLength]
-    }
-  }
+  # No wire length here: this OpenROAD hands dbWire's length to Tcl as a pointer, which stopped the reports
+  # ("expected integer"); sign-off reports the routed wire length
   set summary [open ${prefix}_summary.txt a]
   puts $summary "router_drc     $violations"
-  puts $summary [format "wire_length_um %.0f" [ord::dbu_to_microns $length]]
   close $summary
 } message]} {
   puts "Route reports failed: $message"
