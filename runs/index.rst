@@ -339,6 +339,28 @@ state the run was made from. A record of each decisive run is beside this file.
      - 7917
      - 57873ac
      - panel_clock_tree.rst
+   * - P8c
+     - bse_panel
+     - P8 rerun at 10 threads; router held one VDD short from its 17th pass, 53rd pass over an hour, stopped
+     - +32.3
+     - 0
+     - -12.2 (global route)
+     - 0
+     - 1 (router)
+     - n/a
+     - 57ecaf8
+     - panel_route.rst
+   * - P8d
+     - bse_panel
+     - P8c with the router stopped after 24 passes and the finish stage's leftover move; running at landing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19b1250
+     - panel_route.rst
    * - T10
      - bse_top
      - trial on R5's views and T7's placement: gated clock nets without the non-default rule, 3 threads; first router passes 12,057 and 2,461

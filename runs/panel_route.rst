@@ -173,3 +173,34 @@ passed both checks, shift mode included::
 
 The partition's own database is not rebuilt by this trial: S3 stays its last
 whole sign-off run until the partition runs again from its floorplan.
+
+P8, P8c and P8d: the frozen RTL from synthesis
+----------------------------------------------
+
+The partition was rebuilt from synthesis on the frozen RTL with every fix
+above (clock tree C2 of runs/panel_clock_tree.rst). Its global route read
+setup +20.0 ps and hold -1.5 ps at SS and -8.1 ps at FF, and after the one
+round of repair +32.3 ps and -12.2 ps, inside the stage's guard of -15 ps::
+
+    Global route ss: setup 20.0 ps, hold -1.5 ps
+    Global route ff: setup 263.5 ps, hold -8.1 ps
+    Global route repaired: setup 32.3 ps, hold -12.2 ps
+
+* P8 (8 threads) left 11,618 violations after the first router pass and
+  3,512 after the second. In its third pass the kernel killed it for memory
+  (``Out of memory: Killed process ... openroad.bin``, 18.8 GB resident):
+  two top trials were routing beside it, three routers of about 18 GB each
+  on a 48 GB machine. At most two routers now run at once.
+* P8c reran the stage at 10 threads and came out the same up to the global
+  route. The router reached one violation in its 17th pass and then held it:
+  a short on M3 between VDD and ``net7899``, a hold buffer's net to the D pins
+  of four ingress flops stacked in one column, at (137.844, 113.113) where
+  the column meets a rail's via stack. The passes after the 17th took from
+  15 seconds to 10 minutes each, and the 53rd had run for over an hour when
+  the run was stopped.
+* The router now stops after 24 passes (``route.tcl``, ``route_top.tcl``),
+  and the finish stage moves the cell of such a leftover's signal net that
+  stands nearest the violation four sites east, so that legalization and
+  the finish stage's router settle it. Read on P8c's last report, the step
+  picks ``u_ingress.g_entry[3].entry_n[65]``. P8d, the same run with these two
+  changes, was routing when this was written.
