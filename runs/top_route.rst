@@ -271,3 +271,52 @@ instead of the 90th percentile (386.8 against 379.0 ps) was tried on the same
 placement and put in more hold buffers after the tree (4,490), so the share
 is not a balancing target's artefact; it is listed as a risk to the limit of
 10%.
+
+S4: whole sign-off run of the top on T10 (trial)
+------------------------------------------------
+
+``signoff run signoff/bse_top.toml -j 6`` ran whole in a second worktree of
+fc34e04 whose ``build/`` pointed at T10's scratch folder and at R5's partition
+views and GDS; T10's GDS was streamed as the Makefile's gds rule streams it
+(``scripts`` of the Makefile run by hand, 30 s, 302 MB). It is the top's first
+sign-off run on a layout, on partition views that the frozen partition will
+replace, so no pending row rests on its figures except where the run could not
+judge. The lock check was not applicable there (no lock beside that
+worktree). It took 63 minutes and ended::
+
+    SIGNOFF FAIL bse_top (not signed off): 19 passed; failed: structure, crossings, power, ir, drc, slack, clocks, electrical, levels, record
+
+=========== ==============================================================
+Check       What failed, and what follows
+=========== ==============================================================
+structure   ``apb_paddr[1:0]`` unread: the interface note ignores them;
+            now listed under ``[[allow]]`` (22b2e00)
+crossings   no ``[[crossing]]`` entries for the clk-pclk handshakes and
+            resets; now listed, and ``--only crossings,structure`` on the
+            same layout passed both (12 of 12, 7 of 7)
+slack       shift mode, setup -5.35 ns at SS from ``scan_en`` to 6,133
+            clk flops: the shift constraints give ``scan_en`` a pclk copy,
+            and the 1000 ps pclk-to-clk crossing bound took it with its
+            3000 ps input delay. Each copy is now cut from the other clock's
+            flops in ``bse_top.shift.sdc``. The same path shows a chain of
+            about 40 placement buffers in series on ``scan_en`` (3 ns)
+electrical  data slew over 160 ps on 53 pins at SS, worst the table
+            SRAM's ``wd_in[127]`` (520 ps) and a scan hold buffer's input
+            (532 ps); not repaired yet
+clocks      clock-pin slew at TT 86.2 ps against ASAP7's 60 ps on 28 of
+            5,944 pins, in the gather unit's capture registers
+drc         5,177 markers of M4.W.3 (even multiple of the minimum width on
+            vertical M4) in the top cell near (254.7, 121.7), inside the
+            second partition's outline below its north edge; not read
+            further yet
+power, ir   stopped: the locked top limits give fakeram_256x64 a macro
+            power, and that macro stands only inside the partitions
+            (signoff/pending)
+levels      no run of the partition's own judged this partition GDS
+            (expected for the trial)
+record      the trial's figures are not in runs/signoff.csv (not recorded)
+=========== ==============================================================
+
+Passed: size, design, equiv, bench, coverage, rtl, gatesim, mutants, lvs,
+grid, placement, macros, routing, parasitics, corners, constrained, sdc,
+exceptions and goals.
