@@ -372,6 +372,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - this commit's cts_top.tcl, scratch
      - top_route.rst
+   * - S4
+     - bse_top
+     - whole sign-off run on T10 (trial, R5's views): SIGNOFF FAIL, 19 passed; structure and crossings since fixed, shift scan_en bound fixed, power and IR pending
+     - +35.6 (ECO summary)
+     - 0
+     - SS +10.1, FF +7.6
+     - 0
+     - 5,177 (M4.W.3)
+     - 5202
+     - fc34e04, scratch
+     - top_route.rst
 
 Function runs
 -------------

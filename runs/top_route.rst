@@ -277,8 +277,8 @@ S4: whole sign-off run of the top on T10 (trial)
 
 ``signoff run signoff/bse_top.toml -j 6`` ran whole in a second worktree of
 fc34e04 whose ``build/`` pointed at T10's scratch folder and at R5's partition
-views and GDS; T10's GDS was streamed as the Makefile's gds rule streams it
-(``scripts`` of the Makefile run by hand, 30 s, 302 MB). It is the top's first
+views and GDS; T10's GDS was streamed by the Makefile's gds commands, run by hand with
+R5's partition GDS (30 s, 302 MB). It is the top's first
 sign-off run on a layout, on partition views that the frozen partition will
 replace, so no pending row rests on its figures except where the run could not
 judge. The lock check was not applicable there (no lock beside that
@@ -320,3 +320,9 @@ record      the trial's figures are not in runs/signoff.csv (not recorded)
 Passed: size, design, equiv, bench, coverage, rtl, gatesim, mutants, lvs,
 grid, placement, macros, routing, parasitics, corners, constrained, sdc,
 exceptions and goals.
+
+.. image:: pictures/bse_top_t10_route.png
+   :width: 700
+
+T10's GDS with the four partitions' layouts merged, drawn by
+``flow/scripts/picture.py``; the power mesh on M7 to M9 covers most of it.
