@@ -374,7 +374,7 @@ state the run was made from. A record of each decisive run is beside this file.
      - top_route.rst
    * - S4
      - bse_top
-     - whole sign-off run on T10 (trial, R5's views): SIGNOFF FAIL, 19 passed; structure and crossings since fixed, shift scan_en bound fixed, power and IR pending
+     - whole sign-off run on T10 (trial, R5's views): SIGNOFF FAIL, 19 passed; structure and crossings since fixed; shift scan_en setup, slew, TT clock slew and M4.W.3 open; power and IR pending
      - +35.6 (ECO summary)
      - 0
      - SS +10.1, FF +7.6

@@ -297,10 +297,13 @@ crossings   no ``[[crossing]]`` entries for the clk-pclk handshakes and
 slack       shift mode, setup -5.35 ns at SS from ``scan_en`` to 6,133
             clk flops: the shift constraints give ``scan_en`` a pclk copy,
             and the 1000 ps pclk-to-clk crossing bound took it with its
-            3000 ps input delay. ``bse_top.shift.sdc`` now bounds every
-            path from ``scan_en`` by the 10 ns shift period (a first form
-            with false paths passed slack on S4's layout but left the
-            crossings unbounded, which the early check rejects). The same path shows a chain of
+            3000 ps input delay. Not fixed: cutting the other clock's
+            copy by false paths passed slack on S4's layout but left the
+            crossings without a bound (the early constrained check failed),
+            and a 10 ns bound on ``scan_en`` breaks the locked 1 ns
+            ceiling on set_max_delay (the early sdc check failed); the
+            constraints are back as in S4 and the miss stands.
+            The same path shows a chain of
             about 40 placement buffers in series on ``scan_en`` (3 ns)
 electrical  data slew over 160 ps on 53 pins at SS, worst the table
             SRAM's ``wd_in[127]`` (520 ps) and a scan hold buffer's input

@@ -63,6 +63,3 @@ set_output_delay {*}$bus -min 0 $bus_outputs
 # The scan enable reaches flops of both clocks
 set_input_delay {*}$bus -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$bus -min 0 -add_delay [get_ports scan_en]
-# The scan enable is held for whole shift cycles, so its paths keep the shift period as their bound; without
-# this, the 1000 ps crossing bound above took its other clock's copy with 3000 ps of input delay
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
