@@ -147,7 +147,7 @@ $(OUT)/7_route.odb: $(OUT)/7_route.sig
 
 # FINISH
 $(OUT)/final.sig: $(OUT)/7_route.odb FORCE
-	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $(SCRIPTS)/finish.tcl $(CORNER_INPUTS) $(OUT)/7_route.spef $<
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl $(CORNER_INPUTS) $(OUT)/7_route.spef $<
 
 $(OUT)/final.odb: $(OUT)/final.sig
 	$(call run_stage,8_finish,$(FINISH_SETTINGS),$(BLOCK_ENV) openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/finish.tcl)
@@ -155,7 +155,7 @@ $(OUT)/final.odb: $(OUT)/final.sig
 # ECO
 # The last setup misses of the routed database, mended by threshold-voltage swaps that need no routing
 $(OUT)/eco.sig: $(OUT)/final.odb FORCE
-	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $(SCRIPTS)/eco.tcl $(CORNER_INPUTS) $(OUT)/final.spef $<
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(CORNER_INPUTS) $(OUT)/final.spef $<
 
 $(OUT)/eco.odb: $(OUT)/eco.sig
 	$(call run_stage,9_eco,$(FINISH_SETTINGS),$(BLOCK_ENV) openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/eco.tcl)

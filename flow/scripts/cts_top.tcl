@@ -34,6 +34,201 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 50
 
+# CLOCK PORTS TO THEIR ROOTS
+# The APB clock enters on the west edge and its tree's root stands near its registers in the middle of the
+# strip: on trial T10, 309 um of wire from the port left 433 ps of slew at the root buffer. A clock port whose
+# root lies over 80 um away gets a BUFx16f beside the port and BUFx16f repeaters at most 80 um apart along an
+# L-shaped route to each far root.
+proc place_repeater {cell name pins x y} {
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name \
+    -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+  foreach candidate [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  error "no driver after inserting $name"
+}
+
+proc repeat_clock_port {block port cell} {
+  set pitch [ord::microns_to_dbu 80.0]
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  # A point just inside the die from the port
+  set port_x [expr {min(max([$box xMin], [$die xMin] + [ord::microns_to_dbu 2.0]), [$die xMax] - [ord::microns_to_dbu 2.0])}]
+  set port_y [expr {min(max([$box yMin], [$die yMin] + [ord::microns_to_dbu 2.0]), [$die yMax] - [ord::microns_to_dbu 2.0])}]
+  set loads {}
+  set far 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set x [[[$iterm getInst] getBBox] xMin]
+    set y [[[$iterm getInst] getBBox] yMin]
+    if {abs($x - $port_x) + abs($y - $port_y) > $pitch} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    return 0
+  }
+  set pins {}
+  foreach iterm $loads {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  place_repeater $cell clkbuf_port_$port $pins $port_x $port_y
+  set repeaters 1
+  foreach iterm $loads pin $pins {
+    set to_x [[[$iterm getInst] getBBox] xMin]
+    set to_y [[[$iterm getInst] getBBox] yMin]
+    set dx [expr {abs($to_x - $port_x)}]
+    set length [expr {$dx + abs($to_y - $port_y)}]
+    set count [expr {int(ceil(double($length) / $pitch)) - 1}]
+    set load_pins [list $pin]
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set along [expr {double($length) * $step / ($count + 1)}]
+      if {$along <= $dx} {
+        set x [expr {$port_x + ($to_x > $port_x ? 1 : -1) * $along}]
+        set y $port_y
+      } else {
+        set x $to_x
+        set y [expr {$port_y + ($to_y > $port_y ? 1 : -1) * ($along - $dx)}]
+      }
+      set repeater [place_repeater $cell clkbuf_port_$port $load_pins $x $y]
+      set load_pins [get_pins [$repeater getName]/A]
+      incr repeaters
+    }
+  }
+  return $repeaters
+}
+foreach port {clk pclk} {
+  puts "Clock port $port: [repeat_clock_port $block $port BUFx16f_ASAP7_75t_L] repeaters"
+}
+
+# WIDE AND DISTANT LEAF GROUPS
+# The tree builder clusters the registers of a gated subtree among themselves and places its buffers on the
+# subtree's branch points. A gather capture word, whose 64 registers stand along 100 um of the band above the
+# partitions, got a leaf buffer 88 um west of its 8 registers: 86 ps of clock slew at TT on trial run S4,
+# against 60. A leaf buffer whose registers span over 45 um is split: its registers are taken in runs of at
+# most 30 um along x, the run nearest the leaf stays, and each other run gets a copy of the leaf buffer at its
+# middle, fed from the leaf's own input net, so that every register keeps its depth in the tree. A leaf buffer
+# over 20 um from the middle of its registers moves there, with the tree builder's dummy loads beside it.
+proc split_wide_leaves {block} {
+  set span_limit [ord::microns_to_dbu 45.0]
+  set run_limit [ord::microns_to_dbu 30.0]
+  set move_limit [ord::microns_to_dbu 20.0]
+  set copies 0
+  set moves 0
+  foreach net [$block getNets] {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$iterm isInputSignal] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]
+                && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lappend xs [lindex $sink 0]
+      lappend ys [lindex $sink 1]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]}]
+    lassign [$driver getLocation] driver_x driver_y
+    set middle_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    set offset [expr {abs($middle_x - $driver_x) + abs($middle_y - $driver_y)}]
+    if {$span <= $span_limit && $offset <= $move_limit} {
+      continue
+    }
+    set runs {}
+    set run {}
+    foreach sink [lsort -integer -index 0 $sinks] {
+      if {[llength $run] && [lindex $sink 0] - [lindex [lindex $run 0] 0] > $run_limit} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $sink
+    }
+    lappend runs $run
+    set nearest 0
+    set best 1e18
+    set index 0
+    foreach run $runs {
+      foreach sink $run {
+        set distance [expr {abs([lindex $sink 0] - $driver_x) + abs([lindex $sink 1] - $driver_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      incr index
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set index 0
+    foreach run $runs {
+      if {$index != $nearest} {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $run {
+          incr sum_x [lindex $sink 0]
+          incr sum_y [lindex $sink 1]
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$copies]
+        set copy_net [odb::dbNet_create $block clknet_split_$copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $run {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+        $copy setPlacementStatus PLACED
+        incr copies
+      } else {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $run {
+          incr sum_x [lindex $sink 0]
+          incr sum_y [lindex $sink 1]
+        }
+        set run_x [expr {$sum_x / [llength $run]}]
+        set run_y [expr {$sum_y / [llength $run]}]
+        if {abs($run_x - $driver_x) + abs($run_y - $driver_y) > $move_limit} {
+          # The dummy loads on the leaf net keep their place beside the buffer
+          foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match clkload* [$load getName]]} {
+              lassign [$load getLocation] x y
+              $load setLocation [expr {$x - $driver_x + $run_x}] [expr {$y - $driver_y + $run_y}]
+            }
+          }
+          $driver setLocation $run_x $run_y
+          incr moves
+        }
+      }
+      incr index
+    }
+    puts [format "Leaf %s: registers over %.1f um and %.1f um from the buffer, %d runs" [$net getName] \
+      [ord::dbu_to_microns $span] [ord::dbu_to_microns $offset] [llength $runs]]
+  }
+  puts "$copies leaf buffer copies, $moves leaf buffers moved to their registers"
+}
+split_wide_leaves $block
+
 # CLOCK GATES BESIDE THEIR TREES
 # The tree builder roots each gated subtree in a buffer near the gated registers but leaves the gate where the
 # placer put it, by its enable logic. Across the top's sparse rows an ICGx1 then drove up to 20 fF of wire:
@@ -381,6 +576,22 @@ detailed_placement
 check_placement -verbose
 
 save_checkpoint 6_cts_tree
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant: at the top a single TIELO held 36 unused write-data bits of
+# the two table SRAMs over the strip, 520 ps of slew at the pins on trial run S4. Each load gets its own tie
+# cell beside it.
+set tie_masters {}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    lappend tie_masters [[$inst getMaster] getName]
+  }
+}
+foreach master [lsort -unique $tie_masters] {
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  repair_tie_fanout -separation 1.0 [get_full_name [lindex [get_lib_cells */$master] 0]]/$port
+}
+detailed_placement
 
 # TIMING REPAIR ON THE BUILT TREE
 # The port budgets follow the registers' mean arrival, which the root delays moved: the constraints are read

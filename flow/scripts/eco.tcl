@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 set ::clock_tree_built 1
 load_corners final
 set block [ord::get_db_block]
@@ -109,6 +110,68 @@ foreach bterm [$block getBTerms] {
 }
 puts "$scan_holds scan hold buffers"
 
+# The chain stands at the first flop, which at the top lies up to 350 um from its port's buffer on the west
+# edge: the top's trial run S4 read 532 ps of slew at the first hold buffer's input. A long input wire gets
+# LVT BUFx4 repeaters at most 80 um apart along its L-shaped route, from the load back to the driver.
+proc repeat_long_wire {load_pin} {
+  set pitch [ord::microns_to_dbu 80.0]
+  set iterm [sta::sta_to_db_pin $load_pin]
+  set driver ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  set from_x [[$driver getBBox] xMin]
+  set from_y [[$driver getBBox] yMin]
+  set to_x [[[$iterm getInst] getBBox] xMin]
+  set to_y [[[$iterm getInst] getBBox] yMin]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil(double($length) / $pitch)) - 1}]
+  set pins [list $load_pin]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    # Distance along the route from the driver: first along x, then along y
+    set along [expr {double($length) * $step / ($count + 1)}]
+    set dx [expr {abs($to_x - $from_x)}]
+    if {$along <= $dx} {
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $dx)}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name scan_repeat \
+      -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+    foreach candidate [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set pins [get_pins [[$candidate getInst] getName]/A]
+      }
+    }
+  }
+  return [expr {max($count, 0)}]
+}
+set scan_repeaters 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach input [[$bterm getNet] getITerms] {
+    set output [[$input getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        incr scan_repeaters [repeat_long_wire [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+      }
+    }
+  }
+}
+puts "$scan_repeaters scan input repeaters"
+
 # SCAN ENABLE HOLD
 # The flow cuts scan_en as a false path, so no stage repairs its hold, and sign-off found eight scan-enable
 # pins of late-clocked flops short of hold in shift mode by up to 14.4 ps at SS. Here the port is timed as in
@@ -157,20 +220,93 @@ foreach entry $kept {
   lassign $entry inst status
   $inst setPlacementStatus $status
 }
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+set rerouted [destroy_wires_near $block $changed 0.1]
+puts "ECO: [llength $changed] new cells, wires of $rerouted nets at or beside them destroyed"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
+
+# SUPPLY VIAS ON THE SRAM PINS
+# The grid generator fills each SRAM's 96 nm M4 supply pin with its vias' M4 pads. The deck forbids a
+# horizontal M4 shape whose height is an even multiple of the 24 nm minimum (M4.W.3): the top's trial run
+# S4 found 5,177 such markers on the partitions' SRAMs. Each such via gives way to a copy whose M4 pad is
+# 72 nm high, three times the minimum and still inside the pin, with its cuts in one row at the pad's
+# middle. The supply net keeps every connection; no signal wire is touched.
+proc fix_supply_vias {block} {
+  set unit [ord::microns_to_dbu 0.024]
+  set half [expr {3 * $unit / 2}]
+  set twins [dict create]
+  set replaced 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
+          continue
+        }
+        set name [$via getName]
+        if {![dict exists $twins $name]} {
+          set twin ""
+          set pad ""
+          foreach shape [$via getBoxes] {
+            if {[[$shape getTechLayer] getName] eq "M4"} {
+              set pad $shape
+            }
+          }
+          if {$pad ne "" && ([$pad yMax] - [$pad yMin]) % (2 * $unit) == 0} {
+            set twin [odb::dbVia_create $block ${name}_w3]
+            set cut_height 0
+            set cut_layer ""
+            set cut_xs {}
+            foreach shape [$via getBoxes] {
+              set layer [$shape getTechLayer]
+              switch [$layer getName] {
+                M4 {
+                  odb::dbBox_create $twin $layer [$shape xMin] -$half [$shape xMax] $half
+                }
+                V4 {
+                  set cut_layer $layer
+                  set cut_height [expr {[$shape yMax] - [$shape yMin]}]
+                  lappend cut_xs [list [$shape xMin] [$shape xMax]]
+                }
+                default {
+                  odb::dbBox_create $twin $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                }
+              }
+            }
+            foreach span [lsort -unique $cut_xs] {
+              lassign $span x0 x1
+              odb::dbBox_create $twin $cut_layer $x0 [expr {-$cut_height / 2}] $x1 [expr {$cut_height / 2}]
+            }
+          }
+          dict set twins $name $twin
+        }
+        set twin [dict get $twins $name]
+        if {$twin eq ""} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $twin $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr replaced
+      }
+    }
+  }
+  set kinds 0
+  dict for {name twin} $twins {
+    if {$twin ne ""} {
+      incr kinds
+    }
+  }
+  puts "$kinds supply via kinds with even M4 pads, $replaced vias replaced"
+  return $replaced
+}
+set supply_vias [fix_supply_vias $block]
 
 # ECO DATABASE, DEF AND NETLIST
 write_db $out/eco.odb.part
@@ -195,6 +331,8 @@ set summary [open ${prefix}_summary.txt a]
 puts $summary "slvt_swaps     [llength $swapped]"
 puts $summary "scan_holds     $scan_holds"
 puts $summary "enable_holds   $enable_holds"
+puts $summary "supply_vias    $supply_vias"
+puts $summary "scan_repeaters $scan_repeaters"
 set violations 0
 set report [open ${prefix}_drc.rpt]
 foreach line [split [read $report] "\n"] {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 set ::clock_tree_built 1
 load_corners 7_route
 set block [ord::get_db_block]
@@ -121,17 +122,8 @@ foreach entry $kept {
   lassign $entry inst status
   $inst setPlacementStatus $status
 }
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-puts "Repair: [llength $changed] new or resized cells, wires of $rerouted net pins destroyed"
+set rerouted [destroy_wires_near $block $changed 0.1]
+puts "Repair: [llength $changed] new or resized cells, wires of $rerouted nets at or beside them destroyed"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
