@@ -76,3 +76,8 @@ and one on ``pclk`` on ``scan_in[36:32]``). ``SDFH`` has only an inverted
 output, so a chain may invert its data; the chain lengths and inversions are
 in the flow's scan report. During shift ``test_mode`` is 1 and ``scan_en`` is
 1; clock gates are forced open by ``scan_en``.
+
+``clk`` and ``pclk`` may come from separate tester sources. ``scan_en`` is
+timed against ``clk`` (input budget 3 ns at the 10 ns shift period) and, into
+the ``pclk`` flops, held to one shift period: the test procedure changes it
+only between shift and capture bursts, with both clocks stopped.
