@@ -125,7 +125,7 @@ foreach entry $kept {
 set rerouted [destroy_wires_near $block $changed 0.1]
 puts "Repair: [llength $changed] new or resized cells, wires of $rerouted nets at or beside them destroyed"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+detailed_route_retrying $block -output_drc ${prefix}_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -48,3 +48,30 @@ proc destroy_wires_near {block changed margin_um} {
   }
   return $destroyed
 }
+
+# Detailed route of a repaired database. When the router finds no access point for a pin (DRT-1231), the wires of
+# every net of the cells within 2 um of that pin's cell are destroyed, and the router runs again, at most three
+# more times. On the partition's finish stage of P8d the two pins that it named (scan-enable pins of flops that
+# the repair had not touched) stood on nets that had been rerouted, beside other nets' standing wires.
+proc detailed_route_retrying {block args} {
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return $attempt
+    }
+    set blocked {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL"} {
+        lappend blocked $inst
+      }
+    }
+    if {$attempt >= 3 || ![llength $blocked]} {
+      error "detailed route failed after $attempt retries: $message"
+    }
+    set destroyed [destroy_wires_near $block $blocked 2.0]
+    puts "Router found no access point on [llength $blocked] pins; wires of $destroyed nets beside them destroyed, routing again"
+  }
+}
