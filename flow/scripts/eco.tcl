@@ -223,7 +223,27 @@ foreach entry $kept {
 set rerouted [destroy_wires_near $block $changed 0.1]
 puts "ECO: [llength $changed] new cells, wires of $rerouted nets at or beside them destroyed"
 global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-detailed_route_retrying $block -output_drc ${prefix}_drc.rpt -verbose 1
+# The partition's finish stage of P8d met DRT-1231 (no access point for a pin) three times in the router's
+# incremental run, each time at a pin of a net that no repair had touched, and went on only after retries that
+# carried the failed runs' wires along. Here a failed incremental run is followed by a full one: every signal
+# wire is destroyed, the global route's guides stay, and the router runs again from its first pass.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231} "$message $output"]} {
+    error $message
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "Incremental route stopped on DRT-1231; wires of all $destroyed signal nets destroyed, routing in full"
+  detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 24 -verbose 1
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
