@@ -49,29 +49,56 @@ proc destroy_wires_near {block changed margin_um} {
   return $destroyed
 }
 
-# Detailed route of a repaired database. When the router finds no access point for a pin (DRT-1231), the wires of
-# every net of the cells within 2 um of that pin's cell are destroyed, and the router runs again, at most three
-# more times. On the partition's finish stage of P8d the two pins that it named (scan-enable pins of flops that
-# the repair had not touched) stood on nets that had been rerouted, beside other nets' standing wires.
-proc detailed_route_retrying {block args} {
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return $attempt
-    }
-    set blocked {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst ne "NULL"} {
-        lappend blocked $inst
-      }
-    }
-    if {$attempt >= 3 || ![llength $blocked]} {
-      error "detailed route failed after $attempt retries: $message"
-    }
-    set destroyed [destroy_wires_near $block $blocked 2.0]
-    puts "Router found no access point on [llength $blocked] pins; wires of $destroyed nets beside them destroyed, routing again"
+
+# Detailed route of a repaired database. The router's incremental run stopped on DRT-1231 (no access point for
+# a pin) in the partition's finish stage of P8d, each time at a pin of a net that no repair had touched, and
+# retries in the same session beside the named pins met new such pins while carrying the failed runs' wires
+# along. A failed incremental run is therefore followed by a full one in a fresh session: every signal wire is
+# destroyed, the global route's guides stay, the database is written as the checkpoint UNROUTED, and the
+# stage's script runs again in a new process with ROUTE_RESUME set, reads that checkpoint and routes it from
+# the first pass. The values in KEEP (a dict of names and values) are written beside it for that process.
+proc resuming_route {} {
+  return [info exists ::env(ROUTE_RESUME)]
+}
+
+proc route_or_restart {block drc_report unrouted script keep} {
+  if {[resuming_route]} {
+    detailed_route -output_drc $drc_report -droute_end_iter 24 -verbose 1
+    return
   }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {DRT-1231} "$message $output"]} {
+    error $message
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  write_db $::env(OUT)/$unrouted.odb
+  set saved [open $::env(OUT)/$unrouted.tcl w]
+  dict for {name value} $keep {
+    puts $saved [list set ::$name $value]
+  }
+  close $saved
+  puts "Incremental route stopped on DRT-1231; wires of all $destroyed signal nets destroyed, routing in full in a new session"
+  exec env ROUTE_RESUME=1 openroad -exit -no_splash -threads $::env(THREADS) $script >@ stdout 2>@ stderr
+  exit 0
+}
+
+# The checkpoint that a stage starts from: its usual input, or the unrouted copy of a restarted route, whose
+# kept values are read back
+proc stage_input {stage unrouted} {
+  if {![resuming_route]} {
+    return $stage
+  }
+  uplevel #0 [list source $::env(OUT)/$unrouted.tcl]
+  return $unrouted
 }
