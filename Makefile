@@ -155,7 +155,7 @@ $(OUT)/final.odb: $(OUT)/final.sig
 # ECO
 # The last setup misses of the routed database, mended by threshold-voltage swaps that need no routing
 $(OUT)/eco.sig: $(OUT)/final.odb FORCE
-	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(CORNER_INPUTS) $(OUT)/final.spef $<
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $(SCRIPTS)/eco.tcl $(CORNER_INPUTS) $(OUT)/final.spef $<
 
 $(OUT)/eco.odb: $(OUT)/eco.sig
 	$(call run_stage,9_eco,$(FINISH_SETTINGS),$(BLOCK_ENV) openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/eco.tcl)

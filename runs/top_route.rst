@@ -331,3 +331,59 @@ exceptions and goals.
 
 T10's GDS with the four partitions' layouts merged, drawn by
 ``flow/scripts/picture.py``; the power mesh on M7 to M9 covers most of it.
+
+After S4: causes and fixes (trials shiftA, shiftB, T11)
+-------------------------------------------------------
+
+Each open item of S4 was traced on T10's databases and GDS before the top's
+next run.
+
+* **Shift-mode setup from scan_en.** The crossing bound now applies between
+  the two domains' registers (``all_registers -clock``), and ``scan_en`` is
+  an input on ``clk`` alone, held to one shift period into the ``pclk``
+  flops with its hold check kept (doc/integration.rst, Test). On T10's
+  layout, ``--only slack,constrained,sdc,exceptions`` (trial shiftA) and
+  ``--only crossings,constrained,sdc,exceptions`` (trial shiftB) passed every
+  item: slack 36 of 36, crossings 12 of 12 (52fd637).
+* **Data slew at the table SRAMs.** Synthesis maps each constant to one tie
+  cell; one ``TIELOx1`` held the 36 unused write-data bits of both tables
+  across the strip (``wd_in[127:110]``, 520 ps at SS). The top's tree stage
+  now runs ``repair_tie_fanout`` once the tree stands, so each load gets a tie
+  cell beside it (T11: 36 tie cells where T10 had one).
+* **Data slew at a scan hold buffer.** ``scan_in[34]``'s port buffer stands
+  on the west edge (x = 1.6 um) and its chain's first flop at x = 347 um; the
+  ECO stage's hold chain went next to the flop and left 345 um of wire on the
+  port buffer (532 ps). The ECO stage now puts LVT ``BUFx4`` repeaters at
+  most 80 um apart on any scan input wire over 80 um long (read on T10's ECO
+  database: 12 repeaters for the three worst inputs).
+* **APB clock root.** ``pclk`` enters at (0, 189.7) and the tree builder put
+  its root buffer at x = 309 um: 433 ps of slew at the root's input on S4's
+  list. The tree stage now puts a ``BUFx16f`` beside a clock port whose root
+  is over 80 um away, and ``BUFx16f`` repeaters at most 80 um apart on the
+  way (T11: 6 for ``pclk``, none for ``clk``).
+* **Clock-pin slew at TT.** The leaf buffer ``clkbuf_3_3_0`` of gather
+  capture word 0 stood at x = 216.6 um, 88 um west of its eight registers
+  (x 296.7 to 304.6), with the tree builder's dummy load beside it: the
+  builder places a gated subtree's buffers on its branch points. The tree
+  stage now moves a leaf buffer over 20 um from the middle of its registers
+  there (with its dummy loads), and splits a leaf whose registers span over
+  45 um into runs of at most 30 um, each run's copy fed from the leaf's own
+  input net so that every register keeps its depth. T11 moved 15 leaf
+  buffers and made 6 copies; the capture registers left the list of the
+  worst clock pins, and the worst at SS after the tree is 92.5 ps on a
+  ``pclk`` leaf (T10: 93.2 ps, and that leaf passed S4's TT limit).
+* **M4.W.3.** The markers are not near one place: ``drc/violations.txt``
+  holds them across all four partitions. Each is the end edge, 96 nm long,
+  of a via's M4 pad on an SRAM supply pin: the partition's grid connects
+  its M5 straps to the SRAMs' 96 nm M4 pins, and the grid generator sizes
+  the pad to the pin, 4 times the 24 nm minimum, an even multiple that the
+  deck's rule forbids. The partition's own run S3 passed drc because sign-off
+  samples a die of this size in windows and none fell on such a via. The
+  ECO stage now replaces every supply via with an even-multiple M4 pad by a
+  copy with a 72 nm pad and one row of cuts, inside the pin (5,162 vias in
+  the partition, both kinds that the grid made).
+
+T11 is the top's tree stage of 709d1b9 run on T10's placement at 4 threads in
+a scratch folder (``6_cts`` only): setup +20.1 ps, hold +12.0 ps at SS and
++7.0 ps at FF, 39,716 cells, hold buffers 6.38% of the cell area (T10:
++21.7, +12.2, +7.0 ps, 6.44%).

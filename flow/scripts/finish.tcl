@@ -107,6 +107,143 @@ if {![resuming_route]} {
   repair_design
   repair_timing -hold -hold_margin 10
 
+  # NAMES
+  # The scan stitch named its port buffers after the port bit ("port_buffer_scan_in[2]4628"). Their pins were
+  # then missing from the extracted parasitics as read back, so the buffers are renamed without brackets.
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match {port_buffer_*\[*} $name]} {
+      $inst rename [regsub -all {\[([0-9]+)\]} $name {_\1_}]
+      incr renamed
+    }
+  }
+  puts "$renamed port buffers renamed"
+
+  # SCAN INPUT HOLD
+  # The flow holds the scan inputs in functional mode, so their paths to the first flop of each chain are timed
+  # in shift mode only, at sign-off. Those flops are clocked about 35 ps after the mean arrival that the input
+  # budget refers to, and the panel's first sign-off run found 16 of them short of hold by up to 49 ps at SS and
+  # 35 ps at FF. Each scan input's loads get a chain of five LVT BUFx2, about 17 ps each at SS and 10 ps at FF.
+  set scan_holds 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach input [[$bterm getNet] getITerms] {
+      set output [[$input getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      for {set stage 0} {$stage < 5} {incr stage} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name scan_hold
+        incr scan_holds
+      }
+    }
+  }
+  puts "$scan_holds scan hold buffers"
+
+  # The chain stands at the first flop, which at the top lies up to 350 um from its port's buffer on the west
+  # edge: the top's trial run S4 read 532 ps of slew at the first hold buffer's input. A long input wire gets
+  # LVT BUFx4 repeaters at most 80 um apart along its L-shaped route, from the load back to the driver.
+  proc repeat_long_wire {load_pin} {
+    set pitch [ord::microns_to_dbu 80.0]
+    set iterm [sta::sta_to_db_pin $load_pin]
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set from_x [[$driver getBBox] xMin]
+    set from_y [[$driver getBBox] yMin]
+    set to_x [[[$iterm getInst] getBBox] xMin]
+    set to_y [[[$iterm getInst] getBBox] yMin]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {int(ceil(double($length) / $pitch)) - 1}]
+    set pins [list $load_pin]
+    for {set step $count} {$step >= 1} {incr step -1} {
+      # Distance along the route from the driver: first along x, then along y
+      set along [expr {double($length) * $step / ($count + 1)}]
+      set dx [expr {abs($to_x - $from_x)}]
+      if {$along <= $dx} {
+        set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
+        set y $from_y
+      } else {
+        set x $to_x
+        set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $dx)}]
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name scan_repeat \
+        -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+      foreach candidate [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set pins [get_pins [[$candidate getInst] getName]/A]
+        }
+      }
+    }
+    return [expr {max($count, 0)}]
+  }
+  set scan_repeaters 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach input [[$bterm getNet] getITerms] {
+      set output [[$input getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr scan_repeaters [repeat_long_wire [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+        }
+      }
+    }
+  }
+  puts "$scan_repeaters scan input repeaters"
+
+  # SCAN ENABLE HOLD
+  # The flow cuts scan_en as a false path, so no stage repairs its hold, and sign-off found eight scan-enable
+  # pins of late-clocked flops short of hold in shift mode by up to 14.4 ps at SS. Here the port is timed as in
+  # shift mode, from the mean register arrival with no delay, and each pin within 10 ps of a hold miss at SS or
+  # FF gets one LVT BUFx2 in front of it a round, until none is left.
+  unset_path_exceptions -from [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set enable_holds 0
+  for {set round 0} {$round < 4} {incr round} {
+    set short [dict create]
+    foreach scene {ss ff} {
+      foreach path [find_timing_paths -from [get_ports scan_en] -scenes $scene -path_delay min \
+                      -group_path_count 10000 -endpoint_path_count 1 -slack_max 10.0] {
+        set pin [get_property $path endpoint]
+        dict set short [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] 1
+      }
+    }
+    if {![dict size $short]} {
+      break
+    }
+    set pin_count 0
+    dict for {net pins} $short {
+      incr pin_count [dict size $pins]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [dict keys $pins]] \
+        -buffer_name scan_enable_hold
+      incr enable_holds
+    }
+    puts [format "Scan enable round %d: %d pins short of the margin, %d buffers in all" $round \
+      $pin_count $enable_holds]
+  }
+  # The scan enable goes back to the flow's false path for the rest of the stage
+  set_false_path -from [get_ports scan_en]
+
   set changed {}
   set kept {}
   foreach inst [$block getInsts] {
@@ -127,7 +264,8 @@ if {![resuming_route]} {
   puts "Repair: [llength $changed] new or resized cells, wires of $rerouted nets at or beside them destroyed"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 }
-route_or_restart $block ${prefix}_drc.rpt final_unrouted [info script] {}
+route_or_restart $block ${prefix}_drc.rpt final_unrouted [info script] \
+  [dict create scan_holds $scan_holds enable_holds $enable_holds scan_repeaters $scan_repeaters]
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
@@ -170,6 +308,9 @@ if {[catch {
   }
   close $report
   set summary [open ${prefix}_summary.txt a]
+  puts $summary "scan_holds     $scan_holds"
+  puts $summary "enable_holds   $enable_holds"
+  puts $summary "scan_repeaters $scan_repeaters"
   puts $summary "router_drc     $violations"
   close $summary
 } message]} {
