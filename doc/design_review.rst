@@ -197,3 +197,18 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - minor
      - The ECO stage's threshold-voltage swaps mended it (8 cells, +33.5 ps); a register stage nearer each partition would give margin
      - trial T10 (runs/top_route.rst)
+   * - R37
+     - The router's incremental run on a repaired database stopped on DRT-1231 (a pin with no access point inside its routing window) at scan-enable pins of flops that no repair had touched, in the partition's finish stage of P8d; retries beside the named pins met new such pins
+     - moderate
+     - A failed incremental route is followed by a full one from the global route's guides, in a new session (ac6e03f); the ECO stage's scan hold buffers moved into the finish stage so that one route serves both (d9bd35e). The full route costs about an hour at the partition
+     - the partition's finish stage of P8d (runs/panel_route.rst)
+   * - R38
+     - The partition's supply vias onto the SRAMs' 96 nm M4 pins had 96 nm M4 pads, an even multiple of the width that the deck forbids (M4.W.3); the partition's own sign-off run samples windows of the die and passed, and the top's run found 5,177 markers over all four partitions
+     - moderate
+     - The ECO stage copies each such via with a 72 nm pad and one row of cuts (709d1b9); at the partition's next run from its floorplan the grid stage is the place for it
+     - the top's trial sign-off run S4 (runs/top_route.rst)
+   * - R39
+     - The APB clock's root stood 309 um from its port, a gather capture word's leaf buffer 88 um from its registers, one tie cell held 36 SRAM pins, and a scan input's hold chain left 345 um of wire on its port buffer: slew misses at S4
+     - moderate
+     - Clock port repeaters, leaf moves and splits and one tie cell for each load in the top's tree stage, repeaters on long scan input wires in the finish stage (709d1b9, d9bd35e); tried on the tree stage alone (T11)
+     - the top's sign-off run on the frozen partition's views

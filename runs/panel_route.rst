@@ -202,5 +202,47 @@ round of repair +32.3 ps and -12.2 ps, inside the stage's guard of -15 ps::
   and the finish stage moves the cell of such a leftover's signal net that
   stands nearest the violation four sites east, so that legalization and
   the finish stage's router settle it. Read on P8c's last report, the step
-  picks ``u_ingress.g_entry[3].entry_n[65]``. P8d, the same run with these two
-  changes, was routing when this was written.
+  picks ``u_ingress.g_entry[3].entry_n[65]``.
+
+P8d: the router's pass limit, and DRT-1231 in the finish stage
+--------------------------------------------------------------
+
+P8d reran the route stage at 10 threads with the pass limit. The router ended
+its 24th pass on the same single short as P8c, and the stage's summary read
+setup +31.7 ps, hold +10.7 ps at SS and -1.0 ps at FF, 49,775 cells, 5.69% of
+the cell area in hold buffers and 4.4% SLVT.
+
+The finish stage moved ``u_ingress.g_entry[3].entry_n[65]`` four sites east,
+repaired 43 slew violations (36 buffers, 17 resized cells) and 377 hold
+endpoints (375 buffers), and destroyed the wires of the nets of the 429
+new or resized cells. The router's incremental run then stopped in its first
+pass::
+
+    [ERROR DRT-1231] Pin u_beam_energy.g_port\[3\].g_chain\[1\].chain\[203\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_despread.g_group\[0\].odd_chain\[89\]$_DFF_P_/SE does not have access point
+    Error: finish.tcl, 136 DRT-1231
+
+Neither flop had moved, and their scan-enable nets (``net729``, ``net1214``)
+still had their wires: the router raises this error when none of a pin's
+access points lies inside the routing window that holds the pin, which its
+incremental run met here on nets that no repair had touched. Destroying the
+wires of every net beside the changed cells (3,267 nets), and then beside
+each named pin's cell, gave new such pins in later attempts
+(``u_beam_filter.stage2_decoded[15]``, then
+``u_spatial_dft.g_acc_lane[1].g_acc_k0[2].odd_real[11]``), and each retry in
+the same session carried the failed attempt's wires along (23,268 violations
+after the first pass, against 11,618 in the route stage). That run was
+stopped.
+
+The finish stage now follows a failed incremental route with a full one:
+every signal wire is destroyed, the global route's guides stay, and the
+stage's script runs again in a new process on that unrouted checkpoint. The
+ECO stage's scan input hold chains, their repeaters and the scan-enable hold
+buffers moved into the finish stage's repair, so that one route serves both;
+the ECO stage keeps the SLVT swaps and the supply via copies, which need no
+routing. The rerun of the finish stage put in 40 scan hold buffers, one scan
+input repeater and 9 scan-enable hold buffers beside the repair (487 new or
+resized cells), met DRT-1231 on the same two pins, and went on to the full
+route::
+
+    Incremental route stopped on DRT-1231; wires of all 44215 signal nets destroyed, routing in full in a new session
