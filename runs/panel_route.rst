@@ -246,3 +246,32 @@ resized cells), met DRT-1231 on the same two pins, and went on to the full
 route::
 
     Incremental route stopped on DRT-1231; wires of all 44215 signal nets destroyed, routing in full in a new session
+
+The full route took 24 passes in 2 h 35 min at 10 threads and did not
+converge: 18,774 violations after its first pass, 4,937, 4,067, 1,410,
+1,111, 894, 849, 846, 773, 757, 513, 423, 361, 314, 311, 310, 247, then 1,721
+in the 18th (the router's rip-up pass) and 378, 220, 167, 144, 140 and 139,
+and 119 in the report. The route stage had reached one violation in 17 passes
+of the same router. 112 of the 119 lie in one 20 um square, x 120 to 140 um
+and y 100 to 120 um, by the ingress entry registers at the north edge, where
+the leftover short of P8c and P8d stood too: that 10 um bin holds cells at 88%
+of its area, 277 of them hold, slew and scan repair buffers of the route and
+finish stages (the panel's densest bin; read on the unrouted checkpoint). The
+finish stage's own hold repair put 375 buffers in, against a margin of 10 ps
+(377 endpoints, all but a few with positive slack below the margin; the
+routed database's worst hold was +10.7 ps at SS and -1.0 ps at FF before it).
+
+The kinds of the 119: M3 spacing 18, M5 end-of-line keep-out 18, M3 shorts
+15, M4 end-of-line keep-out 12, M2 end-of-line keep-out 9, M5 shorts 6, M3
+end-of-line keep-out 6, V5 cut spacing 5, M6 shorts 3, M4 shorts 3, and 24
+more of other kinds.
+
+The finish summary (P8d): setup +30.7 ps, hold +14.9 ps at SS and +1.5 ps at
+FF, 50,236 cells, 7,988.1 um2 of cells (utilization 0.609), 4.4% SLVT, hold
+buffers 6.00% of the cell area, 40 scan hold buffers, 9 scan-enable hold
+buffers, one scan input repeater.
+
+The finish process waited beside its restarted route with 18 GB of its own;
+it was stopped by hand so that the top's trial T12 could route beside the
+partition, and the restarted process wrote the finish stage's results alone
+(the stage's script does not need its parent once the restart runs).

@@ -163,13 +163,5 @@ source [file join [file dirname [info script]] report_corners.tcl]
 set summary [open ${prefix}_summary.txt a]
 puts $summary "slvt_swaps     [llength $swapped]"
 puts $summary "supply_vias    $supply_vias"
-set violations 0
-set report [open ${prefix}_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $report
-puts $summary "router_drc     $violations"
+# The ECO stage does not route: the router's count stands in the finish stage's summary
 close $summary
