@@ -352,14 +352,14 @@ state the run was made from. A record of each decisive run is beside this file.
      - panel_route.rst
    * - P8d
      - bse_panel
-     - P8c with the router stopped after 24 passes and the finish stage's leftover move; running at landing
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 19b1250
+     - P8c with the router stopped after 24 passes (route stage: 1 violation, the same VDD short); finish stage's incremental route stopped on DRT-1231, its full reroute ended at 119 violations in 24 passes, 112 of them by the ingress entry registers; ECO: no SLVT swap, 5,162 supply via copies; GDS and views
+     - +30.7
+     - 0
+     - SS +14.9, FF +1.5
+     - 0
+     - 119 (router)
+     - 7988
+     - 19b1250 to d9bd35e
      - panel_route.rst
    * - T10
      - bse_top
@@ -382,6 +382,39 @@ state the run was made from. A record of each decisive run is beside this file.
      - 5,177 (M4.W.3)
      - 5202
      - fc34e04, scratch
+     - top_route.rst
+   * - T11
+     - bse_top
+     - tree stage alone on T10's placement: 6 repeaters from the pclk port, 15 leaf buffers moved to their registers and 6 copies, 36 tie cells
+     - +20.1
+     - 0
+     - SS +12.0, FF +7.0
+     - n/a
+     - n/a
+     - 4920
+     - 709d1b9, scratch
+     - top_route.rst
+   * - S5
+     - bse_panel
+     - whole sign-off run on P8d, recorded: SIGNOFF FAIL, 22 passed; routing (113 violations, 27 shorts), drc (16 markers) and lvs (14 shorts), all in the ingress square, listed in signoff/pending; slack and constrained failed only on their two pending rows, now removed
+     - +30.7
+     - 0
+     - FF +1.5 (shift and func)
+     - n/a
+     - 113 (router), 16 (deck)
+     - 7920
+     - d9bd35e
+     - panel_route.rst
+   * - T12
+     - bse_top
+     - trial on P8d's route-stage views (scratch): global route repaired +0.9 ps, hold +10.0 ps; router reached 0 in its 7th pass (59 minutes at 5 threads); see record
+     - -12.1 (route stage)
+     - -0.02
+     - SS +2.5, FF -1.4
+     - 0
+     - 0
+     - 5122
+     - 8f9d807, scratch
      - top_route.rst
 
 Function runs
