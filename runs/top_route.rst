@@ -387,3 +387,33 @@ T11 is the top's tree stage of 709d1b9 run on T10's placement at 4 threads in
 a scratch folder (``6_cts`` only): setup +20.1 ps, hold +12.0 ps at SS and
 +7.0 ps at FF, 39,716 cells, hold buffers 6.38% of the cell area (T10:
 +21.7, +12.2, +7.0 ps, 6.44%).
+
+T12: the top on the frozen partition's route-stage views (trial)
+----------------------------------------------------------------
+
+While the partition's finish stage rerouted, the top ran from its floorplan
+in a second worktree of 8f9d807 at 5 threads, on views written from P8d's
+route-stage database (``7_route.odb`` and its extraction, one session a
+corner, by the flow's ``abstract_routed.tcl``) and that database's GDS. The
+partition's final views differ from these by the finish stage's repair, so
+T12 judges the top's flow, not the top's final figures.
+
+* Tree stage: 6 repeaters from the ``pclk`` port, 14 leaf buffers moved to
+  their registers and 5 copies, 36 tie cells; the top's registers at
+  562.1 ps after 9 root delay buffers, against 553.4 ps for the partitions'
+  registers. After repair: setup +24.5 ps, hold +11.1 ps at SS and +5.7 ps
+  at FF, hold buffers 6.21% of the cell area.
+* Global route: setup -49.6 ps, hold -88.2 ps at SS and -81.4 ps at FF; two
+  rounds of repair left setup +0.9 ps and hold +10.0 ps.
+* Detailed route, 5 threads: 15,874 violations after the first pass, 2,717,
+  2,211, 94, 21, 21, 1 and 0 after the seventh, in 59 minutes. The router
+  peaked at 31.6 GB.
+* Routed: setup -12.1 ps at SS, hold +2.5 ps at SS and -1.4 ps at FF, 41,802
+  cells, 5,122.2 um2, hold buffers 8.39% of the cell area, 4.5% SLVT.
+* Finish: 185 scan hold buffers, 17 scan input repeaters, 4 scan-enable hold
+  buffers (one pin stayed short of the 10 ps margin in each of the four
+  rounds), 648 new or resized cells in all. The incremental route stopped on
+  DRT-1231 at ``u_apb_regs.sent_count[5]``'s scan-enable pin, and the stage
+  went on to its full route in a new session. Its waiting parent (about
+  30 GB) was stopped by hand, as the two would not fit in memory beside the
+  partition's sign-off run.
