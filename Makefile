@@ -147,10 +147,11 @@ $(OUT)/7_route.odb: $(OUT)/7_route.sig
 
 # FINISH
 $(OUT)/final.sig: $(OUT)/7_route.odb FORCE
-	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl $(CORNER_INPUTS) $(OUT)/7_route.spef $<
+	@$(STAMP) $@ $(call settings,$(FINISH_SETTINGS)) -- $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/restartable.sh $(CORNER_INPUTS) $(OUT)/7_route.spef $<
 
 $(OUT)/final.odb: $(OUT)/final.sig
-	$(call run_stage,8_finish,$(FINISH_SETTINGS),$(BLOCK_ENV) openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/finish.tcl)
+	$(call run_stage,8_finish,$(FINISH_SETTINGS),$(BLOCK_ENV) $(SCRIPTS)/restartable.sh openroad -exit -no_splash \
+	  -threads $(THREADS) $(SCRIPTS)/finish.tcl)
 
 # ECO
 # The last setup misses of the routed database, mended by threshold-voltage swaps that need no routing

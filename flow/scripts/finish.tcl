@@ -264,7 +264,7 @@ if {![resuming_route]} {
   puts "Repair: [llength $changed] new or resized cells, wires of $rerouted nets at or beside them destroyed"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 }
-route_or_restart $block ${prefix}_drc.rpt final_unrouted [info script] \
+route_or_restart $block ${prefix}_drc.rpt final_unrouted \
   [dict create scan_holds $scan_holds enable_holds $enable_holds scan_repeaters $scan_repeaters]
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

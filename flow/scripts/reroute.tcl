@@ -55,13 +55,14 @@ proc destroy_wires_near {block changed margin_um} {
 # retries in the same session beside the named pins met new such pins while carrying the failed runs' wires
 # along. A failed incremental run is therefore followed by a full one in a fresh session: every signal wire is
 # destroyed, the global route's guides stay, the database is written as the checkpoint UNROUTED, and the
-# stage's script runs again in a new process with ROUTE_RESUME set, reads that checkpoint and routes it from
-# the first pass. The values in KEEP (a dict of names and values) are written beside it for that process.
+# process ends with status 3; flow/scripts/restartable.sh then runs the stage's script again with ROUTE_RESUME
+# set, which reads that checkpoint and routes it from the first pass. The values in KEEP (a dict of names and
+# values) are written beside it for that process.
 proc resuming_route {} {
   return [info exists ::env(ROUTE_RESUME)]
 }
 
-proc route_or_restart {block drc_report unrouted script keep} {
+proc route_or_restart {block drc_report unrouted keep} {
   if {[resuming_route]} {
     detailed_route -output_drc $drc_report -droute_end_iter 24 -verbose 1
     return
@@ -89,8 +90,9 @@ proc route_or_restart {block drc_report unrouted script keep} {
   }
   close $saved
   puts "Incremental route stopped on DRT-1231; wires of all $destroyed signal nets destroyed, routing in full in a new session"
-  exec env ROUTE_RESUME=1 openroad -exit -no_splash -threads $::env(THREADS) $script >@ stdout 2>@ stderr
-  exit 0
+  # flow/scripts/restartable.sh runs the stage again with ROUTE_RESUME set; this process ends first, so that
+  # its memory (18 GB at the partition, 30 GB at the top) is free for the route
+  exit 3
 }
 
 # The checkpoint that a stage starts from: its usual input, or the unrouted copy of a restarted route, whose
