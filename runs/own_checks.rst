@@ -1,6 +1,41 @@
 Own checks on the ECO databases
 ===============================
 
+P8d: the partition on the frozen RTL
+------------------------------------
+
+``make -k LEVEL=bse_panel STAGE=eco check_reset_unknown_panel check_cells
+check_scan_shift check_clock_tree check_idle_power`` ran on P8d's ECO
+database (``eco.tcl`` and ``finish.tcl`` of d9bd35e) beside the partition's
+sign-off run S5. ``make LEVEL=bse_panel STAGE=eco checks`` had stopped at
+the first check of the netlist reset view, which at ``STAGE=eco`` reads the
+top's ECO netlist, and the top has none yet in this build; that view did not
+run.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, panel     0 unknown control outputs      pass
+utilization (``4_scan``)    0.527 (0.53 +- 0.01)           pass
+SLVT share                  4.63% (at most 32%)            pass
+hold buffers                6.09% of cell area (under 10%) pass
+scan shift                  0 wrong bits, 8 chains         pass
+clock arrivals, SS          10,805 registers, 161.1 to     pass
+                            349.3 ps, mean 314.9 ps
+clock arrivals, FF          101.6 to 211.0 ps, mean        pass
+                            188.4 ps
+idle power                  0.1304: 2.2111 of 16.9560 mW   pass
+                            at SS (at most 0.15)
+=========================== ============================== ==========
+
+The idle power check's own lines::
+
+    POWER bse_panel full cells_mw 16.9560 sequential_mw 7.4837 combinational_mw 6.0415 clock_mw 3.4308 macro_mw 13.8712
+    POWER bse_panel idle cells_mw 2.2111 sequential_mw 0.6755 combinational_mw 0.7542 clock_mw 0.7816 macro_mw 13.8697
+    CHECK bse_panel_idle_power_ratio 0.1304 0.15 PASS
+
+The sections below are the first run of these checks, on R5.
+
 The project's own checks (``scripts/checks.mk``) ran on the panel's ECO
 database, ``build/flow/bse_panel/eco.odb``, as the ECO stage
 (``flow/scripts/eco.tcl`` at 139778d) wrote it from the finish stage's
