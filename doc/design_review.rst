@@ -161,7 +161,7 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - The panel's idle standard-cell power is 17.4% of full load against 15%: the ingress takes antenna data in every symbol, and the estimate memories' read-data registers stay on the free clock
      - moderate
      - The ingress's data, skid, counter and record-field registers are gated while no DMRS symbol or DMRS record is in flight, and each estimate memory's read data behind a gate opened by a read (b4e69d2): the placed panel went from 0.171 to 0.122. The history memory's wrapper stays ungated
-     - the idle-power check on the placed panel, runs P6 and P7 (runs/idle_gating.rst); the routed figure waits for the panel's rerun
+     - the idle-power check on the placed panel, runs P6 and P7 (runs/idle_gating.rst), and on the routed panel of P8d: 0.130 (runs/own_checks.rst)
    * - R30
      - The flow never times the scan ports in shift mode: it holds the scan inputs in functional mode and cuts the scan enable as a false path, so sign-off found hold misses behind them
      - moderate
