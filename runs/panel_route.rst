@@ -275,3 +275,11 @@ The finish process waited beside its restarted route with 18 GB of its own;
 it was stopped by hand so that the top's trial T12 could route beside the
 partition, and the restarted process wrote the finish stage's results alone
 (the stage's script does not need its parent once the restart runs).
+
+.. image:: pictures/bse_panel_p8d_violations.png
+   :width: 700
+
+P8d's finish database drawn by ``scripts/layout_picture.py`` from
+``final.def``, with the 119 violations of ``final_drc.rpt`` in magenta: all
+but seven stand in the square under the north edge at x 131 to 140 um, among
+the ingress entry registers (flops dark blue, SRAMs grey).
