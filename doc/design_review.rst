@@ -200,7 +200,7 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R37
      - The router's incremental run on a repaired database stopped on DRT-1231 (a pin with no access point inside its routing window) at scan-enable pins of flops that no repair had touched, in the partition's finish stage of P8d; retries beside the named pins met new such pins
      - moderate
-     - A failed incremental route is followed by a full one from the global route's guides, in a new session (ac6e03f, 8b90a7e); the ECO stage's scan hold buffers moved into the finish stage so that one route serves both (d9bd35e). P8d's full route took 2 h 35 min and left 119 violations in one square by the ingress entry registers, where 441 hold buffers on the antenna inputs' paths stand among 984 cells; the entry registers' clocks come later than the mean arrival that the input budgets count from. Open: clock them no later than the mean, or spread the chains
+     - A failed incremental route is followed by a full one from the global route's guides, in a new session (ac6e03f, 8b90a7e); the ECO stage's scan hold buffers moved into the finish stage so that one route serves both (d9bd35e). P8d's full route took 2 h 35 min and left 119 violations in one square by the ingress entry registers, where 441 hold buffers stand among 984 cells, 246 of them on paths from the inputs and 167 on paths out of ingress registers; the ingress registers' clocks come later than the mean arrival that the input budgets count from. Open: clock them no later than the mean, or spread the chains
      - the partition's finish stage of P8d (runs/panel_route.rst)
    * - R38
      - The partition's supply vias onto the SRAMs' 96 nm M4 pins had 96 nm M4 pads, an even multiple of the width that the deck forbids (M4.W.3); the partition's own sign-off run samples windows of the die and passed, and the top's run found 5,177 markers over all four partitions

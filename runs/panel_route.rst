@@ -286,9 +286,11 @@ the ingress entry registers (flops dark blue, SRAMs grey).
 
 Read on P8d's finish database, the 14 x 10 um rectangle at x 128 to 142 um
 and y 106 to 116 um holds 984 cells: 441 hold buffers, 94 ingress entry
-registers, 84 input port buffers, and the rest. The hold buffers sit on the
-paths from the north edge's antenna inputs to the entry registers: the input
-budgets' minimum delay is 0 from the mean register arrival, and those
-registers' clocks come later than the mean, so each input bit takes a chain of
-buffers beside its pin. Clocking the entry registers no later than the mean,
-or spreading the chains, is the next run's first change (review R37).
+registers, 84 input port buffers, and the rest. Traced back through their
+chains, 246 of the 441 hold buffers start at an input port or its port
+buffer, 167 at an ingress register (entry, record or written flags) and the
+rest at the pilot and symbol registers. The input budgets' minimum delay is 0
+from the mean register arrival, and the ingress registers' clocks come later
+than the mean, so the input bits take chains of buffers beside their pins.
+Clocking those registers no later than the mean, or spreading the chains, is
+the next run's first change (review R37).
