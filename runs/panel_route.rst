@@ -291,6 +291,8 @@ chains, 246 of the 441 hold buffers start at an input port or its port
 buffer, 167 at an ingress register (entry, record or written flags) and the
 rest at the pilot and symbol registers. The input budgets' minimum delay is 0
 from the mean register arrival, and the ingress registers' clocks come later
-than the mean, so the input bits take chains of buffers beside their pins.
+than the mean (368.5 ps for its 747 registers against 357.5 ps for all
+10,800 at SS, read with ``final.spef``), so the input bits take chains of
+buffers beside their pins, 10 ps of margin and 5 ps of uncertainty on top.
 Clocking those registers no later than the mean, or spreading the chains, is
 the next run's first change (review R37).
