@@ -407,13 +407,13 @@ state the run was made from. A record of each decisive run is beside this file.
      - panel_route.rst
    * - T12
      - bse_top
-     - trial on P8d's route-stage views (scratch): global route repaired +0.9 ps, hold +10.0 ps; router reached 0 in its 7th pass (59 minutes at 5 threads); see record
-     - -12.1 (route stage)
-     - -0.02
-     - SS +2.5, FF -1.4
+     - trial on P8d's route-stage views (scratch): router at 0 in its 7th pass; finish's incremental route stopped on DRT-1231, full route at 0 in 7 passes; ECO 23 SLVT swaps; GDS
+     - +17.2 (ECO)
+     - 0
+     - SS +9.3, FF +5.7
      - 0
      - 0
-     - 5122
+     - 5167
      - 8f9d807, scratch
      - top_route.rst
 

@@ -417,3 +417,18 @@ T12 judges the top's flow, not the top's final figures.
   went on to its full route in a new session. Its waiting parent (about
   30 GB) was stopped by hand, as the two would not fit in memory beside the
   partition's sign-off run.
+* The full route reached zero violations in its sixth pass (16,592 after the
+  first, then 2,764, 2,215, 113, 12, 2, 2, 0), about an hour at 5 threads.
+  Finish summary: setup -24.2 ps at SS (TNS -39.1 ps), hold +9.3 ps at SS and
+  +5.7 ps at FF, 42,381 cells, 5,167.4 um2, hold buffers 8.61% of the cell
+  area, 4.5% SLVT, router 0.
+* ECO (``eco.tcl`` of eda2833, copied into the worktree: the worktree's own
+  copy still counted router violations from a report that the stage no longer
+  writes, and stopped): 23 cells swapped to SLVT on 3 endpoints, setup
+  +17.2 ps; 3,395 supply via copies on the table SRAMs' pins. GDS streamed
+  with the P8d route-stage partition GDS merged (300 MB).
+
+.. image:: pictures/bse_top_t12_route.png
+   :width: 700
+
+T12's GDS with the four partitions merged, drawn by ``flow/scripts/picture.py``.
