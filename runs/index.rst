@@ -407,7 +407,7 @@ state the run was made from. A record of each decisive run is beside this file.
      - panel_route.rst
    * - T12
      - bse_top
-     - trial on P8d's route-stage views (scratch): router at 0 in its 7th pass; finish's incremental route stopped on DRT-1231, full route at 0 in 7 passes; ECO 23 SLVT swaps; GDS
+     - trial on P8d's route-stage views (scratch): router at 0 in its 8th pass; finish's incremental route stopped on DRT-1231, full route at 0 in 8 passes; ECO 23 SLVT swaps; GDS
      - +17.2 (ECO)
      - 0
      - SS +9.3, FF +5.7

@@ -406,7 +406,7 @@ T12 judges the top's flow, not the top's final figures.
 * Global route: setup -49.6 ps, hold -88.2 ps at SS and -81.4 ps at FF; two
   rounds of repair left setup +0.9 ps and hold +10.0 ps.
 * Detailed route, 5 threads: 15,874 violations after the first pass, 2,717,
-  2,211, 94, 21, 21, 1 and 0 after the seventh, in 59 minutes. The router
+  2,211, 94, 21, 21, 1 and 0 after the eighth, in 59 minutes. The router
   peaked at 31.6 GB.
 * Routed: setup -12.1 ps at SS, hold +2.5 ps at SS and -1.4 ps at FF, 41,802
   cells, 5,122.2 um2, hold buffers 8.39% of the cell area, 4.5% SLVT.
@@ -417,7 +417,7 @@ T12 judges the top's flow, not the top's final figures.
   went on to its full route in a new session. Its waiting parent (about
   30 GB) was stopped by hand, as the two would not fit in memory beside the
   partition's sign-off run.
-* The full route reached zero violations in its sixth pass (16,592 after the
+* The full route reached zero violations in its eighth pass (16,592 after the
   first, then 2,764, 2,215, 113, 12, 2, 2, 0), about an hour at 5 threads.
   Finish summary: setup -24.2 ps at SS (TNS -39.1 ps), hold +9.3 ps at SS and
   +5.7 ps at FF, 42,381 cells, 5,167.4 um2, hold buffers 8.61% of the cell
