@@ -432,3 +432,29 @@ T12 judges the top's flow, not the top's final figures.
    :width: 700
 
 T12's GDS with the four partitions merged, drawn by ``flow/scripts/picture.py``.
+
+S6: part of a sign-off run on T12 (trial)
+-----------------------------------------
+
+``signoff run signoff/bse_top.toml --only slack,electrical,clocks,routing,constrained,sdc,exceptions,crossings,placement,macros,grid,structure -j 12``
+in T12's worktree, so the run is no sign-off. At landing these had ended::
+
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  crossings    12 of 12 items passed, 126 s
+    PASS  placement    4 of 4 items passed, 132 s
+    PASS  grid         7 of 7 items passed, 556 s
+    PASS  macros       11 of 11 items passed, 1218 s
+    FAIL  electrical   7 of 13 items passed, 1563 s
+            fail slew/func/SS: 16 pins over; worst _28614_/A1 0.3012 ns (at most 0.16), _28305_/A1 0.3012 ns (at most 0.16)
+    PASS  slack        36 of 36 items passed, 1564 s
+
+Slack passes in both modes at every corner, shift mode included: the shift
+constraints' change holds on the full layout. The table SRAMs' write data,
+the scan hold buffer's input and the ``pclk`` root are no longer on the slew
+list. Of the 16 pins over 160 ps at SS, three are data pins at 301 ps
+(``_28614_/A1``, ``_28305_/A1``, ``_25886_/A``), four are placement buffers
+and partition pins at 199 to 204 ps, and seven are the inputs of gather
+capture leaf buffers and of one split copy (164 to 187 ps): moving those
+leaves to their registers lengthened the wire from the level above, which now
+needs repeating in its turn. Clocks, routing, constrained, sdc and exceptions
+had not ended at landing.
