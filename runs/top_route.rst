@@ -456,5 +456,16 @@ list. Of the 16 pins over 160 ps at SS, three are data pins at 301 ps
 and partition pins at 199 to 204 ps, and seven are the inputs of gather
 capture leaf buffers and of one split copy (164 to 187 ps): moving those
 leaves to their registers lengthened the wire from the level above, which now
-needs repeating in its turn. Clocks, routing, constrained, sdc and exceptions
-had not ended at landing.
+needs repeating in its turn. The rest of the run ended::
+
+    PASS  constrained  19 of 19 items passed, 2177 s
+    FAIL  clocks       14 of 16 items passed, 2177 s
+            fail slew/func/TT: 67.932 ps (at most 60), u_apb_regs.irq_enable[2]$_SDFFE_PN0P_/CLK; 60 of 5944 pins over
+    PASS  exceptions   3 of 3 items passed, 2177 s
+    PASS  sdc          23 of 23 items passed, 2178 s
+    PASS  routing      6 of 6 items passed, 2751 s
+
+The clock-pin slew at TT now fails on 60 APB registers' pins (worst 67.9 ps
+against 60 ps), the ``pclk`` leaves that read 92.5 ps at SS after the tree
+(T11, T12); the gather capture registers of S4 are off the list. The
+routing check passes with no violation, open or short.
