@@ -35,3 +35,15 @@ proc read_built_clock_setup {} {
 proc repair_slew_limit {} {
   set_max_transition 128 [current_design]
 }
+
+# Hold repair with the kit's delay cells. The flow keeps the weak *xp* cells out of repair, which left the
+# resizer BUFx2, about 11 ps at FF: partition run P8d's clock-tree stage put 958 hold buffers into one
+# 25 by 21 um square by the ingress entry registers and their input buffers, most of them in chains of two or
+# three, and the router did not converge there. HB4xp67 gives about 29 ps at FF for 1.4 times BUFx2's area,
+# and the resizer picks it by delay per area once it is allowed. It is allowed for the hold repair only.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}

@@ -215,7 +215,7 @@ estimate_parasitics -placement
 repair_slew_limit
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -605,7 +605,7 @@ puts [format "Before repair: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps
 repair_slew_limit
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -105,7 +105,7 @@ if {![resuming_route]} {
   global_route -start_incremental
   repair_slew_limit
   repair_design
-  repair_timing -hold -hold_margin 10
+  repair_hold 10
 
   # NAMES
   # The scan stitch named its port buffers after the port bit ("port_buffer_scan_in[2]4628"). Their pins were

@@ -23,7 +23,7 @@ global_route -start_incremental
 repair_slew_limit
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -24,7 +24,7 @@ global_route -start_incremental
 repair_slew_limit
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -37,7 +37,7 @@ puts [format "Global route, first repair: setup %.1f ps, hold %.1f ps" [sta::wor
 report_checks -scenes ss -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair2.rpt
 estimate_parasitics -global_routing
