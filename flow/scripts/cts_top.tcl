@@ -353,6 +353,81 @@ foreach tap $sram_taps {
   puts "SRAM clock $name from the net of [$nearest getName] below $gated"
 }
 
+# CLOCK SLEW
+# Trial sign-off run S6 read clock slew over the limits on T12's routed layout in two places: 67.9 ps at TT
+# (against 60) at the clock pins of 60 APB registers, whose pclk leaf buffers read 92.5 ps at SS after the
+# clock-tree stage, and 164 to 187 ps at SS (against 160) at the inputs of gather leaf buffers that had moved
+# up to 88 um to their registers. A leaf buffer whose registers read over 75 ps at SS here, and a tree buffer
+# whose loads read over 120 ps, is upsized a step along the tree's buffers. A tree buffer that is a BUFx16f
+# already gives each load over 50 um away a BUFx16f repeater of its own, halfway; the balancing below then
+# evens out the arrivals that this moves.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set clock_upsized 0
+set clock_repeaters 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set changes 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_slew* [$inst getName]]
+        || ![string match BUF* $master]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set leaf [drives_registers $net]
+    set slew [load_slew $net]
+    if {$slew <= ($leaf ? 75.0 : 120.0)} {
+      continue
+    }
+    set step [lsearch $clock_sizes $master]
+    if {$step >= 0 && $step < [llength $clock_sizes] - 1} {
+      replace_cell [get_cells [$inst getName]] [lindex $clock_sizes [expr {$step + 1}]]
+      incr clock_upsized
+      incr changes
+      continue
+    }
+    if {$leaf} {
+      puts [format "Clock slew %.1f ps below leaf %s (%s) stays" $slew [$inst getName] $master]
+      continue
+    }
+    lassign [center_of $inst] from_x from_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [center_of $iterm] x y
+      if {abs($x - $from_x) + abs($y - $from_y) <= [ord::microns_to_dbu 50.0]} {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+        -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] -buffer_name clkbuf_slew \
+        -location [list [ord::dbu_to_microns [expr {($x + $from_x) / 2}]] \
+                        [ord::dbu_to_microns [expr {($y + $from_y) / 2}]]]
+      incr clock_repeaters
+      incr changes
+    }
+    puts [format "Clock slew %.1f ps below %s (%s): repeaters for its far loads" $slew [$inst getName] $master]
+  }
+  puts [format "Clock slew round %d: %d changes, %d upsized and %d repeaters in all" $round $changes \
+    $clock_upsized $clock_repeaters]
+  if {!$changes} {
+    break
+  }
+}
+
 # CLOCK BALANCING INSIDE THE TOP
 # Early clock-gate and leaf groups get buffers at their clock input, about 20 ps each, until their mean is
 # within 10 ps of the arrival that nine leaf groups in ten reach
@@ -423,8 +498,11 @@ foreach clock {clk pclk} {
       if {$level eq "leaf" && [drives_tree $driver]} {
         set input $pins
       }
+      # A delay in front of a group of register pins drives them all: a BUFx2 before 20 pclk registers read
+      # 92.5 ps of slew at SS, so such a group takes a BUFx6f
+      set delay_cell [expr {[llength $input] > 1 ? "BUFx6f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
       while {[mean_arrival $pins] < $balance_target - 10.0} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input -buffer_name clkdelay_$delay_buffers
+        insert_buffer -buffer_cell $delay_cell -load_pins $input -buffer_name clkdelay_$delay_buffers
         incr delay_buffers
       }
     }
@@ -593,6 +671,58 @@ foreach master [lsort -unique $tie_masters] {
 }
 detailed_placement
 
+# HELD TEST PORT WIRES
+# test_mode stays under case analysis in the flow, so repair leaves its net alone: on T12 its port buffer
+# drove 239 um of wire to three gates in the middle of the strip, 301 ps of slew at sign-off. The loads of a
+# held test port's buffer get LVT BUFx4 repeaters at most 80 um apart along an L-shaped route from the
+# buffer to their middle.
+proc repeat_held_port {block port} {
+  set pitch [ord::microns_to_dbu 80.0]
+  set net [[$block findBTerm $port] getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    return 0
+  }
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [center_of $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  lassign [center_of $buffer] from_x from_y
+  set to_x [expr {$sum_x / [llength $pins]}]
+  set to_y [expr {$sum_y / [llength $pins]}]
+  set dx [expr {abs($to_x - $from_x)}]
+  set length [expr {$dx + abs($to_y - $from_y)}]
+  set count [expr {int(ceil(double($length) / $pitch)) - 1}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set along [expr {double($length) * $step / ($count + 1)}]
+    if {$along <= $dx} {
+      set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $dx)}]
+    }
+    set repeater [place_repeater BUFx4_ASAP7_75t_L test_repeat $pins $x $y]
+    set pins [get_pins [$repeater getName]/A]
+  }
+  return [expr {max($count, 0)}]
+}
+estimate_parasitics -placement
+puts "test_mode: [repeat_held_port $block test_mode] repeaters"
+detailed_placement
+
 # TIMING REPAIR ON THE BUILT TREE
 # The port budgets follow the registers' mean arrival, which the root delays moved: the constraints are read
 # again with the tree's parasitics in place
@@ -603,7 +733,10 @@ estimate_parasitics -placement
 puts [format "Before repair: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [sta::worst_slack -scene ss -max] [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min]]
 repair_slew_limit
-repair_design
+# Repair buffers at most 60 um apart: on T12, BUFx2 buffers that repair put on 70 to 100 um of wire to the
+# partitions' symbol inputs and to an output port read 167 to 204 ps at sign-off, the route having left the
+# estimate's straight line
+repair_design -max_wire_length 60
 repair_timing -setup -repair_tns 100
 repair_hold 10
 detailed_placement

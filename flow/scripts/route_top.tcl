@@ -22,7 +22,7 @@ foreach corner {ss ff} {
 }
 global_route -start_incremental
 repair_slew_limit
-repair_design
+repair_design -max_wire_length 60
 repair_timing -setup -repair_tns 100
 repair_hold 10
 detailed_placement
