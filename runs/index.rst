@@ -416,6 +416,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 5167
      - 8f9d807, scratch
      - top_route.rst
+   * - T13
+     - bse_top
+     - trial: tree and global route stages on T12's placement and views (scratch), router not run
+     - +1.9 (global route)
+     - 0
+     - SS +10.1
+     - n/a
+     - n/a
+     - n/a
+     - 7549b10, scratch
+     - top_route.rst
 
 Function runs
 -------------

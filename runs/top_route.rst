@@ -469,3 +469,44 @@ The clock-pin slew at TT now fails on 60 APB registers' pins (worst 67.9 ps
 against 60 ps), the ``pclk`` leaves that read 92.5 ps at SS after the tree
 (T11, T12); the gather capture registers of S4 are off the list. The
 routing check passes with no violation, open or short.
+
+T13: the tree and global route stages on T12's placement (trial)
+-----------------------------------------------------------------
+
+S6's slew misses, traced on T12's databases:
+
+* The three data pins at 301 ps are the loads of ``test_mode``'s port buffer,
+  239 um of wire away in the middle of the strip. ``test_mode`` stays under
+  case analysis in the flow, so no repair touches its net.
+* The placement buffers and partition pins at 199 to 204 ps sit at the ends of
+  70 to 100 um wires that one BUFx2 of repair drives (``wire16089``,
+  ``wire16090``, ``wire16125``): the estimate's straight line became a
+  longer route.
+* The 60 APB registers' clock pins hang below five balancing delay buffers, a
+  BUFx2 each in front of a group of 20 register pins (92.5 ps at SS).
+* The gather leaf inputs at 164 to 187 ps are the ends of the nets that the
+  leaf moves lengthened.
+
+``cts_top.tcl`` and ``route_top.tcl`` of 7549b10 answer them: clock buffers
+whose loads read over 75 ps at SS (leaves) or 120 ps (trunk) are upsized a
+step, a trunk BUFx16f that still does gets a repeater for each load over
+50 um away, a balancing delay before a group of register pins is a BUFx6f,
+``test_mode``'s loads get BUFx4 repeaters at most 80 um apart, and the
+repairs of the tree and global route stages buffer wires at most 60 um long.
+
+Run on T12's placement and partition views (scratch, 4 threads):
+
+* Tree stage: 3 clock buffers upsized and 6 trunk repeaters (below
+  ``clkbuf_1_0_0_clk_regs``, 163 ps before), 3 ``test_mode`` repeaters, 1,551
+  repair buffers on 1,367 nets. Worst clock-pin slew 41.2 ps at SS, against
+  92.5 ps on T12; setup +9.2 ps, hold +11.5 ps at SS and +8.0 ps at FF,
+  39,721 cells, hold buffers 6.24% of the cell area.
+* Global route stage, stopped before the router: after repair setup +1.9 ps
+  and hold +10.1 ps (T12: +0.9 and +10.0 ps). With the placement estimate, 5
+  input pins read over 160 ps at SS against 12 on T12's global route: the
+  ``test_mode`` loads, the partition pins and the split leaf are off the
+  list; the five left are scan inputs of flops, which T12's later stages
+  brought under the limit (none of them is on S6's list).
+
+The router and later stages were not run on T13; the top's next run is on the
+partition's final views.
