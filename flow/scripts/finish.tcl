@@ -244,18 +244,31 @@ if {![resuming_route]} {
   # The scan enable goes back to the flow's false path for the rest of the stage
   set_false_path -from [get_ports scan_en]
 
+  # New cells stand one site clear of their neighbours: the router's incremental run keeps the pin access of
+  # the cells it does not reroute, and on P8d it found none left for the scan-enable pins of two flops that
+  # no repair had touched (DRT-1231), the kind of stop that follows new cells abutting an unchanged one
   set changed {}
   set kept {}
+  set new_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
       lappend changed $inst
+      if {![dict exists $before $name] && [regexp {^[A-Za-z0-9_]+$} $name] && ![string match port_buffer_* $name]} {
+        lappend new_cells $name
+      }
     } else {
       lappend kept [list $inst [$inst getPlacementStatus]]
       $inst setPlacementStatus LOCKED
     }
   }
+  if {[llength $new_cells]} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $new_cells]} {
+    set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
+  }
   foreach entry $kept {
     lassign $entry inst status
     $inst setPlacementStatus $status
