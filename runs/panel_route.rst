@@ -296,3 +296,39 @@ than the mean (368.5 ps for its 747 registers against 357.5 ps for all
 buffers beside their pins, 10 ps of margin and 5 ps of uncertainty on top.
 Clocking those registers no later than the mean, or spreading the chains, is
 the next run's first change (review R37).
+
+P9: hold repair with the kit's delay cells
+------------------------------------------
+
+P8d's square by the ingress entry registers held chains of two and three
+LVT BUFx2 hold buffers, about 11 ps each at FF: on P8d's tree-stage database
+the 25 x 21 um rectangle at x 120 to 145 um and y 100 to 121 um held 958 hold
+buffers beside 389 ingress cells and 140 input buffers. The flow keeps the
+kit's weak ``*xp*`` cells out of repair, the delay cells ``HB1xp67`` to
+``HB4xp67`` among them. ``HB4xp67`` gives about 29 ps at FF (the LVT FF
+table at its smallest load) for 1.4 times BUFx2's area, and the resizer picks
+hold buffers by delay per area. Since 9437a87 every hold repair of the flow
+(``repair_hold`` in ``corners.tcl``) allows the delay cells for its own
+duration. On P8d's tree-stage database a repair to the same 10 ps margin put
+in 193 HB4xp67 where BUFx2 took 195, so paths that need one buffer still take
+one; the change tells where chains stood.
+
+P9 ran the partition from its tree stage on the frozen RTL
+(``make LEVEL=bse_panel eco gds views picture THREADS=10``, commits 9437a87
+to c49dc24 for the finish stage):
+
+* Tree stage: 4,636 hold buffers, 472.5 um2, 5.93% of the cell area; setup
+  +13.8 ps, hold +11.2 ps at SS and +5.1 ps at FF. The rectangle above now
+  holds 556 hold buffers against 958.
+* Route stage: the router reached zero violations in its eighth pass, 35 min
+  at 10 threads (10,109 after the first pass, then 2,236, 1,676, 83, 6, 1, 1,
+  0; P8d's route stage ended its 24 passes at one). Setup +20.8 ps, hold
+  +11.1 ps at SS and +2.5 ps at FF, 48,467 cells, 8,000.1 um2, hold buffers
+  6.26% of the cell area, 4.5% SLVT, router 0.
+* Finish stage: 31 slew buffers and 6 resized cells, 170 hold buffers for 163
+  endpoints, 40 scan hold buffers, one scan input repeater and 8 scan-enable
+  hold buffers, 264 new or resized cells. New cells now stand one site clear
+  of their neighbours (c49dc24). The incremental route still stopped on
+  DRT-1231, at ``u_beam_filter.stage2_decoded[15]``'s scan-enable pin, a flop
+  that no repair had moved, so the padding does not prevent it; the stage
+  went on to its full route.

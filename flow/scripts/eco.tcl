@@ -56,6 +56,73 @@ for {set round 0} {$round < 10} {incr round} {
     break
   }
 }
+
+# HOLD BY THRESHOLD VOLTAGE
+# The finish stage repairs hold before it routes; when that route runs in full, the new wires can leave an
+# endpoint short again (P9: -1.9 ps at FF on a flop's scan input fed straight from the previous flop). Each
+# cell of a path short of hold, the launching flop included and clock cells not, is tried as its RVT twin,
+# slower at the same footprint and pins, from the launch on; a swap stands if the path's hold slack rises and
+# setup at SS stays at or above 5 ps or its value before, whichever is lower.
+proc rvt_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+    return ""
+  }
+  set twin [get_lib_cells -quiet */${stem}R]
+  return [expr {[llength $twin] ? [get_name [lindex $twin 0]] : ""}]
+}
+proc hold_slack_at {pin} {
+  set worst 1e9
+  foreach path [find_timing_paths -to $pin -scenes {ss ff} -path_delay min -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set hold_swapped {}
+for {set round 0} {$round < 5} {incr round} {
+  set short [find_timing_paths -scenes {ss ff} -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0.0]
+  if {![llength $short]} {
+    break
+  }
+  set before [llength $hold_swapped]
+  set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+  foreach path $short {
+    set endpoint [get_property $path endpoint]
+    set slack [hold_slack_at $endpoint]
+    foreach point [get_property $path points] {
+      if {$slack >= 0.0} {
+        break
+      }
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match clk* [$inst getName]] || [$inst getName] in $hold_swapped} {
+        continue
+      }
+      set twin [rvt_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] $twin
+      set trial [hold_slack_at $endpoint]
+      if {$trial > $slack && [sta::worst_slack -scene ss -max] >= $setup_floor} {
+        set slack $trial
+        lappend hold_swapped [$inst getName]
+        puts [format "Hold swap %s to %s: %s at %.1f ps" [$inst getName] $twin [get_full_name $endpoint] $slack]
+      } else {
+        replace_cell [get_cells [$inst getName]] $master
+      }
+    }
+  }
+  puts [format "Hold round %d: %d endpoints short, %d cells swapped to RVT; %s" $round [llength $short] \
+    [expr {[llength $hold_swapped] - $before}] [slacks]]
+  if {[llength $hold_swapped] == $before} {
+    break
+  }
+}
 if {[sta::worst_slack -scene ss -min] < 0.0 || [sta::worst_slack -scene ff -min] < 0.0} {
   error "the threshold-voltage swaps left hold short: [slacks]"
 }
@@ -149,6 +216,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/eco.v
 set report [open ${prefix}_swaps.txt w]
 puts $report [join $swapped "\n"]
 close $report
+set report [open ${prefix}_hold_swaps.txt w]
+puts $report [join $hold_swapped "\n"]
+close $report
 
 # REPORTS
 # Extracted again, as the twins' pin capacitances differ a little
@@ -162,6 +232,7 @@ set stage eco
 source [file join [file dirname [info script]] report_corners.tcl]
 set summary [open ${prefix}_summary.txt a]
 puts $summary "slvt_swaps     [llength $swapped]"
+puts $summary "rvt_hold_swaps [llength $hold_swapped]"
 puts $summary "supply_vias    $supply_vias"
 # The ECO stage does not route: the router's count stands in the finish stage's summary
 close $summary
