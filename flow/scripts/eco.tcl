@@ -86,34 +86,45 @@ for {set round 0} {$round < 5} {incr round} {
   }
   set before [llength $hold_swapped]
   set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+  # Names first: a swap rebuilds the timing graph, and the paths found before it must not be read after it
+  set jobs {}
   foreach path $short {
-    set endpoint [get_property $path endpoint]
-    set slack [hold_slack_at $endpoint]
+    set cells {}
     foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {$name ni $cells} {
+          lappend cells $name
+        }
+      }
+    }
+    lappend jobs [list [get_full_name [get_property $path endpoint]] $cells]
+  }
+  foreach job $jobs {
+    lassign $job endpoint cells
+    set slack [hold_slack_at [get_pins $endpoint]]
+    foreach name $cells {
       if {$slack >= 0.0} {
         break
       }
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock] || [string match clk* [$inst getName]] || [$inst getName] in $hold_swapped} {
+      if {[[$inst getMaster] isBlock] || [string match clk* $name] || $name in $hold_swapped} {
         continue
       }
       set twin [rvt_twin $master]
       if {$twin eq ""} {
         continue
       }
-      replace_cell [get_cells [$inst getName]] $twin
-      set trial [hold_slack_at $endpoint]
+      replace_cell [get_cells $name] $twin
+      set trial [hold_slack_at [get_pins $endpoint]]
       if {$trial > $slack && [sta::worst_slack -scene ss -max] >= $setup_floor} {
         set slack $trial
-        lappend hold_swapped [$inst getName]
-        puts [format "Hold swap %s to %s: %s at %.1f ps" [$inst getName] $twin [get_full_name $endpoint] $slack]
+        lappend hold_swapped $name
+        puts [format "Hold swap %s to %s: %s at %.1f ps" $name $twin $endpoint $slack]
       } else {
-        replace_cell [get_cells [$inst getName]] $master
+        replace_cell [get_cells $name] $master
       }
     }
   }
