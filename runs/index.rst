@@ -427,6 +427,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - 7549b10, scratch
      - top_route.rst
+   * - P9
+     - bse_panel
+     - frozen RTL from the tree stage, hold repair with delay cells: route stage at 0 in 8 passes; finish's incremental route stopped on DRT-1231, full route at 0 in 8 passes; ECO one RVT hold swap; GDS and views
+     - +21.5 (ECO)
+     - 0
+     - SS +13.5, FF +2.3
+     - 0
+     - 0
+     - 8024
+     - 202553e
+     - panel_route.rst
 
 Function runs
 -------------

@@ -332,3 +332,19 @@ to c49dc24 for the finish stage):
   DRT-1231, at ``u_beam_filter.stage2_decoded[15]``'s scan-enable pin, a flop
   that no repair had moved, so the padding does not prevent it; the stage
   went on to its full route.
+* The full route reached zero violations in its eighth pass, 31 min at 10
+  threads (10,204 after the first pass, then 2,284, 1,746, 116, 16, 1, 1, 0;
+  peak 19.4 GB). Finish summary: setup +21.5 ps, hold +11.1 ps at SS and
+  -1.9 ps at FF, router 0. The short endpoint was
+  ``u_despread.g_group[1].odd_chain[498]``'s scan input, fed straight from
+  ``round_sums[57]``'s output: the finish stage had repaired hold on the
+  wires before its full route.
+* ECO: the stage stopped on that hold miss, and now mends such a path by RVT
+  twins of its cells, the launching flop included, where hold rises and setup
+  stays at 5 ps or more (01e7a6e, then 202553e, which reads the paths before
+  any swap; the first version crashed). One swap, ``round_sums[57]`` to
+  ``SDFHx1_ASAP7_75t_R``, took the endpoint to +5.8 ps. No SLVT swap; 5,162
+  supply via copies. ECO summary: setup +21.5 ps, hold +13.5 ps at SS and
+  +2.3 ps at FF, 48,717 cells, 8,023.5 um2 (utilization 0.612), 4.5% SLVT,
+  hold buffers 6.46% of the cell area. GDS, views and picture followed in the
+  same make run.
