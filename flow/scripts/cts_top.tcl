@@ -403,6 +403,8 @@ for {set round 0} {$round < 4} {incr round} {
       puts [format "Clock slew %.1f ps below leaf %s (%s) stays" $slew [$inst getName] $master]
       continue
     }
+    # The resizer's insertion needs parasitics that no resize has left behind (EST-0104 on the top's run R1)
+    estimate_parasitics -placement
     lassign [center_of $inst] from_x from_y
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
