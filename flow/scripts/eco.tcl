@@ -134,6 +134,64 @@ for {set round 0} {$round < 5} {incr round} {
     break
   }
 }
+
+# DATA SLEW BY THRESHOLD VOLTAGE
+# The finish stage repairs slew on the wires before its full route too: P9's sign-off run S7 read two pins
+# at 162 ps against 160 at SS on the new wires (wire2586/A, and hold9735/Y, a delay cell's output). The driver
+# of each data net whose pins read over 150 ps at SS is tried as its SLVT twin, stronger at the same footprint
+# and pins; the swap stands if the net's worst slew falls and hold stays at or above 0 ps at both corners.
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set slew_swapped {}
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock] || [string match clk* [$driver getName]]} {
+    continue
+  }
+  if {[net_slew $net] > 150.0} {
+    lappend slow_nets [list $net $driver]
+  }
+}
+foreach entry $slow_nets {
+  lassign $entry net driver
+  set slew [net_slew $net]
+  set master [[$driver getMaster] getName]
+  set twin [slvt_twin $master]
+  if {$twin eq ""} {
+    puts [format "Slew %.1f ps on %s: driver %s has no SLVT twin" $slew [$net getName] $master]
+    continue
+  }
+  set hold_floor [expr {min(0.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+  replace_cell [get_cells [$driver getName]] $twin
+  set trial [net_slew $net]
+  if {$trial < $slew && [sta::worst_slack -scene ss -min] >= $hold_floor
+      && [sta::worst_slack -scene ff -min] >= $hold_floor} {
+    lappend slew_swapped [$driver getName]
+    puts [format "Slew swap %s to %s: %s from %.1f to %.1f ps" [$driver getName] $twin [$net getName] $slew $trial]
+  } else {
+    replace_cell [get_cells [$driver getName]] $master
+    puts [format "Slew %.1f ps on %s: the SLVT twin of %s gave %.1f ps or cost hold" $slew [$net getName] \
+      [$driver getName] $trial]
+  }
+}
+puts "[llength $slow_nets] data nets over 150 ps at SS, [llength $slew_swapped] drivers swapped to SLVT; [slacks]"
 if {[sta::worst_slack -scene ss -min] < 0.0 || [sta::worst_slack -scene ff -min] < 0.0} {
   error "the threshold-voltage swaps left hold short: [slacks]"
 }
@@ -227,6 +285,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/eco.v
 set report [open ${prefix}_swaps.txt w]
 puts $report [join $swapped "\n"]
 close $report
+set report [open ${prefix}_slew_swaps.txt w]
+puts $report [join $slew_swapped "\n"]
+close $report
 set report [open ${prefix}_hold_swaps.txt w]
 puts $report [join $hold_swapped "\n"]
 close $report
@@ -244,6 +305,7 @@ source [file join [file dirname [info script]] report_corners.tcl]
 set summary [open ${prefix}_summary.txt a]
 puts $summary "slvt_swaps     [llength $swapped]"
 puts $summary "rvt_hold_swaps [llength $hold_swapped]"
+puts $summary "slvt_slew_swaps [llength $slew_swapped]"
 puts $summary "supply_vias    $supply_vias"
 # The ECO stage does not route: the router's count stands in the finish stage's summary
 close $summary
