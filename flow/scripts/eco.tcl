@@ -192,6 +192,49 @@ foreach entry $slow_nets {
   }
 }
 puts "[llength $slow_nets] data nets over 150 ps at SS, [llength $slew_swapped] drivers swapped to SLVT; [slacks]"
+
+# CLOCK-PIN SLEW BY THRESHOLD VOLTAGE
+# S7 read 68.3 ps at TT (against 60) at four register clock pins hung on two trunk BUFx16f of the ingress
+# beat clock, 73.6 ps at SS here, after the finish stage's full route. A clock buffer that drives a register
+# clock pin over 62 ps at SS is tried as its SLVT twin; the swap stands if the pin's slew falls and setup and
+# hold stay at or above their values before or 5 and 0 ps.
+set clock_swapped {}
+set slow_clock_drivers [dict create]
+foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"] {
+  if {[get_property $pin slew_max] > 62.0} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict lappend slow_clock_drivers [get_full_name $driver] [get_full_name $pin]
+  }
+}
+dict for {name pins} $slow_clock_drivers {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+  }
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set twin [slvt_twin $master]
+  if {$twin eq ""} {
+    puts [format "Clock-pin slew %.1f ps below %s: %s has no SLVT twin" $worst $name $master]
+    continue
+  }
+  set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+  set hold_floor [expr {min(0.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+  replace_cell [get_cells $name] $twin
+  set trial 0.0
+  foreach pin $pins {
+    set trial [expr {max($trial, [get_property [get_pins $pin] slew_max])}]
+  }
+  if {$trial < $worst && [sta::worst_slack -scene ss -max] >= $setup_floor
+      && [sta::worst_slack -scene ss -min] >= $hold_floor && [sta::worst_slack -scene ff -min] >= $hold_floor} {
+    lappend clock_swapped $name
+    puts [format "Clock-pin slew swap %s to %s: %d pins from %.1f to %.1f ps" $name $twin [llength $pins] $worst $trial]
+  } else {
+    replace_cell [get_cells $name] $master
+    puts [format "Clock-pin slew %.1f ps below %s: its SLVT twin gave %.1f ps or cost timing" $worst $name $trial]
+  }
+}
+puts "[dict size $slow_clock_drivers] clock drivers over 62 ps at SS, [llength $clock_swapped] swapped to SLVT; [slacks]"
 if {[sta::worst_slack -scene ss -min] < 0.0 || [sta::worst_slack -scene ff -min] < 0.0} {
   error "the threshold-voltage swaps left hold short: [slacks]"
 }
@@ -306,6 +349,7 @@ set summary [open ${prefix}_summary.txt a]
 puts $summary "slvt_swaps     [llength $swapped]"
 puts $summary "rvt_hold_swaps [llength $hold_swapped]"
 puts $summary "slvt_slew_swaps [llength $slew_swapped]"
+puts $summary "slvt_clock_swaps [llength $clock_swapped]"
 puts $summary "supply_vias    $supply_vias"
 # The ECO stage does not route: the router's count stands in the finish stage's summary
 close $summary
