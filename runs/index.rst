@@ -438,6 +438,28 @@ state the run was made from. A record of each decisive run is beside this file.
      - 8024
      - 202553e
      - panel_route.rst
+   * - S7
+     - bse_panel
+     - whole sign-off run on P9's first ECO database, recorded, stopped after drc, ir and the function checks: routing, drc and lvs clean (their pending rows removed); electrical 2 pins at 162 ps, clocks 4 pins at 68.3 ps at TT
+     - +21.5
+     - 0
+     - FF +2.3
+     - n/a
+     - 0
+     - 8024
+     - 202553e
+     - panel_route.rst
+   * - S8
+     - bse_panel
+     - whole sign-off run on P9 after the ECO's slew and clock swaps, recorded: SIGNOFF OPEN, 26 passed, open only clocks (4 pins at 67.3 ps at TT, listed)
+     - +21.5
+     - 0
+     - FF +2.3 (shift and func)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 7956
+     - 99c9939
+     - panel_route.rst
 
 Function runs
 -------------

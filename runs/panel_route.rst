@@ -348,3 +348,40 @@ to c49dc24 for the finish stage):
   +2.3 ps at FF, 48,717 cells, 8,023.5 um2 (utilization 0.612), 4.5% SLVT,
   hold buffers 6.46% of the cell area. GDS, views and picture followed in the
   same make run.
+
+S7 and S8: whole sign-off runs on P9
+------------------------------------
+
+S7 (``signoff run signoff/bse_panel.toml --record -j 6`` on P9's first ECO
+database, 202553e) found routing, drc and lvs clean: their three pending rows
+of S5 failed only as having nothing left under them, and were removed.
+Three items failed:
+
+* electrical: two pins at 162 ps against 160 at SS, ``wire2586/A`` and
+  ``hold9735/Y``, on one net that a delay cell drives, its wire lengthened by
+  the finish stage's full route after the stage's slew repair;
+* clocks: 68.3 ps against 60 at TT on four register clock pins
+  (``beat_tag[1]`` and three others), hung straight on two trunk BUFx16f of
+  the ingress beat clock (73.6 ps at SS in the flow).
+
+S7 was stopped once the ECO stage was rerun under it, after its drc, ir,
+power and function checks had ended. The ECO stage now also gives a data net
+over 150 ps at SS its driver's SLVT twin (``hold9735`` to
+``HB4xp67_ASAP7_75t_SL``: 162.4 to 113.7 ps, 9c9af80), and a clock buffer
+driving a register clock pin over 62 ps at SS its SLVT twin (both trunk
+buffers: 73.6 to 70.9 ps, the wire being most of it; 99c9939). Timing after
+the ECO: setup +21.5 ps, hold +13.5 ps at SS and +2.3 ps at FF.
+
+S8, the same command on that database (99c9939, pending file of 8ced9a1), recorded in
+runs/signoff.csv::
+
+    SIGNOFF OPEN bse_panel (not signed off): 26 passed; open: clocks
+
+* slack 36 of 36: setup +21.5 ps at SS, hold +2.3 ps (FF), both modes;
+* routing, drc (the deck on 41 of 204 windows), lvs, electrical, grid,
+  macros, equiv, rtl, gatesim, bench, coverage and mutants pass;
+* ir: 0.098% on VDD, 0.077% on VSS (limit 1%); power 39.08 mW at TT on the
+  workload;
+* clocks stays open on its pending row: the four pins read 67.3 ps at TT.
+  The cure is in the tree stage (a leaf buffer for registers hung on a trunk
+  buffer) and needs the partition's next run from there.

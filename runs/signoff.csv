@@ -7,15 +7,15 @@ bse_panel,bench_idle_end_ns,170486
 bse_panel,bench_idle_start_ns,143833
 bse_panel,bench_ingress_cycles,26208
 bse_panel,bench_select_latency_cycles,122
-bse_panel,cell_area_um2,7920.21
+bse_panel,cell_area_um2,7955.65
 bse_panel,core_area_um2,18407
 bse_panel,die_area_um2,19004.9
 bse_panel,excepted_endpoints,0
 bse_panel,exceptions,3
-bse_panel,hold_slack_ns,0.001499
+bse_panel,hold_slack_ns,0.002254
 bse_panel,period_ns,1.017
-bse_panel,power_mw,39.2242
-bse_panel,setup_slack_ns,0.030728
+bse_panel,power_mw,39.0849
+bse_panel,setup_slack_ns,0.021482
 bse_panel,synth_cells,39217
 bse_panel,timed_endpoints,55188
-bse_panel,wire_length_um,270708
+bse_panel,wire_length_um,260326
