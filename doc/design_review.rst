@@ -200,8 +200,8 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R37
      - The router's incremental run on a repaired database stopped on DRT-1231 (a pin with no access point inside its routing window) at scan-enable pins of flops that no repair had touched, in the partition's finish stage of P8d; retries beside the named pins met new such pins
      - moderate
-     - A failed incremental route is followed by a full one from the global route's guides, in a new session (ac6e03f, 8b90a7e); the ECO stage's scan hold buffers moved into the finish stage so that one route serves both (d9bd35e). P8d's full route took 2 h 35 min and left 119 violations in one square by the ingress entry registers, where 441 hold buffers stand among 984 cells, 246 of them on paths from the inputs and 167 on paths out of ingress registers; the ingress registers' clocks come later than the mean arrival that the input budgets count from. Open: clock them no later than the mean, or spread the chains
-     - the partition's finish stage of P8d (runs/panel_route.rst)
+     - A failed incremental route is followed by a full one from the global route's guides, in a new session (ac6e03f, 8b90a7e); the ECO stage's scan hold buffers moved into the finish stage so that one route serves both (d9bd35e). P8d's full route took 2 h 35 min and left 119 violations in one square by the ingress entry registers, where 441 hold buffers stand among 984 cells, 246 of them on paths from the inputs and 167 on paths out of ingress registers; the ingress registers' clocks come later than the mean arrival that the input budgets count from. Every hold repair now allows the kit's delay cells (9437a87): one HB4xp67 gives about 29 ps at FF where the chains took two or three BUFx2, the square's hold buffers fell from 958 to 556 at the tree stage, and P9's route stage and its finish stage's full route both reached zero violations in eight passes. The incremental route still stops on DRT-1231 with new cells a site clear of their neighbours (c49dc24), so each finish stage routes in full (31 min at the partition on P9). Open: the incremental route's stop itself
+     - the partition's finish stage of P8d; P9 and its sign-off run S8 (runs/panel_route.rst)
    * - R38
      - The partition's supply vias onto the SRAMs' 96 nm M4 pins had 96 nm M4 pads, an even multiple of the width that the deck forbids (M4.W.3); the partition's own sign-off run samples windows of the die and passed, and the top's run found 5,177 markers over all four partitions
      - moderate
@@ -212,3 +212,13 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - moderate
      - Clock port repeaters, leaf moves and splits and one tie cell for each load in the top's tree stage, repeaters on long scan input wires in the finish stage (709d1b9, d9bd35e); tried on the tree stage alone (T11)
      - the top's sign-off run on the frozen partition's views
+   * - R40
+     - The finish stage repairs hold and slew on the routed wires, then routes in full after DRT-1231, so its repair no longer matches the wires: P9 left one scan input at -1.9 ps of hold at FF and one net at 162 ps of slew, and four register clock pins hung straight on trunk buffers read 68.3 ps at TT (limit 60) after the new route
+     - moderate
+     - The ECO stage swaps threshold voltage without routing: RVT twins along a path short of hold, an SLVT twin for the driver of a net over 150 ps and for a clock buffer over 62 ps at its register pins (01e7a6e, 9c9af80, 99c9939). The clock pins improved by 3% only (wire-bound) and stay listed; the tree stage should give registers on a trunk buffer a leaf buffer of their own
+     - P9, S7 and S8 (runs/panel_route.rst)
+   * - R41
+     - The top's clock and data slew after S6: delay buffers of the balancing before groups of 20 register pins (92.5 ps at SS), moved leaves lengthening their parent's wire, the held test_mode net (239 um, 301 ps) and BUFx2 repair buffers on 70 to 100 um wires
+     - moderate
+     - Clock buffers upsized or repeated by load slew, BUFx6f delays before register groups, test_mode repeaters, repair buffers at most 60 um apart (7549b10, bff376e): the worst clock-pin slew at SS after the tree stage fell from 92.5 to 41.2 ps on T12's placement (T13)
+     - T13; the top's run R1 and its sign-off run (runs/top_route.rst)
