@@ -1,6 +1,39 @@
 Own checks on the ECO databases
 ===============================
 
+P9: the partition with the ECO's swaps
+--------------------------------------
+
+``make -k LEVEL=bse_panel STAGE=eco checks`` on P9's ECO database (99c9939),
+beside the top's run R1. The netlist reset view reads the top's ECO netlist,
+which did not exist yet in this build, and failed for that reason
+(``reset_unknown_netlist: no top netlist build/flow/bse_top/eco.v``); it
+runs again once the top has one. Every other check ran.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, RTL       0 unknown control outputs      pass
+four-state reset, panel     0 unknown control outputs      pass
+four-state reset, netlist   no top ECO netlist yet         fail
+utilization (``4_scan``)    0.527 (0.53 +- 0.01)           pass
+SLVT share                  4.78% (at most 32%)            pass
+hold buffers                6.55% of cell area (under 10%) pass
+scan shift                  0 wrong bits, 8 chains         pass
+clock arrivals, SS          10,805 registers, 159.2 to     pass
+                            339.2 ps, mean 314.5 ps
+clock arrivals, FF          99.4 to 207.7 ps, mean         pass
+                            187.1 ps
+idle power                  0.1281: 2.1481 of 16.7659 mW   pass
+                            at SS (at most 0.15)
+=========================== ============================== ==========
+
+The idle power check's own lines::
+
+    POWER bse_panel full cells_mw 16.7659 sequential_mw 7.5066 combinational_mw 5.8344 clock_mw 3.4248 macro_mw 13.8712
+    POWER bse_panel idle cells_mw 2.1481 sequential_mw 0.6760 combinational_mw 0.6975 clock_mw 0.7746 macro_mw 13.8697
+    CHECK bse_panel_idle_power_ratio 0.1281 0.15 PASS
+
 P8d: the partition on the frozen RTL
 ------------------------------------
 
