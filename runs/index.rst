@@ -460,6 +460,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 7956
      - 99c9939
      - panel_route.rst
+   * - R1
+     - bse_top
+     - the top on P9's final views (main build): route stage at 0 in 8 passes (32 min), finish's incremental route at 0 in 7 passes (22 min), ECO with nothing to swap; GDS
+     - +3.9 (ECO)
+     - 0
+     - SS +10.6, FF +9.6
+     - 0
+     - 0
+     - 5310
+     - bff376e
+     - top_route.rst
 
 Function runs
 -------------

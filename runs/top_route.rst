@@ -510,3 +510,40 @@ Run on T12's placement and partition views (scratch, 4 threads):
 
 The router and later stages were not run on T13; the top's next run is on the
 partition's final views.
+
+R1: the top on the partition's final views
+------------------------------------------
+
+``make LEVEL=bse_top eco gds picture THREADS=8`` in the main build on P9's
+views (ECO database of 99c9939), from the floorplan, with the tree stage of
+bff376e. Its first start (at 8ced9a1's parent) stopped in the tree stage on
+EST-0104, a trunk repeater inserted after an upsize in the same round;
+bff376e estimates the parasitics again before the repeaters.
+
+* Tree stage: 4 clock buffers upsized and 6 trunk repeaters, 3 ``test_mode``
+  repeaters; the top registers' mean arrival 560.3 ps after 9 root delay
+  buffers against 556.4 ps for the partitions' registers. Setup +42.0 ps,
+  hold +11.7 ps at SS and +6.0 ps at FF, worst clock-pin slew 42.7 ps at SS
+  (T12: 92.5 ps), 39,985 cells, hold buffers 6.77% of the cell area.
+* Route stage: after repair setup +2.7 ps and hold +10.0 ps on the global
+  route. The router reached zero violations in its eighth pass, 31.6 min at
+  8 threads, peak 19.7 GB (12,140 after the first pass, then 2,569, 1,912,
+  136, 10, 2, 2, 0). Setup +5.9 ps, hold +5.1 ps at SS and +3.5 ps at FF,
+  41,740 cells, 5,285.7 um2, hold buffers 7.83% of the cell area, 6.1% SLVT,
+  worst clock-pin slew 49.8 ps at SS.
+* Finish stage: 44 slew buffers and 27 resized cells, 44 hold buffers, 185
+  scan hold buffers, 17 scan input repeaters, no scan-enable hold buffer, 354
+  new or resized cells. The incremental route ran through this time (no
+  DRT-1231) and reached zero in its seventh pass, 21.7 min, peak 22.9 GB
+  (4,591 after the first pass, then 444, 246, 14, 2, 2, 0). Finish summary:
+  setup +3.9 ps, hold +10.6 ps at SS and +9.6 ps at FF, 42,030 cells,
+  5,309.6 um2, hold buffers 7.88% of the cell area, 6.1% SLVT, worst
+  clock-pin slew 51.0 ps at SS, router 0.
+* ECO: nothing to swap (no setup, hold, slew or clock-pin miss); 3,395 supply
+  via copies on the table SRAMs' pins. GDS with the partition's GDS merged,
+  and its picture.
+
+.. image:: pictures/bse_top_route.png
+   :width: 700
+
+R1's GDS with the four partitions merged, drawn by ``flow/scripts/picture.py``.
