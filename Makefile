@@ -169,14 +169,26 @@ $(OUT)/eco.odb: $(OUT)/eco.sig
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG.$(vt))_220121a.gds)
 GDS_IN   := $(CELL_GDS) $(call setting,BLOCK_GDS)
 
-$(OUT)/final.gds: $(OUT)/eco.odb $(GDS_IN)
+# The LEF list is the level's own: at the top it holds the partition's abstract, without which the DEF reader
+# made a dummy macro of no size and mirrored copies 2 and 3 about their left edge (the top's run R1; sign-off
+# lvs found them off their places). The stage reruns when the LEFs, the cells' GDS or the streamer change.
+GDS_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call setting,MACRO_LEFS)
+
+$(OUT)/gds.sig: $(OUT)/eco.odb $(GDS_IN) FORCE
+	@$(STAMP) $@ GDS_LEFS="$(GDS_LEFS)" -- $(GDS_LEFS) $(GDS_IN) $(FLOW_HOME)/util/def2stream.py \
+	  $(FLOW_HOME)/util/generate_klayout_tech.py $<
+
+$(OUT)/final.gds: $(OUT)/gds.sig
 	@echo "[$(LEVEL)] 10_gds"
+	@mkdir -p $(OUT)/logs
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(OUT)/klayout.lyt --reference-dir $(OUT) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	  --output $(OUT)/klayout.lyt --reference-dir $(OUT) --lef-files $(GDS_LEFS)
 	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/eco.def \
 	  -rd in_files="$(GDS_IN)" -rd seal_file="" -rd out_file=$(OUT)/final.part.gds -rd tech_file=$(OUT)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/10_gds.log 2>&1 \
 	  || { tail -20 $(OUT)/logs/10_gds.log; echo "[$(LEVEL)] 10_gds failed, see $(OUT)/logs/10_gds.log"; exit 1; }
+	@if grep -q "Macro not found in LEF" $(OUT)/logs/10_gds.log; then \
+	  grep "Macro not found in LEF" $(OUT)/logs/10_gds.log; echo "[$(LEVEL)] 10_gds: a macro had no LEF"; exit 1; fi
 	@mv $(OUT)/final.part.gds $@
 
 # Layout picture for the README and the run records, drawn from the GDS
