@@ -25,6 +25,19 @@ if {$::env(TOP_SPEF) ne ""} {
     read_spef -path [get_full_name $panel] $::env(PANEL_SPEF)
   }
   set_propagated_clock [all_clocks]
+  # The port budgets refer to the registers' mean clock arrival, which the SDC measures as it is read: read
+  # before the clocks were propagated, they referred to the ideal edge, and the first run on routed layouts
+  # (R1 with P9) put every output port of the top 550 ps short. The SDC is read again with each clock
+  # propagated as it is created.
+  rename create_clock flat_create_clock
+  proc create_clock {args} {
+    set clock [uplevel 1 [list flat_create_clock {*}$args]]
+    set_propagated_clock [all_clocks]
+    return $clock
+  }
+  read_sdc $::env(SDC)
+  rename create_clock {}
+  rename flat_create_clock create_clock
 } else {
   # Before the clock tree a propagated clock would carry the unbuffered clock nets' delays
   puts "$name: no parasitics, wires and clocks count as ideal"
