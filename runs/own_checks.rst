@@ -1,6 +1,63 @@
 Own checks on the ECO databases
 ===============================
 
+R1: the top on P9's views
+-------------------------
+
+``make -k LEVEL=bse_top STAGE=eco checks`` on R1's ECO database (bff376e),
+with P9's partition netlist; then ``make check_flat_timing`` on the netlists
+and parasitics that sign-off run S10 and the partition's run S8 wrote.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, RTL       0 unknown control outputs      pass
+four-state reset, panel     0 unknown control outputs      pass
+four-state reset, netlist   0 unknown control outputs      pass
+SLVT share                  8.24% (at most 32%)            pass
+hold buffers                8.65% of cell area (under 10%) pass
+scan shift                  0 wrong bits, 37 chains        pass
+idle power                  did not run: Verilator stopped fail
+                            with an internal fault
+                            building the top's netlist
+                            bench
+clock arrivals, SS and FF   panel and top registers        pass
+                            within their trees
+partition against top, SS   top registers 575.5 ps, the    fail
+                            partitions' 496.4 to 506.9 ps:
+                            79.1 ps apart (at most 51)
+partition against top, FF   23.9 ps apart (at most 51)     pass
+=========================== ============================== ==========
+
+The clock match's own lines at SS::
+
+    MATCH ss u_panel2 pin 181.9 + insertion 314.5 = 496.4 ps, top registers 575.5 ps, difference -79.1 ps
+    CHECK bse_top_panel_clock_match_ss 79.1 51 FAIL
+
+The tree stage aimed the top registers at the partitions' pin arrival plus
+their insertion as its placement estimate read them (556.4 ps); on the
+routed layout the partitions' clock pins arrive 35 to 45 ps earlier, and
+the top registers about 19 ps later. The flat timing check finds the cost:
+
+=========================== ============================== ==========
+Flat timing (25f0870)       Worst slack                    Verdict
+=========================== ============================== ==========
+func, SS                    setup -42.0 ps, hold -12.6 ps  fail
+func, FF                    setup +281.6 ps, hold +2.2 ps  pass
+shift, SS                   setup +410.3 ps, hold -12.6 ps fail
+shift, FF                   setup +683.0 ps, hold +2.2 ps  pass
+=========================== ============================== ==========
+
+The setup miss runs from the top's ``record_data_q[11]`` to
+``u_panel3/u_ingress.record_data[11]``, the hold miss from
+``u_panel1/rd_data[25]`` to the top's ``u_gather.g_capture[1].word_q[25]``:
+a late top launching into an early partition, and an early partition
+launching into a late top. The first run of the check on these layouts read
+the SDC before the clocks were propagated, so that every port budget
+referred to the ideal edge (-532.2 ps at an output port); 25f0870 reads it
+again with the clocks propagated. The check's bad case
+(``make check_flat_timing_bad``) still fails as it should.
+
 P9: the partition with the ECO's swaps
 --------------------------------------
 

@@ -547,3 +547,34 @@ bff376e estimates the parasitics again before the repeaters.
    :width: 700
 
 R1's GDS with the four partitions merged, drawn by ``flow/scripts/picture.py``.
+* GDS: the first stream placed the mirrored partitions 2 and 3 about their
+  left edge, 161 um west of their places: the top's LEF list for the
+  streamer lacked the partition's abstract, and the DEF reader made a dummy
+  macro of no size (its log: ``Macro not found in LEF file: bse_panel -
+  creating dummy macro``). Sign-off run S9 stopped on it in lvs
+  (``u_panel2 (bse_panel) is not at its place in the GDS``) and was stopped.
+  The GDS stage now streams with the level's own LEF list, is stamped by
+  content and fails on any such line (4f473fc); run on a scratch stream whose
+  LEF paths did not resolve, the guard stopped with
+  ``[bse_top] 10_gds: a macro had no LEF``. The GDS and picture above are
+  from the rerun.
+
+S10: the top's whole sign-off run on R1
+---------------------------------------
+
+``signoff run signoff/bse_top.toml --record -j 8`` on R1's ECO database and
+GDS, with P9's partition views and GDS (4f473fc). Ended so far::
+
+    PASS  size, structure, equiv, design, bench, coverage, crossings (12 of 12),
+          gatesim, rtl, placement, grid, mutants, lvs (7 of 7), slack (36 of 36),
+          corners, macros
+    OPEN  power, ir (the locked macro power limit, listed)
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 6 pins over; worst clkbuf_3_5_0_u_gather.g_capture[0].u_capture_gate.gated_clk/A 0.2107 ns (at most 0.16)
+
+Slack passes at every corner in both modes. The six slew misses are the
+inputs of gather capture leaf buffers, the same nets as S6's seven (164 to
+187 ps then, 210 ps now at every corner, so the wire sets it): the tree
+stage's slew step read them under its 120 ps trunk threshold with the
+placement estimate, and R1's route made them longer. They need a repeater
+placed by distance, not by the estimate (review R41).
