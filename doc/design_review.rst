@@ -190,8 +190,8 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R35
      - The top's hold buffers come near the limit of a tenth of the cell area: 9.41% after finish on trial T10, most on short register-to-register paths in the beam sorter and the gather unit
      - moderate
-     - None yet: balancing the tree to its latest leaf group instead of the 90th percentile put in more hold buffers, not fewer (runs/top_route.rst, T10)
-     - the top's own cell check on its final database, once the top runs on the frozen partition
+     - None yet: balancing the tree to its latest leaf group instead of the 90th percentile put in more hold buffers, not fewer (runs/top_route.rst, T10). With the delay cells in hold repair (9437a87) the top's own check reads 8.65% on R1's ECO database
+     - the top's own cell check on R1 (runs/own_checks.rst)
    * - R36
      - The selection record's registers in the strip's centre drive the symbol data of all four partitions; the path to the farthest partition's pin took eight buffers and missed setup by 35 ps after finish on trial T10
      - minor
@@ -220,5 +220,10 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R41
      - The top's clock and data slew after S6: delay buffers of the balancing before groups of 20 register pins (92.5 ps at SS), moved leaves lengthening their parent's wire, the held test_mode net (239 um, 301 ps) and BUFx2 repair buffers on 70 to 100 um wires
      - moderate
-     - Clock buffers upsized or repeated by load slew, BUFx6f delays before register groups, test_mode repeaters, repair buffers at most 60 um apart (7549b10, bff376e): the worst clock-pin slew at SS after the tree stage fell from 92.5 to 41.2 ps on T12's placement (T13)
-     - T13; the top's run R1 and its sign-off run (runs/top_route.rst)
+     - Clock buffers upsized or repeated by load slew, BUFx6f delays before register groups, test_mode repeaters, repair buffers at most 60 um apart (7549b10, bff376e): the worst clock-pin slew at SS after the tree stage fell from 92.5 to 41.2 ps on T12's placement (T13), and S10's clocks check passes at TT. Open: six gather leaf inputs read 210 ps at S10, wire-bound, which the placement estimate had put under the 120 ps threshold; they need repeaters placed by distance
+     - T13; R1 and S10 (runs/top_route.rst)
+   * - R42
+     - The top's tree stage aims its registers at the partitions' pin arrival plus their insertion as the placement estimate reads them; on R1 the routed partition pins arrive 35 to 45 ps earlier and the top registers about 19 ps later, 79.1 ps apart at SS, and the flat timing check finds -42.0 ps of setup from top to partition and -12.6 ps of hold from partition to top
+     - serious
+     - None yet. The top's target must come from routed figures: the partition's pin arrival as the top's route stage reads it, or a second balancing round after the route stage, with the clock-match check as the measure
+     - R1, S10 and the flat timing check (runs/own_checks.rst)
