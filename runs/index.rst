@@ -471,6 +471,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 5310
      - bff376e
      - top_route.rst
+   * - S10
+     - bse_top
+     - whole sign-off run on R1 with P9's views and GDS, recorded: SIGNOFF FAIL, 25 passed; electrical (6 gather leaf inputs at 210 ps) and levels (the partition's GDS streamed again after S8) fail; power and IR open on the locked limit
+     - +3.9
+     - 0
+     - pass, both modes
+     - n/a
+     - 0 (router), 0 (deck)
+     - 4990
+     - 4f473fc
+     - top_route.rst
 
 Function runs
 -------------

@@ -19,3 +19,23 @@ bse_panel,setup_slack_ns,0.021482
 bse_panel,synth_cells,39217
 bse_panel,timed_endpoints,55188
 bse_panel,wire_length_um,260326
+bse_top,bench_cycles,211577
+bse_top,bench_estimate_gap_cycles,0
+bse_top,bench_full_end_ns,99149
+bse_top,bench_full_start_ns,72497
+bse_top,bench_idle_end_ns,170486
+bse_top,bench_idle_start_ns,143833
+bse_top,bench_ingress_cycles,26208
+bse_top,bench_select_latency_cycles,122
+bse_top,cell_area_um2,4990.11
+bse_top,core_area_um2,149579
+bse_top,die_area_um2,151543
+bse_top,excepted_endpoints,952
+bse_top,exceptions,14
+bse_top,hold_slack_ns,0.00962
+bse_top,max_delays_ns,1
+bse_top,period_ns,1.017
+bse_top,setup_slack_ns,0.003946
+bse_top,synth_cells,20138
+bse_top,timed_endpoints,33018
+bse_top,wire_length_um,362128

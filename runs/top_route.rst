@@ -563,14 +563,26 @@ S10: the top's whole sign-off run on R1
 ---------------------------------------
 
 ``signoff run signoff/bse_top.toml --record -j 8`` on R1's ECO database and
-GDS, with P9's partition views and GDS (4f473fc). Ended so far::
+GDS, with P9's partition views and GDS (4f473fc), recorded in
+runs/signoff.csv::
+
+    SIGNOFF FAIL bse_top (not signed off): 25 passed; failed: electrical, levels; open: power, ir
 
     PASS  size, structure, equiv, design, bench, coverage, crossings (12 of 12),
           gatesim, rtl, placement, grid, mutants, lvs (7 of 7), slack (36 of 36),
-          corners, macros
+          corners, macros, parasitics, drc (3 of 3), clocks (16 of 16),
+          constrained, exceptions, sdc, routing (6 of 6), goals
     OPEN  power, ir (the locked macro power limit, listed)
     FAIL  electrical   7 of 13 items passed
             fail slew/func/SS: 6 pins over; worst clkbuf_3_5_0_u_gather.g_capture[0].u_capture_gate.gated_clk/A 0.2107 ns (at most 0.16)
+    FAIL  levels       0 of 1 items passed
+            fail bse_panel: no run of its own has judged this GDS
+
+The levels miss is of this session's making: the GDS stage's change
+(4f473fc) streamed the partition's GDS again after S8 had judged it, from
+the same database, and the new file's bytes differ from the judged one's.
+The partition's run S11 judges the new file. Clocks now pass at TT, the
+clock-pin slew of S6's APB registers included; drc passes on the merged GDS.
 
 Slack passes at every corner in both modes. The six slew misses are the
 inputs of gather capture leaf buffers, the same nets as S6's seven (164 to
