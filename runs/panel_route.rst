@@ -385,3 +385,18 @@ runs/signoff.csv::
 * clocks stays open on its pending row: the four pins read 67.3 ps at TT.
   The cure is in the tree stage (a leaf buffer for registers hung on a trunk
   buffer) and needs the partition's next run from there.
+
+After S8: slow leaves in the partition's tree stage
+---------------------------------------------------
+
+The four clock pins of S8 stand below two BUFx16f leaves of the ingress beat
+clock, whose 7 and 12 registers spread along the north edge. ``cts.tcl``
+now upsizes a leaf whose registers read over 60 ps at SS and splits a
+BUFx16f that still does: the far half of its registers gets a copy of the
+buffer at its middle, fed from the leaf's own input net. Run on P9's
+placement as the tree stage alone (scratch, 4 threads), it split five leaves
+of the beat clock (83.7, 74.5, 64.7 and 60.1 ps before, one copy split
+again), and the worst clock-pin slew at SS after the stage fell from 83.1 to
+51.2 ps; setup +18.0 ps, hold +11.2 ps at SS and +5.1 ps at FF. No route has
+been run with it; it enters at the partition's next run from the tree stage,
+which the top's then follows.

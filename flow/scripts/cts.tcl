@@ -121,6 +121,121 @@ foreach tap $sram_taps {
 }
 puts [format "Registers %.1f ps at SS (mean)" [mean_clock_arrival clk ss]]
 
+# SLOW LEAVES
+# Sign-off run S8 read 67.3 ps at TT (against 60) at four register clock pins below two leaf BUFx16f of the
+# ingress beat clock, whose 7 and 12 registers spread along the north edge; P9's tree stage had read up to
+# 83.1 ps at SS at a clock pin. A leaf buffer whose registers read over 60 ps at SS is upsized a step along
+# the tree's buffers; a BUFx16f that still does is split: its registers are sorted along the wider axis, the
+# far half gets a copy of the buffer at its middle, fed from the leaf's own input net so that every register
+# keeps its depth in the tree, and the buffer moves to the middle of the half it keeps. The balancing below
+# then evens out the arrivals that this moves.
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc register_sinks {net} {
+  set sinks {}
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+proc sink_slew {sinks} {
+  set worst 0.0
+  foreach load $sinks {
+    set worst [expr {max($worst, [get_property [get_pins [[$load getInst] getName]/CLK] slew_max])}]
+  }
+  return $worst
+}
+proc middle_of {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $sinks {
+    lassign [center_of $load] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+set leaves_upsized 0
+set leaves_split 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set changes 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match clkbuf* [$inst getName]] || ![string match BUF* $master]
+        || [set net [[$inst findITerm Y] getNet]] eq "NULL"} {
+      continue
+    }
+    set sinks [register_sinks $net]
+    if {[llength $sinks] < 2 || [sink_slew $sinks] <= 60.0} {
+      continue
+    }
+    set step [lsearch $leaf_sizes $master]
+    if {$step >= 0 && $step < [llength $leaf_sizes] - 1} {
+      replace_cell [get_cells [$inst getName]] [lindex $leaf_sizes [expr {$step + 1}]]
+      incr leaves_upsized
+      incr changes
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load $sinks {
+      lassign [center_of $load] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order {}
+    foreach load $sinks {
+      lappend order [list [lindex [center_of $load] $index] $load]
+    }
+    set order [lsort -integer -index 0 $order]
+    set half [expr {[llength $order] / 2}]
+    set kept {}
+    set moved {}
+    foreach entry [lrange $order 0 [expr {$half - 1}]] {
+      lappend kept [lindex $entry 1]
+    }
+    foreach entry [lrange $order $half end] {
+      lappend moved [lindex $entry 1]
+    }
+    lassign [center_of $inst] buffer_x buffer_y
+    lassign [middle_of $kept] kept_x kept_y
+    lassign [middle_of $moved] moved_x moved_y
+    # The half nearer the buffer stays with it
+    if {abs($moved_x - $buffer_x) + abs($moved_y - $buffer_y) < abs($kept_x - $buffer_x) + abs($kept_y - $buffer_y)} {
+      lassign [list $kept $moved] moved kept
+      lassign [middle_of $kept] kept_x kept_y
+      lassign [middle_of $moved] moved_x moved_y
+    }
+    set slew [sink_slew $sinks]
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_half_$leaves_split]
+    set copy_net [odb::dbNet_create $block clknet_half_$leaves_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $moved {
+      $load disconnect
+      $load connect $copy_net
+    }
+    $copy setLocation $moved_x $moved_y
+    $copy setPlacementStatus PLACED
+    $inst setLocation $kept_x $kept_y
+    incr leaves_split
+    incr changes
+    puts [format "Leaf %s: %.1f ps over %d registers, split in two" [$inst getName] $slew [llength $sinks]]
+  }
+  puts [format "Slow leaves round %d: %d changes, %d upsized and %d split in all" $round $changes \
+    $leaves_upsized $leaves_split]
+  if {!$changes} {
+    break
+  }
+}
+
 # CLOCK BALANCING
 # The tree builder balances the 32 gated subtrees against the free tree only coarsely: in the first build the
 # mean arrival behind each clock gate ranged from 350 to 389 ps at SS, and that of the leaf groups from 338
