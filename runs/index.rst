@@ -482,6 +482,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 4990
      - 4f473fc
      - top_route.rst
+   * - S11
+     - bse_panel
+     - whole sign-off run as S8 on the re-streamed GDS of the same database, recorded: SIGNOFF OPEN, 26 passed, open only clocks; the top's levels check alone then reads it as open
+     - +21.5
+     - 0
+     - FF +2.3 (shift and func)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 7956
+     - 1d73605 (database of 99c9939)
+     - panel_route.rst
 
 Function runs
 -------------

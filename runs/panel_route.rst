@@ -400,3 +400,18 @@ again), and the worst clock-pin slew at SS after the stage fell from 83.1 to
 51.2 ps; setup +18.0 ps, hold +11.2 ps at SS and +5.1 ps at FF. No route has
 been run with it; it enters at the partition's next run from the tree stage,
 which the top's then follows.
+
+S11: the partition's sign-off run on its re-streamed GDS
+--------------------------------------------------------
+
+The GDS stage's change (4f473fc) streamed the partition's GDS again from the
+same ECO database after S8, so the top's levels check in S10 found no run
+that had judged that file. S11, the same command as S8 on the new file,
+ended as S8 did::
+
+    SIGNOFF OPEN bse_panel (not signed off): 26 passed; open: clocks
+
+with the same four clock pins at 67.3 ps at TT. A run of the top's levels
+check alone on it (``signoff run signoff/bse_top.toml --only levels --out
+build/signoff/S12_levels``, so no sign-off) now reads the partition as open,
+not failed: ``bse_panel: build/signoff/bse_panel/report.json says OPEN``.

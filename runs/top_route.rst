@@ -581,7 +581,7 @@ runs/signoff.csv::
 The levels miss is of this session's making: the GDS stage's change
 (4f473fc) streamed the partition's GDS again after S8 had judged it, from
 the same database, and the new file's bytes differ from the judged one's.
-The partition's run S11 judges the new file. Clocks now pass at TT, the
+The partition's run S11 judged the new file, and the levels check alone then read the partition as open (runs/panel_route.rst). Clocks now pass at TT, the
 clock-pin slew of S6's APB registers included; drc passes on the merged GDS.
 
 Slack passes at every corner in both modes. The six slew misses are the
