@@ -415,3 +415,16 @@ with the same four clock pins at 67.3 ps at TT. A run of the top's levels
 check alone on it (``signoff run signoff/bse_top.toml --only levels --out
 build/signoff/S12_levels``, so no sign-off) now reads the partition as open,
 not failed: ``bse_panel: build/signoff/bse_panel/report.json says OPEN``.
+
+P10: the partition with the slow-leaf split (under way)
+-------------------------------------------------------
+
+``make LEVEL=bse_panel eco gds views picture THREADS=10`` from 1d73605,
+from the tree stage. The tree stage split the same five beat-clock leaves as
+the trial above (worst clock-pin slew 51.2 ps at SS). The route stage's
+router reached zero violations in its eighth pass, 31.8 min (9,852 after the
+first pass, then 2,301, 1,655, 116, 21, 3, 3, 0). Route-stage summary: setup
++22.6 ps, hold +3.8 ps at SS and -2.0 ps at FF (the finish stage repairs
+hold next), worst clock-pin slew 45.7 ps at SS against 73.6 ps on P9's,
+48,513 cells, hold buffers 6.31% of the cell area. The finish stage and
+what follows had not ended when this was written.
