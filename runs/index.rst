@@ -493,6 +493,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 7956
      - 1d73605 (database of 99c9939)
      - panel_route.rst
+   * - P10
+     - bse_panel
+     - from the tree stage with the slow-leaf split, under way: route stage at 0 in 8 passes, worst clock-pin slew 45.7 ps at SS
+     - +22.6 (route)
+     - 0
+     - SS +3.8, FF -2.0 (before finish)
+     - 0
+     - 0
+     - 8006
+     - 1d73605
+     - panel_route.rst
 
 Function runs
 -------------
