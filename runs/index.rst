@@ -495,14 +495,36 @@ state the run was made from. A record of each decisive run is beside this file.
      - panel_route.rst
    * - P10
      - bse_panel
-     - from the tree stage with the slow-leaf split, under way: route stage at 0 in 8 passes, worst clock-pin slew 45.7 ps at SS
-     - +22.6 (route)
+     - from the tree stage with the slow-leaf split: route stage at 0 in 8 passes; finish's incremental route stopped on DRT-1231, full route at 0 in 8 passes; ECO with nothing to swap; GDS and views
+     - +19.5 (ECO)
      - 0
-     - SS +3.8, FF -2.0 (before finish)
+     - SS +14.5, FF +1.3
      - 0
      - 0
-     - 8006
+     - 8030
      - 1d73605
+     - panel_route.rst
+   * - S13
+     - bse_panel
+     - whole sign-off run on P10, recorded: 26 passed; clocks failed only on its pending row, which had nothing left under it
+     - +19.1
+     - 0
+     - FF +1.3 (shift and func)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 7962
+     - aaec002
+     - panel_route.rst
+   * - S14
+     - bse_panel
+     - whole sign-off run on P10 with the row removed, recorded: SIGNOFF PASS, 27 passed
+     - +19.1
+     - 0
+     - FF +1.3 (shift and func)
+     - n/a
+     - 0 (router), 0 (deck)
+     - 7962
+     - 08bf583
      - panel_route.rst
 
 Function runs

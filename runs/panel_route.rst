@@ -426,5 +426,25 @@ router reached zero violations in its eighth pass, 31.8 min (9,852 after the
 first pass, then 2,301, 1,655, 116, 21, 3, 3, 0). Route-stage summary: setup
 +22.6 ps, hold +3.8 ps at SS and -2.0 ps at FF (the finish stage repairs
 hold next), worst clock-pin slew 45.7 ps at SS against 73.6 ps on P9's,
-48,513 cells, hold buffers 6.31% of the cell area. The finish stage and
-what follows had not ended when this was written.
+48,513 cells, hold buffers 6.31% of the cell area.
+
+The finish stage's incremental route stopped on DRT-1231 again, and its full
+route reached zero in its eighth pass, 33.9 min (10,284 after the first pass,
+then 2,420, 1,689, 90, 20, 2, 2, 0). The ECO stage found nothing to swap.
+ECO summary: setup +19.5 ps, hold +14.5 ps at SS and +1.3 ps at FF, worst
+clock-pin slew 47.4 ps at SS, 48,760 cells, 8,029.7 um2, hold buffers 6.51%
+of the cell area. GDS, views and picture followed.
+
+S13 (``signoff run signoff/bse_panel.toml --record -j 10`` on P10, aaec002)
+passed every check but one, clocks, which failed only as its pending row had
+nothing left under it: the four clock pins of S8 are under the limit. The
+row was removed and the run repeated as S14.
+
+S14, the same command with the row removed (08bf583), recorded in
+runs/signoff.csv::
+
+    SIGNOFF PASS bse_panel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +19.1 ps, hold +1.3 ps (FF), worst clock-pin slew 40.7 ps at TT
+(limit 60), IR drop 0.098% on VDD, power 39.12 mW at TT on the workload.
+The top was built on P9's views (R1); it runs again on P10's.
