@@ -1,6 +1,27 @@
 Own checks on the ECO databases
 ===============================
 
+P10: the partition with split leaves (part)
+-------------------------------------------
+
+``make -k LEVEL=bse_panel STAGE=eco checks`` on P10's ECO database
+(1d73605). These had ended when the session stopped; the idle power and
+clock arrival checks were still running and have no result:
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, RTL       0 unknown control outputs      pass
+four-state reset, panel     0 unknown control outputs      pass
+four-state reset, netlist   0 unknown control outputs      pass
+utilization (``4_scan``)    0.527 (0.53 +- 0.01)           pass
+SLVT share                  4.77% (at most 32%)            pass
+hold buffers                6.60% of cell area (under 10%) pass
+scan shift                  0 wrong bits, 8 chains         pass
+idle power                  not ended                      not run
+clock arrivals              not ended                      not run
+=========================== ============================== ==========
+
 R1: the top on P9's views
 -------------------------
 
