@@ -88,7 +88,7 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.sig
 # PARTITION VIEWS
 # The top reads the partition by its routed views; the partition's own make rebuilds them when its run changes
 ifeq ($(LEVEL),bse_top)
-$(PANEL_LEF) $(PANEL_LIBS) $(call setting,BLOCK_GDS) $(call setting,BLOCK_SUMMARY) &: FORCE
+$(PANEL_LEF) $(PANEL_LIBS) $(call setting,BLOCK_GDS) $(call setting,BLOCK_CLOCK) &: FORCE
 	$(MAKE) --no-print-directory LEVEL=bse_panel views gds
 endif
 
@@ -124,10 +124,10 @@ $(OUT)/5_place.odb: $(OUT)/5_place.sig
 # From the clock tree on, stages repair and report at SS and FF in one session
 FF_LIBS       := $(addprefix $(LIB_DIR)/,$(foreach vt,$(VT_FLAVOURS),$(call lib_names,$(vt),FF)))
 CORNER_INPUTS  = $(COMMON_INPUTS) $(FF_LIBS) $(SCRIPTS)/corners.tcl $(SCRIPTS)/report_corners.tcl \
-                 $(call setting,BLOCK_FF_LIBS) $(call setting,BLOCK_SUMMARY)
+                 $(call setting,BLOCK_FF_LIBS) $(call setting,BLOCK_CLOCK)
 # At the top, each corner also reads the partition's view of that corner
 BLOCK_ENV      = $(if $(call setting,BLOCK_LIBS),env SLOW_LIBS="$(SLOW_LIBS) $(call setting,BLOCK_LIBS)" \
-                 FF_LIBS="$(FF_LIBS) $(call setting,BLOCK_FF_LIBS)" BLOCK_SUMMARY="$(call setting,BLOCK_SUMMARY)")
+                 FF_LIBS="$(FF_LIBS) $(call setting,BLOCK_FF_LIBS)" BLOCK_CLOCK="$(call setting,BLOCK_CLOCK)")
 CTS_SCRIPT    := $(if $(filter bse_top,$(LEVEL)),cts_top.tcl,cts.tcl)
 ROUTE_SCRIPT  := $(if $(filter bse_top,$(LEVEL)),route_top.tcl,route.tcl)
 
@@ -202,7 +202,7 @@ runs/pictures/$(LEVEL)_route.png: $(OUT)/final.gds $(SCRIPTS)/picture.py
 VIEW_DIR      := $(OUT)/views
 VIEW_SETTINGS := $(COMMON_SETTINGS) FF_LIBS TYPICAL_LIBS
 views: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)_tt.lib $(VIEW_DIR)/$(LEVEL)_ff.lib \
-       $(VIEW_DIR)/$(LEVEL).v \
+       $(VIEW_DIR)/$(LEVEL)_ss.clock $(VIEW_DIR)/$(LEVEL)_tt.clock $(VIEW_DIR)/$(LEVEL)_ff.clock $(VIEW_DIR)/$(LEVEL).v \
        $(VIEW_DIR)/$(LEVEL).func.sdc $(VIEW_DIR)/$(LEVEL).shift.sdc
 
 $(VIEW_DIR)/views.sig: $(OUT)/eco.odb $(TYPICAL_LIBS) FORCE
@@ -214,6 +214,10 @@ $(VIEW_DIR)/$(LEVEL)_%.lib: $(VIEW_DIR)/views.sig
 	  $(SCRIPTS)/abstract_routed.tcl)
 
 $(VIEW_DIR)/$(LEVEL).lef: $(VIEW_DIR)/$(LEVEL)_ss.lib
+
+# The insertion delay from the clock pin is written in the same session as the corner's timing view
+$(VIEW_DIR)/$(LEVEL)_%.clock: $(VIEW_DIR)/$(LEVEL)_%.lib
+	@test -s $@ || { echo "[$(LEVEL)] $@ was not written with $<"; exit 1; }
 
 $(VIEW_DIR)/$(LEVEL).v: $(OUT)/eco.odb
 	@mkdir -p $(VIEW_DIR)
@@ -251,12 +255,14 @@ clean_level:
 # SIGN-OFF
 # Both levels to GDS, the partition's whole sign-off run before the top's (the top's verdict reads it), then the
 # project's own checks on the final databases and flat timing. Every step runs; the target fails if any failed.
+# SIGNOFF_FLAGS=--record adds the sign-off runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=bse_panel gds views picture
 	$(MAKE) LEVEL=bse_top gds picture
 	status=0; \
-	signoff run signoff/bse_panel.toml -j $(THREADS) || status=1; \
-	signoff run signoff/bse_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/bse_panel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/bse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=bse_panel STAGE=eco checks || status=1; \
 	$(MAKE) LEVEL=bse_top STAGE=eco checks || status=1; \
 	$(MAKE) check_flat_timing || status=1; \

@@ -38,8 +38,9 @@ BLOCK_LIBS            :=
 bse_top.BLOCK_LIBS    := $(PANEL_VIEWS)/bse_panel_ss.lib
 bse_top.BLOCK_FF_LIBS := $(PANEL_VIEWS)/bse_panel_ff.lib
 bse_top.BLOCK_GDS     := build/flow/bse_panel/final.gds
-# The top's clock tree is balanced against the partition's mean register arrival in its last report
-bse_top.BLOCK_SUMMARY := build/flow/bse_panel/reports/eco_summary.txt
+# The top's clock tree is balanced against the partition's mean register arrival from its clock pin at SS,
+# which the partition's view stage writes
+bse_top.BLOCK_CLOCK   := $(PANEL_VIEWS)/bse_panel_ss.clock
 bse_panel.DESIGN_JSON := designs/bse_panel.json
 bse_top.DESIGN_JSON   := design.json
 bse_top.BLACKBOXES    := bse_panel

@@ -34,9 +34,20 @@ read_sdc $views/$level.views.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/eco.spef
 
+# INSERTION DELAY FROM THE CLOCK PIN
+# The top balances its registers against the partition's: the mean register arrival of clk from the clock
+# pin, read here with no driving cell, so that the top adds it to the arrival at the pin that its own tree
+# gives. The partition's stage reports count from the driving cell that its SDC puts on the port, which at SS
+# added 30 ps (P9) and put the top's registers that much late.
+set clock_file [open $views/${level}_$corner.clock.part w]
+puts $clock_file "# Written by flow/scripts/abstract_routed.tcl from the routed partition, corner $corner"
+puts $clock_file [format "insertion_ps %.1f" [mean_clock_arrival clk]]
+close $clock_file
+
 # TIMING VIEW
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib.part
 file rename -force $views/${level}_$corner.lib.part $views/${level}_$corner.lib
+file rename -force $views/${level}_$corner.clock.part $views/${level}_$corner.clock
 
 # ABSTRACT
 # Every layer the partition uses is blocked whole, so the top routes over it on M7 alone

@@ -374,6 +374,96 @@ proc load_slew {net} {
 }
 set clock_upsized 0
 set clock_repeaters 0
+
+# LONG TREE WIRES
+# The slew step below judges by the placement estimate, which misses detours: on run R1 the root buffer of the
+# first gather capture word's gated tree drove eight leaf buffers, moved above to their registers, at up to
+# 80 um on either side, and sign-off read 210 ps at the far leaf inputs (S10), where the estimate had read
+# under 120. A tree buffer's loads over 45 um away are taken in groups whose loads lie within 20 um of each
+# other in x and in y; each group gets BUFx16f repeaters at most 45 um apart along an L-shaped route from the
+# buffer to the group's middle. The clock ports' repeaters are spaced above already.
+proc repeat_far_loads {block} {
+  set pitch [ord::microns_to_dbu 45.0]
+  set group_limit [ord::microns_to_dbu 20.0]
+  set repeaters 0
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_port* [$inst getName]]
+        && [string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ![drives_registers $net]} {
+        lappend drivers $inst
+      }
+    }
+  }
+  foreach inst $drivers {
+    set net [[$inst findITerm Y] getNet]
+    lassign [center_of $inst] from_x from_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [center_of $iterm] x y
+      if {abs($x - $from_x) + abs($y - $from_y) > $pitch} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    # Each load joins the first group whose first load lies within the limit in x and y
+    set groups {}
+    foreach load [lsort -integer -index 0 $far] {
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        set first [lindex [lindex $groups $index] 0]
+        if {abs([lindex $load 0] - [lindex $first 0]) <= $group_limit
+            && abs([lindex $load 1] - [lindex $first 1]) <= $group_limit} {
+          lset groups $index [concat [lindex $groups $index] [list $load]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $load]
+      }
+    }
+    foreach group $groups {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set to_x [expr {$sum_x / [llength $group]}]
+      set to_y [expr {$sum_y / [llength $group]}]
+      set dx [expr {abs($to_x - $from_x)}]
+      set length [expr {$dx + abs($to_y - $from_y)}]
+      set count [expr {max(1, int(ceil(double($length) / $pitch)) - 1)}]
+      # From the group back towards the buffer, each repeater driving the one after it
+      for {set step $count} {$step >= 1} {incr step -1} {
+        set along [expr {double($length) * $step / ($count + 1)}]
+        if {$along <= $dx} {
+          set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
+          set y $from_y
+        } else {
+          set x $to_x
+          set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $dx)}]
+        }
+        estimate_parasitics -placement
+        set repeater [place_repeater BUFx16f_ASAP7_75t_L clkbuf_far $pins $x $y]
+        set pins [get_pins [$repeater getName]/A]
+        incr repeaters
+      }
+      puts [format "Clock net %s: %d loads %.1f um away get %d repeaters" [$net getName] [llength $group] \
+        [ord::dbu_to_microns $length] $count]
+    }
+  }
+  return $repeaters
+}
+puts "[repeat_far_loads $block] repeaters for far loads of tree buffers"
+
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set changes 0
@@ -569,23 +659,45 @@ estimate_parasitics -placement
 
 # PARTITIONS AGAINST THE TOP'S REGISTERS
 # The partition's port budgets refer to its mean register arrival, as the top's refer to the top's. The
-# partition's final report gives its arrival from its clock pin at SS; the top's register tree is delayed at
-# its root until its mean matches the partitions' pin arrival plus that.
-proc summary_value {path key} {
-  set report [open $path]
+# partition's view stage gives its mean register arrival from its clock pin at SS; the top's register tree is
+# delayed at its root until its mean matches the partitions' pin arrival plus that. Both sides are read
+# midway between early and late arrival, as the constraints' mean is.
+# Routing moves the two sides apart from the placement estimate: on run R1 the routed partition pins came
+# 22.6 ps before the estimate at the end of this stage, and the top's registers 8.3 ps before it (SS). The
+# partition branch's long wires run on the upper clock layers, whose resistance is below the estimate's M5.
+# The target allows for the 14.3 ps between the two.
+set routed_offset 14.3
+proc read_clock_file {path} {
+  set file [open $path]
   set value ""
-  foreach line [split [read $report] "\n"] {
-    if {[lindex $line 0] eq $key} {
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "insertion_ps"} {
       set value [lindex $line 1]
     }
   }
-  close $report
+  close $file
   if {![string is double -strict $value]} {
-    error "no $key in $path"
+    error "no insertion_ps in $path"
   }
   return $value
 }
-set panel_insertion [summary_value $::env(BLOCK_SUMMARY) ss_insertion_ps]
+# The mean arrival of pins at SS, midway between early and late, in ps
+proc mean_pin_arrival {pins} {
+  # The arrivals are searched first: the path iterator reads only what a search has left
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    get_property $pin arrival_max_rise
+    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times clk ss]} {
+      error "no clk arrival at SS at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + [dict get $times clk ss] * 1e12}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set panel_insertion [read_clock_file $::env(BLOCK_CLOCK)]
 set register_roots {}
 foreach load [$clock_net getITerms] {
   set inst [$load getInst]
@@ -593,19 +705,20 @@ foreach load [$clock_net getITerms] {
     lappend register_roots [get_pins [$inst getName]/[clock_input $inst]]
   }
 }
-set target [expr {[mean_arrival $panel_pins] + $panel_insertion}]
-puts [format "Partition pins %.1f ps, internal %.1f ps, target %.1f ps; top registers %.1f ps" \
-  [mean_arrival $panel_pins] $panel_insertion $target [mean_clock_arrival clk ss]]
+set target [expr {[mean_pin_arrival $panel_pins] + $panel_insertion - $routed_offset}]
+puts [format "Partition pins %.1f ps, internal %.1f ps, routing offset %.1f ps, target %.1f ps; top registers %.1f ps" \
+  [mean_pin_arrival $panel_pins] $panel_insertion $routed_offset $target [mean_clock_arrival clk ss]]
 foreach buffer [get_cells clkbuf_panel*] {
   set output [get_pins -of_objects $buffer -filter "direction == output"]
-  puts [format "  %s at %.1f ps, slew %.1f ps" [get_full_name $buffer] [get_property $output arrival_max_rise] \
+  puts [format "  %s at %.1f ps, slew %.1f ps" [get_full_name $buffer] [mean_pin_arrival $output] \
     [get_property $output slew_max]]
 }
 
 # Each buffer goes in front of the same root pins, so they form a chain below the port. The partition pins'
 # arrival is read again after each, as the port net's load changes.
 set root_delays 0
-while {[mean_clock_arrival clk ss] < [mean_arrival $panel_pins] + $panel_insertion - 10.0 && $root_delays < 40} {
+while {[mean_clock_arrival clk ss] < [mean_pin_arrival $panel_pins] + $panel_insertion - $routed_offset - 10.0
+       && $root_delays < 40} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $register_roots -buffer_name clkroot_delay
   incr root_delays
   estimate_parasitics -placement
@@ -613,8 +726,8 @@ while {[mean_clock_arrival clk ss] < [mean_arrival $panel_pins] + $panel_inserti
 detailed_placement
 estimate_parasitics -placement
 set top_arrival [mean_clock_arrival clk ss]
-set panel_arrival [expr {[mean_arrival $panel_pins] + $panel_insertion}]
-puts [format "Top registers %.1f ps after %d root delay buffers; partition registers %.1f ps" \
+set panel_arrival [expr {[mean_pin_arrival $panel_pins] + $panel_insertion - $routed_offset}]
+puts [format "Top registers %.1f ps after %d root delay buffers; partition registers %.1f ps less the offset" \
   $top_arrival $root_delays $panel_arrival]
 if {abs($top_arrival - $panel_arrival) > 20.0} {
   error [format "top registers at %.1f ps and partition registers at %.1f ps after %d delay buffers" \
