@@ -1,12 +1,14 @@
 Own checks on the ECO databases
 ===============================
 
-P10: the partition with split leaves (part)
--------------------------------------------
+P10: the partition with split leaves
+------------------------------------
 
 ``make -k LEVEL=bse_panel STAGE=eco checks`` on P10's ECO database
-(1d73605). These had ended when the session stopped; the idle power and
-clock arrival checks were still running and have no result:
+(1d73605). The idle power and clock arrival checks had not ended when one
+session stopped, and ran again alone in the next
+(``make LEVEL=bse_panel STAGE=eco check_idle_power check_clock_tree``, same
+database):
 
 =========================== ============================== ==========
 Check                       Figure                         Verdict
@@ -18,9 +20,19 @@ utilization (``4_scan``)    0.527 (0.53 +- 0.01)           pass
 SLVT share                  4.77% (at most 32%)            pass
 hold buffers                6.60% of cell area (under 10%) pass
 scan shift                  0 wrong bits, 8 chains         pass
-idle power                  not ended                      not run
-clock arrivals              not ended                      not run
+idle power                  0.1278 of full load (at most   pass
+                            0.15): 2.1475 against
+                            16.8014 mW of standard cells
+clock arrivals, SS          10,805 registers, mean 313.9   pass
+                            ps, spread 186.4 ps
+clock arrivals, FF          mean 187.2 ps, spread 111.7 ps pass
 =========================== ============================== ==========
+
+The idle power check's own lines::
+
+    POWER bse_panel full cells_mw 16.8014 sequential_mw 7.5092 combinational_mw 5.8344 clock_mw 3.4578 macro_mw 13.8712
+    POWER bse_panel idle cells_mw 2.1475 sequential_mw 0.6760 combinational_mw 0.6974 clock_mw 0.7741 macro_mw 13.8697
+    CHECK bse_panel_idle_power_ratio 0.1278 0.15 PASS
 
 R1: the top on P9's views
 -------------------------
