@@ -437,10 +437,16 @@ repairs run again after global routing, and slew and hold once more on the
 routed layout.
 
 The partition's insertion delay is its mean register clock arrival from its
-``clk`` pin, to which its port budgets refer. The top matches the SS figure in
-the partition's final report, written after the repair on the routed layout.
-The figures so far, from run C1 of the panel clock tree record (estimated
-parasitics) and from the routed panel (extracted parasitics), are:
+``clk`` pin, to which its port budgets refer, read midway between early and
+late arrival as the budgets are. The view stage writes it for each corner in
+the same session as that corner's timing view, from the routed layout and
+with no driving cell on the port, since at the top the pin is driven by the
+top's own tree. On P10 it is 292.8 ps at SS and 222.7 ps at TT. The stage
+reports' mean register arrival counts from the driving cell that the
+partition's constraints put on the port, 36.7 ps more at SS (329.5 ps). The
+earlier figures below, from run C1 of the panel clock tree record (estimated
+parasitics) and from the first routed panel (extracted parasitics), are stage
+report figures of that kind:
 
 ===================================== ==================== ====================
 Figure                                Clock tree run C1    Routed panel
@@ -475,8 +481,17 @@ two must meet at the boundary. Once the branch is built, LVT ``BUFx4`` buffers
 are chained at the root of the top's register tree, below the ``clk`` port,
 until the top's mean register arrival at SS is no more than 10 ps short of the
 mean arrival at the partitions' clock pins plus the partition's insertion
-delay. The match is made at SS only. The top's figures are recorded in the run
-records once its tree is built.
+delay, less a routing offset of 14.3 ps. The offset is what routing moved the
+two sides apart on run R1: there the routed partition pins arrived 22.6 ps
+before the placement estimate at the end of the tree stage, and the top's
+registers 8.3 ps before it, because the branch's long wires run on the upper
+clock layers, whose resistance is below the estimate's. The match is made at
+SS only. Before this rule, R1 aimed at the stage report's insertion delay
+without the offset and its top registers arrived 79.1 ps after the
+partitions' at SS (36.7 ps of it the driving cell, the rest the routing
+offset). Tree loads more than 45 um from their tree buffer get ``BUFx16f``
+repeaters at most 45 um apart before the slew step, since the placement
+estimate missed the routed wire of such loads on R1.
 
 The tree is built to these targets:
 
@@ -486,8 +501,8 @@ Target                                Value
 Hold slack after repair, SS and FF    10 ps beyond the 5 ps hold uncertainty
 Data-net slew in repair, SS           128 ps (signed off at 160 ps)
 Top's mean register arrival, SS       partitions' clock-pin arrival plus the
-                                      partition's insertion delay, at most
-                                      10 ps short
+                                      partition's insertion delay less the
+                                      routing offset, at most 10 ps short
 ===================================== =========================================
 
 The specification sets no limit on clock-pin slew or skew. The figures above
