@@ -206,7 +206,8 @@ views: $(VIEW_DIR)/$(LEVEL).lef $(VIEW_DIR)/$(LEVEL)_ss.lib $(VIEW_DIR)/$(LEVEL)
        $(VIEW_DIR)/$(LEVEL).func.sdc $(VIEW_DIR)/$(LEVEL).shift.sdc
 
 $(VIEW_DIR)/views.sig: $(OUT)/eco.odb $(TYPICAL_LIBS) FORCE
-	@$(STAMP) $@ $(call settings,$(VIEW_SETTINGS)) -- $(SCRIPTS)/abstract_routed.tcl $(CORNER_INPUTS) $(TYPICAL_LIBS) \
+	@$(STAMP) $@ $(call settings,$(VIEW_SETTINGS)) -- $(SCRIPTS)/abstract_routed.tcl $(SCRIPTS)/views_tables.py \
+	  $(CORNER_INPUTS) $(TYPICAL_LIBS) \
 	  $(OUT)/eco.spef $<
 
 $(VIEW_DIR)/$(LEVEL)_%.lib: $(VIEW_DIR)/views.sig

@@ -526,6 +526,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 7962
      - 08bf583
      - panel_route.rst
+   * - T14
+     - bse_top
+     - the top on P10's views with the tree balanced from the partition's own insertion delay (6 root delay buffers, 19 far-load repeaters); global route repaired twice; detailed routing stopped by hand to rebuild on more exact views
+     - +7.2 (global route)
+     - 0
+     - SS +10.0
+     - 0
+     - n/a
+     - n/a
+     - 78ee32e
+     - top_route.rst
 
 Function runs
 -------------

@@ -590,3 +590,25 @@ inputs of gather capture leaf buffers, the same nets as S6's seven (164 to
 stage's slew step read them under its 120 ps trunk threshold with the
 placement estimate, and R1's route made them longer. They need a repeater
 placed by distance, not by the estimate (review R41).
+
+T14: the tree balanced from the partition's own figure, stopped
+---------------------------------------------------------------
+
+The top ran from its floorplan on P10's views with the new tree stage
+(78ee32e). The partition's view stage now writes the insertion delay from its
+clock pin (292.8 ps at SS), and the stage aims 14.3 ps short of the pins'
+arrival plus that, both sides read midway between early and late arrival
+(review R42). Tree loads over 45 um from their buffer got repeaters first
+(review R41). The stage's own lines::
+
+    19 repeaters for far loads of tree buffers
+    Partition pins 236.6 ps, internal 292.8 ps, routing offset 14.3 ps, target 515.1 ps; top registers 345.6 ps
+    Top registers 493.8 ps after 6 root delay buffers; partition registers 490.1 ps less the offset
+
+R1 had needed 9 root delay buffers and ended at 560.3 ps. After the stage,
+setup was +3.8 ps and hold +9.7 ps at SS and +8.1 ps at FF, with hold buffers
+at 7.24% of cell area. The global route, repaired twice, read setup +7.2 ps
+and hold +10.0 ps. Detailed routing was stopped by hand in its first passes:
+a study of the partition's views then found them about 50 ps optimistic at
+the boundary (review R43), and the top was run again as T15 on views written
+by the new view stage.
