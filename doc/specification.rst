@@ -508,6 +508,32 @@ Top's mean register arrival, SS       partitions' clock-pin arrival plus the
 The specification sets no limit on clock-pin slew or skew. The figures above
 for them are measurements.
 
+Partition views
+---------------
+
+The top reads the partition through an abstract LEF and a Liberty view for
+each corner, each view written from the routed partition in a session of its
+own. The timer's own model sets the constraints' derates aside, measures its
+checks at an ideal input slew and gives each output its late delay only; at
+the boundary it read setup about 50 ps better than flat timing (review R43).
+The view stage therefore measures every arc per port, from the clock edge at
+the ports:
+
+============================ ==============================================
+Arc                          Measured
+============================ ==============================================
+Setup and hold of an input   with the derates, over data slews of 5 to
+                             160 ps and clock slews of 5 to 60 ps
+Clock to output              without derate, early and late apart, over
+                             clock slews of 5 to 60 ps and loads of 0.5 to
+                             32 fF
+============================ ==============================================
+
+The top derates the clock-to-output arcs as it derates any cell. The early
+and late arcs of an output carry different ``sdf_cond`` values, because the
+timer merges two otherwise equal arcs into one. The stage also writes the
+partition's insertion delay for the corner.
+
 Memories
 --------
 
