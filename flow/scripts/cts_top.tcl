@@ -379,9 +379,11 @@ set clock_repeaters 0
 # The slew step below judges by the placement estimate, which misses detours: on run R1 the root buffer of the
 # first gather capture word's gated tree drove eight leaf buffers, moved above to their registers, at up to
 # 80 um on either side, and sign-off read 210 ps at the far leaf inputs (S10), where the estimate had read
-# under 120. A tree buffer's loads over 45 um away are taken in groups whose loads lie within 20 um of each
-# other in x and in y; each group gets BUFx16f repeaters at most 45 um apart along an L-shaped route from the
-# buffer to the group's middle. The clock ports' repeaters are spaced above already.
+# under 120. On T15 the builder hung a register on a trunk net 150 um from its BUFx16f (239 ps at SS).
+# A tree buffer's loads over 45 um away, registers on trunk nets included, are taken in groups whose loads
+# lie within 20 um of each other in x and in y; each group gets BUFx16f repeaters at most 45 um apart along
+# an L-shaped route from the buffer to the group's middle. The clock ports' repeaters are spaced above
+# already.
 proc repeat_far_loads {block} {
   set pitch [ord::microns_to_dbu 45.0]
   set group_limit [ord::microns_to_dbu 20.0]
@@ -391,7 +393,17 @@ proc repeat_far_loads {block} {
     if {[string match clkbuf* [$inst getName]] && ![string match clkbuf_port* [$inst getName]]
         && [string match BUF* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm Y] getNet]
-      if {$net ne "NULL" && ![drives_registers $net]} {
+      if {$net eq "NULL"} {
+        continue
+      }
+      # Leaf nets are left to the leaf split above; a register hung on a trunk net is a far load like any
+      set trunk 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+          set trunk 1
+        }
+      }
+      if {$trunk || ![drives_registers $net]} {
         lappend drivers $inst
       }
     }
