@@ -74,13 +74,17 @@ if [ "$level" = bse_panel ]; then
   rtl_rest=$(echo $rtl_files | tr ' ' '\n' | grep -v '^rtl/bse_panel.sv$')
   scope="power_window_tb/bench/dut/u_panel0"
   define=""
+  optimize=""
 else
   rtl_rest=$(echo $rtl_files | tr ' ' '\n' | grep -v '^rtl/bse_top.sv$')
   scope="power_window_tb/bench/dut"
   define="+define+ACTIVITY_OF_TOP"
+  # Gate optimization stays off for the top's netlist. With it, Verilator leaves a trace activity flag of
+  # the bench's forked APB access outside every function, and descoping then crashes.
+  optimize="-fno-gate"
 fi
 # Variable localization stops with an internal error on the bench once the top is a netlist
-$verilate --trace-saif --trace-underscore -fno-localize $define -Mdir $out/netlist -o sim scripts/power_window_tb.sv \
+$verilate --trace-saif --trace-underscore -fno-localize $optimize $define -Mdir $out/netlist -o sim scripts/power_window_tb.sv \
   $rtl_rest $out/netlist.v rtl/models/*.v $bench_files $cells > $out/netlist_build.log 2>&1 \
   || fail "the netlist bench does not build, see $out/netlist_build.log"
 
