@@ -355,3 +355,30 @@ the reset check's view with both levels as ECO netlists was not run. Idle
 power on the top takes longer than the panel's 34 min and was not run either.
 Flat timing was not run, as it needs the sign-off outputs of both levels and
 the top's do not exist yet.
+
+The top's idle power on R1
+--------------------------
+
+The check's netlist bench for the top had stopped with a Verilator internal
+fault. Verilator 5.046 leaves the trace activity flag of the bench's forked
+APB access outside every function once the top is a netlist, and then
+crashes while descoping it; without gate optimization the bench builds. The
+top's netlist bench is now built with ``-fno-gate`` (d86b22c); the
+partition's build is unchanged, and with the flag it gave the same figures.
+The check, run on a copy of R1's ECO database with its SPEF, and its bad
+case::
+
+    POWER bse_top full cells_mw 3.4626 (clock 1.9484, sequential 0.7048, combinational 0.8093)
+    POWER bse_top idle cells_mw 2.8823 (clock 1.7453, sequential 0.4831, combinational 0.6539)
+    CHECK bse_top_idle_power_ratio 0.8324 0.15 FAIL
+
+The bad case (4,000 added flops) read 0.9156 and failed as it should; since
+the good case fails too, it shows only that the added flops count (+3.4 mW).
+
+The top's standard cells burn little at full load, and most of it in clock
+distribution that keeps toggling when the units are idle: the free trees of
+``clk`` and ``pclk`` with their balancing delay buffers. The design's figure,
+the four partitions (P10) and the top together, is (4 x 2.1475 + 2.8823) /
+(4 x 16.8014 + 3.4626) = 0.162, also over 0.15. This is listed in
+signoff/pending.
+
