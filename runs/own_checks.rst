@@ -368,8 +368,8 @@ partition's build is unchanged, and with the flag it gave the same figures.
 The check, run on a copy of R1's ECO database with its SPEF, and its bad
 case::
 
-    POWER bse_top full cells_mw 3.4626 (clock 1.9484, sequential 0.7048, combinational 0.8093)
-    POWER bse_top idle cells_mw 2.8823 (clock 1.7453, sequential 0.4831, combinational 0.6539)
+    POWER bse_top full cells_mw 3.4626 sequential_mw 0.7048 combinational_mw 0.8093 clock_mw 1.9484 macro_mw 0.3442
+    POWER bse_top idle cells_mw 2.8823 sequential_mw 0.4831 combinational_mw 0.6539 clock_mw 1.7453 macro_mw 0.2578
     CHECK bse_top_idle_power_ratio 0.8324 0.15 FAIL
 
 The bad case (4,000 added flops) read 0.9156 and failed as it should; since
