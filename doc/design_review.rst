@@ -233,7 +233,7 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - None yet. The views need the derates and the input slew folded into their arcs, by characterising each pin's arcs with the derates applied or by tables indexed by the pin's transition; the flat timing check is the measure
      - The flat timing check on S10's top and S14's partition (runs/own_checks.rst)
    * - R44
-     - The top's standard cells burn 2.88 mW when idle against 3.46 mW at full load (0.8324 at the top on R1); with the four partitions' 0.1278 the design's idle figure is 0.162, over the specification's 15%. Clock distribution is 1.75 mW of the top's idle power: the free trees of clk and pclk, with the balancing step's delay buffers (249 on clk and 298 on pclk at T14's tree stage), toggle whether the units work or not
+     - The top's standard cells burn 2.88 mW when idle against 3.46 mW at full load (0.8324 at the top on R1); with the four partitions' 0.1278 the design's idle figure is 0.162, over the specification's 15%. Clock distribution is 1.75 mW of the top's idle power: the free trees of clk and pclk, with the balancing step's delay buffers (249 on clk and 49 on pclk at T14's tree stage), toggle whether the units work or not
      - serious
      - None yet. The delay that balances the top's registers belongs behind the unit gates, where it stops with them, and the pclk tree can be gated while the bus is quiet
      - The idle power check on R1 (runs/own_checks.rst)
