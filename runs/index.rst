@@ -537,6 +537,28 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - 78ee32e
      - top_route.rst
+   * - M1
+     - both
+     - ``make signoff`` from a clean checkout: the partition again to views (the same design as P10), the top to GDS with the tree of T14 (route 0 in 7 passes, finish's incremental route 0, ECO with nothing to swap)
+     - top +21.0 (ECO)
+     - 0
+     - top SS +15.6, FF +8.3
+     - 0
+     - 0
+     - top 5357
+     - 78ee32e
+     - make_signoff.rst
+   * - M1/S
+     - both
+     - M1's sign-off runs, recorded: partition SIGNOFF PASS, 26 passed; top SIGNOFF FAIL, 25 passed, failed only on the electrical pending row that had nothing left under it (every slew item passes), power and IR open on the locked limit, levels pass
+     - panel +19.1, top +28.3
+     - 0
+     - FF: panel +1.3, top +8.3
+     - n/a
+     - 0 (router), 0 (deck)
+     - top 5037
+     - 78ee32e
+     - make_signoff.rst
 
 Function runs
 -------------

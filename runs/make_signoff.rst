@@ -1,0 +1,73 @@
+Sign-off from a clean checkout
+==============================
+
+M1: ``make signoff`` on 78ee32e
+-------------------------------
+
+A fresh clone of 78ee32e, with ``build/`` linked to an empty folder, ran::
+
+    make signoff THREADS=10 SIGNOFF_FLAGS=--record
+
+Both levels were built from synthesis to GDS, then judged by ``signoff run``
+and by the project's own checks, all in one run. The clone has no
+``../shared/lock`` beside it, so sign-off's lock check read N/A there; the
+lock is compared in the working tree and by CI.
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Partition, synthesis to views       1 h 37 min     the same design as P10
+Top, synthesis to GDS               1 h 39 min     route at 0, finish at 0
+Partition's sign-off run            11.6 min       SIGNOFF PASS, 26 passed
+Top's sign-off run                  58 min         SIGNOFF FAIL, 25 passed
+Own checks and flat timing          see below
+=================================== ============== ==========================
+
+The partition came out the same as P10, which was built from the same
+inputs at the same thread count: its ECO netlist has the same checksum, and
+its stage summaries are equal line for line. Only the GDS header's date
+differs. The top's tree stage gave the same lines as T14's (19 far-load
+repeaters, 6 root delay buffers, top registers at 493.8 ps against 490.1 ps).
+The top's detailed route reached zero violations in seven passes, and the
+finish stage's incremental route reached zero as well. The ECO stage found
+nothing to swap.
+
+The stage summaries of the top's ECO database:
+
+================================= ==========================================
+Figure                            Top (M1)
+================================= ==========================================
+Setup at SS                       +21.0 ps
+Hold at SS and FF                 +15.6 and +8.3 ps
+Worst register clock-pin slew, SS 47.7 ps
+Cells, cell area                  42,480, 5,356.9 um2
+SLVT share of cells               6.2%
+Hold buffers                      4,551, 8.59% of cell area
+================================= ==========================================
+
+Sign-off
+~~~~~~~~
+
+The partition's run::
+
+    SIGNOFF PASS bse_panel: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal S14's: setup +19.1 ps at SS, hold +1.3 ps at FF,
+clock-pin slew 40.7 ps at TT, IR drop 0.098%, 39.12 mW.
+
+The top's run::
+
+    SIGNOFF FAIL bse_top (not signed off): 25 passed; failed: electrical; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FAIL  electrical   13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row bse_top:electrical:slew/*: remove the row
+    OPEN  power        run error power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero
+    OPEN  ir           (the same)
+    PASS  levels       1 of 1 items passed
+
+Every slew item passes: the far-load repeaters of the tree stage (review
+R41) took the gather leaf inputs under the limit, and the only electrical
+failure is the pending row that now has nothing under it. The row is
+removed. Slack passes in both modes at every corner: setup +28.3 ps at SS,
+hold +8.3 ps at FF, clock-pin slew 36.3 ps. drc, lvs, routing, clocks and
+levels pass. Power and IR stay open on the locked macro power limit, as in
+S10.
