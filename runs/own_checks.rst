@@ -382,3 +382,32 @@ the four partitions (P10) and the top together, is (4 x 2.1475 + 2.8823) /
 (4 x 16.8014 + 3.4626) = 0.162, also over 0.15. This is listed in
 signoff/pending.
 
+M1: both levels from a clean checkout
+-------------------------------------
+
+``make signoff`` runs ``make LEVEL=bse_panel STAGE=eco checks``,
+``make LEVEL=bse_top STAGE=eco checks`` and ``make check_flat_timing`` after
+the two sign-off runs (78ee32e, runs/make_signoff.rst). The partition is the
+same design as P10 and its figures are P10's:
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, RTL       0 unknown control outputs      pass
+four-state reset, panel     0 unknown control outputs      pass
+four-state reset, netlist   0 unknown control outputs      pass
+panel utilization           0.527 (0.53 +- 0.01)           pass
+panel SLVT share            4.77% (at most 32%)            pass
+panel hold buffers          6.60% of cell area             pass
+panel scan shift            0 wrong bits, 8 chains         pass
+panel idle power            0.1278 of full load            pass
+panel clock arrivals        SS mean 313.9 ps, spread       pass
+                            186.4 ps; FF mean 187.2 ps
+top SLVT share              8.31% (at most 32%)            pass
+top hold buffers            9.40% of cell area (under 10%) pass
+=========================== ============================== ==========
+
+The top's scan shift, idle power (with the check as it stood at 78ee32e,
+before its Verilator fix), clock match and the flat timing check had not
+ended when these records were written.
+
