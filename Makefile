@@ -264,8 +264,8 @@ signoff:
 	status=0; \
 	signoff run signoff/bse_panel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/bse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) LEVEL=bse_panel STAGE=eco checks || status=1; \
-	$(MAKE) LEVEL=bse_top STAGE=eco checks || status=1; \
+	$(MAKE) -k LEVEL=bse_panel STAGE=eco checks || status=1; \
+	$(MAKE) -k LEVEL=bse_top STAGE=eco checks || status=1; \
 	$(MAKE) check_flat_timing || status=1; \
 	exit $$status
 
