@@ -226,7 +226,7 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - The top's tree stage aims its registers at the partitions' pin arrival plus their insertion; on R1 the top's registers arrive 79.1 ps after the partitions' at SS, and the flat timing check finds -42.0 ps of setup from top to partition and -12.6 ps of hold from partition to top. Read midway between early and late arrival, 36.7 ps of the gap is the driving cell that the partition's stage report counts into its insertion delay, and 14.3 ps is routing, which brought the partition pins 22.6 ps and the top's registers 8.3 ps before the placement estimate
      - serious
      - The view stage writes the partition's insertion delay from its clock pin with no driving cell (292.8 ps at SS on P10), the tree stage reads both sides midway between early and late and aims 14.3 ps short for routing (78ee32e). T14's tree stage put 6 root delay buffers in place of R1's 9, and its registers at 493.8 ps against 490.1 ps
-     - R1, S10 and the flat timing check (runs/own_checks.rst); T14
+     - R1, S10 and the flat timing check (runs/own_checks.rst); T14; M1, where the clock match reads 10.0 ps at SS and the flat timing check passes
    * - R43
      - The partition's timing views are optimistic at the boundary. write_timing_model ignores the constraints' set_timing_derate, and it writes scalar setup and hold arcs at the ideal input slew of its session. On the input sym_data[11], whose register sits behind two HB4xp67 delay cells, the SS setup arc is 12.2 ps where flat numbers give about 68 ps; with an 80 ps input slew the arc reads 37.0 ps. The top's flow and the sign-off tool both time the top with these views, so setup through the partition's inputs is read about 50 ps better than the flat timing check reads it
      - serious

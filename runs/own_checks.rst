@@ -405,9 +405,37 @@ panel clock arrivals        SS mean 313.9 ps, spread       pass
                             186.4 ps; FF mean 187.2 ps
 top SLVT share              8.31% (at most 32%)            pass
 top hold buffers            9.40% of cell area (under 10%) pass
+top scan shift              0 wrong bits                   pass
+top idle power              did not run: the check as it   fail
+                            stood at 78ee32e, before its
+                            Verilator fix (d86b22c)
+top clock arrivals, SS, FF  within their trees             pass
+partition against top, SS   top registers 505.7 ps, the    pass
+                            partitions' 495.7 to 499.2 ps:
+                            10.0 ps apart (at most 51)
+partition against top, FF   top registers 20.5 ps early    pass
+flat timing, func, SS       setup +25.1 ps (+28.6 ps       pass
+                            through a partition pin), hold
+                            +14.5 ps
+flat timing, func, FF       setup +229.0 ps, hold +1.3 ps  pass
+flat timing, shift, SS, FF  setup +241.0 and +688.4 ps,    pass
+                            hold +14.5 and +1.3 ps
 =========================== ============================== ==========
 
-The top's scan shift, idle power (with the check as it stood at 78ee32e,
-before its Verilator fix), clock match and the flat timing check had not
-ended when these records were written.
+The top's idle power failure stopped make from going on to the top's clock
+check inside ``make signoff``, which now runs each level's checks with
+``-k``; the clock check ran alone afterwards on M1's databases
+(``make LEVEL=bse_top STAGE=eco check_clock_tree`` in the same clone). Its
+lines at SS::
+
+    MATCH ss u_panel1 pin 181.8 + insertion 313.9 = 495.7 ps, top registers 505.7 ps, difference -10.0 ps
+    CHECK bse_top_panel_clock_match_ss 10.0 51 PASS
+    CHECK bse_top_panel_clock_match_ff 20.5 51 PASS
+
+With the top's registers balanced against the partition's own insertion
+delay (review R42), the partition and top registers are 10.0 ps apart at SS
+where R1's were 79.1 ps apart, and the flat timing check passes in both
+modes at both corners where R1 failed by 42.0 ps of setup and 12.6 ps of
+hold. The clock match, flat setup and flat hold rows are removed from
+signoff/pending.
 
