@@ -20,7 +20,8 @@ Partition, synthesis to views       1 h 37 min     the same design as P10
 Top, synthesis to GDS               1 h 39 min     route at 0, finish at 0
 Partition's sign-off run            11.6 min       SIGNOFF PASS, 26 passed
 Top's sign-off run                  58 min         SIGNOFF FAIL, 25 passed
-Own checks and flat timing          see below
+Own checks and flat timing          63 min         all pass but the top's
+                                                   idle power (see below)
 =================================== ============== ==========================
 
 The partition came out the same as P10, which was built from the same
@@ -71,3 +72,15 @@ removed. Slack passes in both modes at every corner: setup +28.3 ps at SS,
 hold +8.3 ps at FF, clock-pin slew 36.3 ps. drc, lvs, routing, clocks and
 levels pass. Power and IR stay open on the locked macro power limit, as in
 S10.
+
+Own checks
+~~~~~~~~~~
+
+The whole command took 5 h 28 min and ended with make's error, because the
+top's idle power check failed: its netlist bench stopped Verilator, as it had
+on R1 (the check's fix, d86b22c, came after 78ee32e). That failure also kept
+make from running the top's clock check; ``make signoff`` now runs the own
+checks with ``-k``, and the clock check ran alone afterwards on M1's
+databases. Every other own check passes, flat timing across both levels
+included (runs/own_checks.rst).
+

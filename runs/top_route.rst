@@ -546,7 +546,10 @@ bff376e estimates the parasitics again before the repeaters.
 .. image:: pictures/bse_top_route.png
    :width: 700
 
-R1's GDS with the four partitions merged, drawn by ``flow/scripts/picture.py``.
+The top's GDS with the four partitions merged, drawn by
+``flow/scripts/picture.py``; the picture is redrawn by each run, and is now
+M1's.
+
 * GDS: the first stream placed the mirrored partitions 2 and 3 about their
   left edge, 161 um west of their places: the top's LEF list for the
   streamer lacked the partition's abstract, and the DEF reader made a dummy
