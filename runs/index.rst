@@ -559,6 +559,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - top 5037
      - 78ee32e
      - make_signoff.rst
+   * - T15
+     - bse_top
+     - the top on the measured partition views with far-load repeaters for trunk registers: route stage at 0 in 8 passes; finish's incremental route stopped on DRT-1231, full route at 0 in 8 passes; ECO with nothing to swap; GDS; no sign-off run yet
+     - +9.7 (ECO)
+     - 0
+     - SS +15.4, FF +8.8
+     - 0
+     - 0
+     - 5325
+     - 698e089
+     - top_route.rst
 
 Function runs
 -------------

@@ -615,3 +615,44 @@ and hold +10.0 ps. Detailed routing was stopped by hand in its first passes:
 a study of the partition's views then found them about 50 ps optimistic at
 the boundary (review R43), and the top was run again as T15 on views written
 by the new view stage.
+
+T15: the top on the measured views
+----------------------------------
+
+The top ran again from its floorplan on the partition views that the view
+stage now measures per port (779b911), with the tree stage's far-load rule
+widened to registers hung on trunk nets (698e089). The first tree stage on
+these views had left one register 150 um from its trunk ``BUFx16f`` (239 ps
+of clock-pin slew at SS), which the widened rule mends: after it the worst
+clock-pin slew was 40.3 ps, with 30 far-load repeaters. The tree stage's own
+lines::
+
+    Partition pins 238.3 ps, internal 292.8 ps, routing offset 14.3 ps, target 516.8 ps; top registers 336.0 ps
+    Top registers 483.6 ps after 6 root delay buffers; partition registers 490.9 ps less the offset
+
+Two route stages were stopped by the memory guard that let M1 run beside
+them, and the third ran alone at 8 threads. The global route, repaired twice,
+read setup +0.8 ps and hold +8.7 ps; the boundary paths now count the
+partition's real arcs, so setup is tighter than on T14 (+7.2 ps). Detailed
+routing reached zero violations in eight passes. The finish stage's
+incremental route stopped on DRT-1231, and its full route reached zero in
+eight passes. The ECO stage found nothing to swap.
+
+================================= ==========================================
+Figure (ECO database)             T15
+================================= ==========================================
+Setup at SS                       +9.7 ps
+Hold at SS and FF                 +15.4 and +8.8 ps
+Worst register clock-pin slew, SS 47.4 ps
+Cells, cell area                  42,160, 5,325.3 um2
+SLVT share of cells               6.1%
+Hold buffers                      4,337, 8.22% of cell area
+================================= ==========================================
+
+T15 reached GDS at the end of a session and has had no sign-off run.
+
+The clock match on T15's ECO database (``make LEVEL=bse_top STAGE=eco
+check_clock_tree``) reads 5.4 ps at SS and 28.8 ps at FF, both within 51::
+
+    CHECK bse_top_panel_clock_match_ss 5.4 51 PASS
+    CHECK bse_top_panel_clock_match_ff 28.8 51 PASS
