@@ -559,6 +559,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - top 5037
      - 78ee32e
      - make_signoff.rst
+   * - M1/S2
+     - bse_top
+     - the top's sign-off run again on M1's layout with the empty electrical row removed, recorded: SIGNOFF OPEN, 26 passed, open only power and IR on the locked limit
+     - +28.3
+     - 0
+     - FF +8.3
+     - n/a
+     - 0 (router), 0 (deck)
+     - 5037
+     - 2ad7391 (layout of 78ee32e)
+     - make_signoff.rst
    * - T15
      - bse_top
      - the top on the measured partition views with far-load repeaters for trunk registers: route stage at 0 in 8 passes; finish's incremental route stopped on DRT-1231, full route at 0 in 8 passes; ECO with nothing to swap; GDS; no sign-off run yet

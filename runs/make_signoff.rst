@@ -84,3 +84,20 @@ checks with ``-k``, and the clock check ran alone afterwards on M1's
 databases. Every other own check passes, flat timing across both levels
 included (runs/own_checks.rst).
 
+
+The top judged again
+~~~~~~~~~~~~~~~~~~~~
+
+With the empty electrical row removed from signoff/pending, the top's
+sign-off ran again on M1's layout, in the same clone brought to 2ad7391
+(``signoff run signoff/bse_top.toml -j 8 --record --out
+build/signoff/bse_top_m1b``; the build was left as M1 made it)::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  power        0 of 1 items passed
+    OPEN  ir           0 of 1 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN bse_top (not signed off): 26 passed; open: power, ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Everything that fails is on the pending list: the power and IR runs, which
+stop on the locked macro power limit.
