@@ -88,8 +88,7 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x128 = 3.0            # the selection tables; a partition's macros count in its own run's power
 
 # Throughput, from the workload run's FIGURE lines
 [[goal]]
@@ -103,3 +102,8 @@ max = 150
 [[goal]]
 figure = "bench_estimate_gap_cycles"       # idle cycles inside a subband's estimate burst with est_ready high
 max = 0
+
+# Outline at RTL freeze: four partitions at 53% utilization, 10 um channels, 5 um south band, 95 um north strip
+[[goal]]
+figure = "die_area_um2"                    # 692.928 x 218.700 um
+max = 151544
