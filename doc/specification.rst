@@ -37,10 +37,55 @@ second), and 3276 subcarriers at 8 cycles take 26,208, so ingress runs at 75%
 of the clock. A subband arrives every 1536 cycles and leaves as 384 estimate
 beats at K = 6, so the gather needs a quarter of the clock.
 
-K moves the top's size most. It was planned at 8; the trial synthesis gave the
-top 21,173 cells of its own at K = 8 against a plan of about 16,000, and K = 6
-takes about 1,000 cells out of the sorter, so K is 6, the value nearest the
-plan (runs/index.rst, trial synthesis).
+Size
+----
+
+K moves the top's size most. The plan set it at 8 and counted about 26,000
+cells in each partition, 16,000 of the top's own and about 120,000 in all.
+Trial synthesis gave the top 21,173 cells of its own at K = 8 (run T1), and
+K = 6 takes about 1,000 cells out of the sorter, so K is 6, the value nearest
+the plan. The size at K = 6 is that of the frozen RTL as run M1 built it from
+a clean checkout:
+
+=============================== ===== ============= ============= ==========
+Level                           SRAMs Synthesized   Placed        Run
+=============================== ===== ============= ============= ==========
+``bse_panel``, each             5     39,217        48,760        M1, P10
+``bse_top``, its own cells      2     20,138        42,480        M1
+Block, four panels and the top  22    177,006       237,520       M1, P10
+=============================== ===== ============= ============= ==========
+
+Synthesized counts are from M1's synthesis reports and leave out the SRAMs.
+Placed counts are the ECO stage's, with tap cells and without fillers: the
+partition's from P10, which M1 rebuilt unchanged, and the top's from M1. The
+block is about 1.5 times the plan at synthesis and twice it when placed, with
+no function cut. Synthesis is over the plan because of registers and cells
+that the plan's counts did not hold (run record "Sizing at trial synthesis"):
+
+* Each panel has 10,800 flops. The despreader's port sums (3,244), the energy
+  sums (2,582) and the DFT's operand and pipeline registers (2,206) are most
+  of them.
+* The top's four 32-beat join FIFOs take about 5,400 cells, 2,176 of them
+  storage flops, and each list entry of the sorter about 620 cells.
+* ASAP7 maps wide adders and multiplexers into many small cells, and the
+  delay mapping adds about 5% to reach 1017 ps.
+
+Placement and the later stages add the cells below (ECO-stage summaries,
+tap cells counted in M1's GDS):
+
+=============================== ============= =============
+Added cells                     ``bse_panel`` ``bse_top``
+=============================== ============= =============
+Hold buffers                    5,130         4,551
+Tap cells                       2,328         10,957
+Clock tree buffers              751           947
+Port and slew repair, net       1,334         5,887
+Total                           9,543         22,342
+=============================== ============= =============
+
+The top has rows over its whole die outside the partitions, so its tap cells
+outnumber its hold buffers. Both levels stay under their sign-off ceilings of
+52,000 and 32,000 synthesized cells.
 
 Data flow
 ---------
