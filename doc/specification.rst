@@ -624,3 +624,23 @@ over the die. For IR analysis the top is fed by flip-chip bumps on a 50 um
 grid for each rail (the rails offset by 25 um), 16 um pads on M9, and each
 SRAM counts 3 mW. The 3% static drop is shared as 2.0% for the top and 1.0%
 for the partition.
+
+Idle power
+~~~~~~~~~~
+
+The idle figure is taken over the whole block: the standard-cell power of the
+four partitions and the top together while a symbol without DMRS streams in,
+over their standard-cell power while a full-carrier DMRS symbol that ends a
+selection streams in. Both windows come from the sustained workload run of
+the testbench, one symbol's ingress each, and the power is computed at SS with
+the extracted parasitics and the netlist simulation's activity. SRAM power is
+left out of both.
+
+.. code-block:: text
+
+   idle figure = (4 x P_idle(bse_panel) + P_idle(bse_top))
+               / (4 x P_full(bse_panel) + P_full(bse_top))
+
+The figure must be at most 0.15. Each level's own ratio is reported beside it
+but is not a target, since the top's clock distribution to the partitions
+runs in both windows.

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 level=${1:?level: bse_panel or bse_top}
 stage=${2:?stage}
-name=${level}_idle_power_ratio
+name=${level}_idle_power
 limit=${IDLE_POWER_LIMIT:-0.15}
 coverage_limit=0.95
 out=build/checks/idle_power/$level${IDLE_POWER_DATABASE:+_given}
@@ -134,9 +134,38 @@ idle_mw=$(awk '$1 == "POWER" { print $5 }' $out/idle.power.log)
 ratio=$(awk -v i="$idle_mw" -v f="$full_mw" 'BEGIN { if (f > 0) printf "%.4f", i / f; else print "-" }')
 [ "$ratio" != "-" ] || fail "no power in the full-load window"
 echo "standard-cell power: full load $full_mw mW, idle $idle_mw mW"
-if awk -v r="$ratio" -v l="$limit" 'BEGIN { exit !(r <= l) }'; then
-  echo "CHECK $name $ratio $limit PASS"
+echo "FIGURE ${level}_idle_power_ratio $ratio"
+
+# THE DESIGN'S FIGURE
+# Four partitions and the top together; the other level's figures come from its own latest run
+name=design_idle_power_ratio
+if [ "$level" = bse_panel ]; then
+  other=bse_top
 else
-  echo "CHECK $name $ratio $limit FAIL"
+  other=bse_panel
+fi
+other_out=build/checks/idle_power/$other
+if [ ! -s $other_out/full.power.log ] || [ ! -s $other_out/idle.power.log ]; then
+  if [ "$level" = bse_panel ]; then
+    echo "the design's figure comes with the top's run, which has no figures in $other_out yet"
+    exit 0
+  fi
+  fail "no figures of the partition's run in $other_out"
+fi
+other_full=$(awk -v l=$other '$1 == "POWER" && $2 == l && $3 == "full" { print $5 }' $other_out/full.power.log)
+other_idle=$(awk -v l=$other '$1 == "POWER" && $2 == l && $3 == "idle" { print $5 }' $other_out/idle.power.log)
+[ -n "$other_full" ] && [ -n "$other_idle" ] || fail "no POWER lines in $other_out"
+if [ "$level" = bse_panel ]; then
+  panel_full=$full_mw panel_idle=$idle_mw top_full=$other_full top_idle=$other_idle
+else
+  panel_full=$other_full panel_idle=$other_idle top_full=$full_mw top_idle=$idle_mw
+fi
+design=$(awk -v pf=$panel_full -v pi=$panel_idle -v tf=$top_full -v ti=$top_idle \
+  'BEGIN { printf "%.4f", (4 * pi + ti) / (4 * pf + tf) }')
+echo "design: four partitions at $panel_idle of $panel_full mW, the top at $top_idle of $top_full mW"
+if awk -v r="$design" -v l="$limit" 'BEGIN { exit !(r <= l) }'; then
+  echo "CHECK $name $design $limit PASS"
+else
+  echo "CHECK $name $design $limit FAIL"
   exit 1
 fi

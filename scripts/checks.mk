@@ -84,7 +84,7 @@ check_idle_power_bad: $(SLOW_LIBS)
 	SOURCE_DB=$(STAGE_DB) CHECK_DB=$(CHECKS_OUT)/idle_power_bad/$(LEVEL).odb \
 	  $(OPENROAD_RUN) $(CHECK_CASES)/idle_power/free_running.tcl
 	@$(CORNER_SETTINGS) IDLE_POWER_DATABASE=$(CHECKS_OUT)/idle_power_bad/$(LEVEL).odb \
-	  scripts/expect_fail.sh $(LEVEL)_idle_power_ratio scripts/check_idle_power.sh $(LEVEL) $(STAGE)
+	  scripts/expect_fail.sh design_idle_power_ratio scripts/check_idle_power.sh $(LEVEL) $(STAGE)
 
 # CLOCK TREE
 # At the top the check also reads the panel's database of the same stage
