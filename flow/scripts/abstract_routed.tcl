@@ -1,16 +1,19 @@
 source [file join [file dirname [info script]] load.tcl]
 set corner $::env(VIEW_CORNER)
-set views $out/views
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$out/views"}]
 file mkdir $views
 
 # ONE CORNER A SESSION
 # With several corners loaded, every view takes the slow clock-to-output
 set libs [dict get [dict create ss $::env(SLOW_LIBS) tt $::env(TYPICAL_LIBS) ff $::env(FF_LIBS)] $corner]
-foreach lib [concat $libs $::env(MACRO_LIBS)] {
+# A top reads its partitions' views of the same corner
+set block_libs [expr {[info exists ::env(VIEW_BLOCK_LIBS)] ? $::env(VIEW_BLOCK_LIBS) : ""}]
+foreach lib [concat $libs $::env(MACRO_LIBS) $block_libs] {
   read_liberty $lib
 }
-read_db $out/eco.odb
-set spef $out/eco.spef
+set database [expr {[info exists ::env(VIEW_DATABASE)] ? $::env(VIEW_DATABASE) : "$out/eco.odb"}]
+read_db $database
+set spef [file rootname $database].spef
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # The timing model would count the clock port's driving cell into every arc, so the functional constraints
@@ -42,8 +45,13 @@ read_spef $spef
 # gives. The partition's stage reports count from the driving cell that its SDC puts on the port, which at SS
 # adds 36.7 ps (P10) and put the top's registers that much late on R1.
 set clock_file [open $views/${level}_$corner.clock.part w]
-puts $clock_file "# Written by flow/scripts/abstract_routed.tcl from the routed partition, corner $corner"
+puts $clock_file "# Written by flow/scripts/abstract_routed.tcl from [file tail $database], corner $corner"
 puts $clock_file [format "insertion_ps %.1f" [mean_clock_arrival clk]]
+foreach clock [all_clocks] {
+  if {[get_name $clock] ne "clk"} {
+    puts $clock_file [format "insertion_ps_%s %.1f" [get_name $clock] [mean_clock_arrival $clock]]
+  }
+}
 close $clock_file
 
 # PORTS, CAPACITANCES AND CLOCK TREE ARCS
@@ -55,23 +63,66 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 # again. Each arc is therefore measured per port from the clock edge at the ports: the checks with the
 # derates applied, over the data and clock slews at the pins, and the clock-to-output delays without derate,
 # since the top applies its own to them, early and late apart, over the clock slew and the load.
-set clock_port [get_ports clk]
-set period [get_property [get_clocks clk] period]
+# A pin's slack in OpenSTA can carry the clock reconvergence credit of another path to the same endpoint. No
+# port path here shares a clock path with its check, so the credit is turned off to keep it out of the arcs.
+sta::set_crpr_enabled 0
 proc measured {value} {
   if {$value eq "INF" || $value eq "" || abs($value) > 1e20} {
     return "-"
   }
   return $value
 }
+set clock_names {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_names [get_full_name $source]
+  }
+}
+set clock_ports [get_ports $clock_names]
 set data_inputs {}
 foreach port [all_inputs] {
-  if {$port ne $clock_port} {
+  if {[get_full_name $port] ni $clock_names} {
     lappend data_inputs $port
   }
 }
 set outputs [all_outputs]
-set_input_delay 0 -clock clk $data_inputs
-set_output_delay 0 -clock clk $outputs
+
+# PORT CLOCKS
+# A port belongs to the clock of the registers that it meets, and to clk where it meets none of another
+# clock's (a partition pin at the top, or an untimed port)
+set port_clock [dict create]
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq "clk"} {
+    continue
+  }
+  set registers [dict create]
+  foreach pin [concat [all_registers -clock $clock -data_pins] [all_registers -clock $clock -clock_pins]] {
+    dict set registers [get_full_name $pin] 1
+  }
+  foreach port $data_inputs {
+    foreach pin [all_fanout -from $port -endpoints_only -flat] {
+      if {[dict exists $registers [get_full_name $pin]]} {
+        dict set port_clock $port [get_name $clock]
+      }
+    }
+  }
+  foreach port $outputs {
+    foreach pin [all_fanin -to $port -startpoints_only -flat] {
+      if {[dict exists $registers [get_full_name $pin]]} {
+        dict set port_clock $port [get_name $clock]
+      }
+    }
+  }
+}
+proc port_clock {port} {
+  return [expr {[dict exists $::port_clock $port] ? [dict get $::port_clock $port] : "clk"}]
+}
+foreach port $data_inputs {
+  set_input_delay 0 -clock [port_clock $port] $port
+}
+foreach port $outputs {
+  set_output_delay 0 -clock [port_clock $port] $port
+}
 
 set data_slews {5 25 50 75 110 160}
 set clock_slews {5 20 35 60}
@@ -80,14 +131,20 @@ set table [open $views/${level}_$corner.arcs w]
 puts $table "axis data_slew $data_slews"
 puts $table "axis clock_slew $clock_slews"
 puts $table "axis load $loads"
+foreach port [concat $data_inputs $outputs] {
+  if {[port_clock $port] ne "clk"} {
+    puts $table "clock [get_full_name $port] [port_clock $port]"
+  }
+}
 
 # Setup and hold with derates
 set checks [dict create]
 foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew $clock_port
+  set_input_transition $clock_slew $clock_ports
   foreach data_slew $data_slews {
     set_input_transition $data_slew $data_inputs
     foreach port $data_inputs {
+      set period [get_property [get_clocks [port_clock $port]] period]
       foreach rf {rise fall} {
         set late [measured [get_property $port slack_max_$rf]]
         set early [measured [get_property $port slack_min_$rf]]
@@ -111,8 +168,9 @@ foreach load $loads {
   set_load $load $outputs
   read_spef $spef
   foreach clock_slew $clock_slews {
-    set_input_transition $clock_slew $clock_port
+    set_input_transition $clock_slew $clock_ports
     foreach port $outputs {
+      set period [get_property [get_clocks [port_clock $port]] period]
       foreach rf {rise fall} {
         set late [measured [get_property $port slack_max_$rf]]
         set early [measured [get_property $port slack_min_$rf]]
@@ -133,9 +191,13 @@ dict for {key values} $delays {
 close $table
 
 # TIMING VIEW
+# The single file is what OpenSTA reads; the early and late files carry the same arcs one side each
 exec python3 [file join [file dirname [info script]] views_tables.py] $views/${level}_$corner.model.lib \
-  $views/${level}_$corner.arcs $views/${level}_$corner.lib.part
-file rename -force $views/${level}_$corner.lib.part $views/${level}_$corner.lib
+  $views/${level}_$corner.arcs $views/${level}_$corner.lib.part $views/${level}_${corner}_early.lib.part \
+  $views/${level}_${corner}_late.lib.part
+foreach side {_early _late {}} {
+  file rename -force $views/${level}_$corner$side.lib.part $views/${level}_$corner$side.lib
+}
 file rename -force $views/${level}_$corner.clock.part $views/${level}_$corner.clock
 
 # ABSTRACT
