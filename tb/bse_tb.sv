@@ -1504,8 +1504,19 @@ module bse_tb;
       end
     join
 
+    // With the core reset alone, a STATUS read has its setup in the first pclk edge after rst_n rises, when the
+    // release has not yet passed the synchronizer; its access phase ends just as the release is seen
+    if (core && !apb) begin
+      logic [31:0] data;
+      bit          slverr;
+      apb_free_at = $realtime;
+      apb_access(1'b0, ADDR_STATUS, 32'd0, data, slverr);
+      if (slverr || !data[0]) fail($sformatf("STATUS read in the first pclk cycle after rst_n rose gave 0x%08h", data));
+    end else begin
+      @(posedge pclk);
+    end
+
     // First accesses in the first cycle after the release is seen
-    @(posedge pclk);
     if (apb) begin
       logic [31:0] data;
       bit          slverr;
