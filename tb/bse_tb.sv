@@ -23,6 +23,7 @@ module bse_tb;
   localparam int ATSTROBE_STEP = 8;            // clk cycles between the strobes of successive atstrobe commits
   localparam int CLEAR_RACES = 12;             // clearing writes swept across one event capture each
   localparam int COUNTED_ORPHANS = 1000;       // events counted exactly before ERR_COUNT is driven to saturation
+  localparam int RECORD_RACES = 21;            // delays of a take behind a record's strobe, from 0 cycles on
   localparam int SEL = 0;
   localparam int EST = 1;
   localparam int STAT = 2;
@@ -277,6 +278,9 @@ module bse_tb;
   int          orphan_left [PANELS] = '{0, 0, 0, 0};  // first beats without a record still to send
   bit          orphan_offered [PANELS] = '{0, 0, 0, 0};
   int          orphans_taken = 0;
+  int          lone_tag [PANELS] = '{-1, -1, -1, -1};     // a one-beat symbol still to send, slot * 16 + symbol
+  longint      lone_cycle [PANELS] = '{0, 0, 0, 0};       // offered from this cycle on
+  bit          lone_offered [PANELS] = '{0, 0, 0, 0};
   int          drive_job [PANELS] = '{-1, -1, -1, -1};
   int          drive_next [PANELS] = '{0, 0, 0, 0};
   int          drive_beat [PANELS] = '{0, 0, 0, 0};
@@ -916,6 +920,9 @@ module bse_tb;
           orphan_left[p]--;
           orphans_taken++;
           last_activity = cycle;
+        end else if (lone_offered[p]) begin
+          lone_tag[p] = -1;
+          last_activity = cycle;
         end else begin
           beat_accepted(p);
         end
@@ -928,6 +935,7 @@ module bse_tb;
       end
       if (!offered) begin
         orphan_offered[p] = 1'b0;
+        lone_offered[p] = 1'b0;
         if (orphan_left[p] > 0 && drive_job[p] < 0 && drive_next[p] >= job_count) begin
           // A one-beat symbol whose slot no strobe names
           orphan_offered[p] = 1'b1;
@@ -935,6 +943,14 @@ module bse_tb;
           ing_first[p] <= 1'b1;
           ing_slot[p] <= 5'd31;
           ing_symbol[p] <= 4'(cycle);
+          ing_data[p] <= {$urandom, $urandom};
+        end else if (lone_tag[p] >= 0 && cycle >= lone_cycle[p] && drive_job[p] < 0
+                     && drive_next[p] >= job_count) begin
+          lone_offered[p] = 1'b1;
+          ing_valid[p] <= 1'b1;
+          ing_first[p] <= 1'b1;
+          ing_slot[p] <= 5'(lone_tag[p] / 16);
+          ing_symbol[p] <= 4'(lone_tag[p] % 16);
           ing_data[p] <= {$urandom, $urandom};
         end else if (next_job(p) && !(p == gap_panel && random_percent(gap_percent))) begin
           int job;
@@ -1657,6 +1673,99 @@ module bse_tb;
     end
   endtask
 
+  // RECORD ARRIVAL AGAINST A TAKE
+  // Records of the last slot's symbols without DMRS, so that no output follows. Every panel queues four, X the
+  // oldest, and panels 1 to 3 take their newest, which empties them. Then a fifth record Y is strobed, and panel
+  // 0's first beat of X comes delay cycles behind the strobe. If Y arrives before the take, it finds the queue
+  // full and drops X, so the beat finds no record: an overflow and a missing record. If it arrives in the take's
+  // cycle or later, the take has freed an entry: no event. An overflow alone means that the take did not free
+  // its entry first.
+
+  task automatic send_lone(int first_panel, int last_panel, int tag);
+    for (int p = first_panel; p <= last_panel; p++) begin
+      lone_cycle[p] = 0;
+      lone_tag[p] = tag;
+    end
+    for (int p = first_panel; p <= last_panel; p++) while (lone_tag[p] >= 0) @(posedge clk);
+  endtask
+
+  task automatic record_race(int slot_number, int symbols [5], int delay, output logic [4:0] status);
+    logic [31:0] data;
+    int          tags [5];
+    for (int k = 0; k < 5; k++) tags[k] = slot_number * 16 + symbols[k];
+
+    // Four records, then panels 1 to 3 empty
+    for (int k = 0; k < 4; k++) begin
+      strobe(slot_number, symbols[k]);
+      repeat (20) @(posedge clk);
+    end
+    send_lone(1, PANELS - 1, tags[3]);
+    repeat (4) @(posedge clk);
+
+    // Strobe and beat, both sampled by the design delay edges apart
+    @(posedge clk);
+    #0.1;
+    lone_cycle[0] = cycle + 1 + delay;
+    lone_tag[0] = tags[0];
+    strobe_slot = slot_number;
+    strobe_symbol = symbols[4];
+    strobe_request = 1'b1;
+    while (strobe_request || lone_tag[0] >= 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    // Taking Y empties every queue
+    send_lone(0, PANELS - 1, tags[4]);
+    settle_events();
+    apb_read(ADDR_IRQ_STATUS, data);
+    status = data[4:0];
+    if (status != 0) begin
+      apb_write(ADDR_IRQ_STATUS, {27'd0, status});
+      apb_expect(ADDR_IRQ_STATUS, 32'h1F, 32'd0);
+    end
+  endtask
+
+  task automatic check_record_races();
+    int          slot_number;
+    int          symbols [5];
+    int          found;
+    int          first_drop;
+    logic [4:0]  status;
+    slot_number = last_record_slot;
+    found = 0;
+    for (int l = 0; l < 14 && found < 5; l++) begin
+      if (!(staged[5][0] && staged[1][l])) begin
+        symbols[found] = l;
+        found++;
+      end
+    end
+    if (found < 5) begin
+      fail("the last configuration leaves fewer than five symbols without DMRS for the record races");
+      return;
+    end
+
+    // Records left over from the scenario go with the first take of Y
+    strobe(slot_number, symbols[4]);
+    repeat (20) @(posedge clk);
+    send_lone(0, PANELS - 1, slot_number * 16 + symbols[4]);
+    settle_events();
+    apb_write(ADDR_IRQ_STATUS, 32'h1F);
+
+    first_drop = -1;
+    for (int delay = 0; delay < RECORD_RACES; delay++) begin
+      record_race(slot_number, symbols, delay, status);
+      if (status != 5'h00 && status != 5'h03)
+        fail($sformatf("a record strobed %0d cycles ahead of a take left IRQ_STATUS 0x%02h, not 0x00 or 0x03", delay,
+                       status));
+      if (status == 5'h03 && first_drop < 0) first_drop = delay;
+      if (status == 5'h00 && first_drop >= 0)
+        fail($sformatf("a take %0d cycles behind the strobe kept its record, one %0d cycles behind lost it", delay,
+                       first_drop));
+    end
+    if (first_drop <= 0)
+      fail("the sweep did not pass from takes that keep their record to takes that lose it");
+    $display("bench: a fifth record overflows a full queue from a take %0d cycles behind its strobe on", first_drop);
+  endtask
+
   // Clearing writes swept across event captures, ERR_COUNT counting exactly and then saturating
   task automatic check_error_count();
     logic [31:0] count;
@@ -1927,7 +2036,10 @@ module bse_tb;
              transfer_cycles, commit_resets[0], commit_resets[1], commit_resets[2]);
     if (stall_sel || stall_est) $display("bench: sel_ready held low %0d times, est_ready %0d times", sel_stalls, est_stalls);
     if (figures) report_figures();
-    if (flood) check_error_count();
+    if (flood) begin
+      check_record_races();
+      check_error_count();
+    end
     if (fetches_cut > 0 || busy_commits > 0)
       $display("bench: %0d table reads cut off by a core reset, %0d commits written behind a transfer", fetches_cut,
                busy_commits);
