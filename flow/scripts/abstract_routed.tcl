@@ -100,14 +100,14 @@ foreach clock [all_clocks] {
     dict set registers [get_full_name $pin] 1
   }
   foreach port $data_inputs {
-    foreach pin [all_fanout -from $port -endpoints_only -flat] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
       if {[dict exists $registers [get_full_name $pin]]} {
         dict set port_clock $port [get_name $clock]
       }
     }
   }
   foreach port $outputs {
-    foreach pin [all_fanin -to $port -startpoints_only -flat] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
       if {[dict exists $registers [get_full_name $pin]]} {
         dict set port_clock $port [get_name $clock]
       }
@@ -138,21 +138,60 @@ foreach port [concat $data_inputs $outputs] {
 }
 
 # Setup and hold with derates
-set checks [dict create]
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew $clock_ports
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew $data_inputs
-    foreach port $data_inputs {
-      set period [get_property [get_clocks [port_clock $port]] period]
-      foreach rf {rise fall} {
-        set late [measured [get_property $port slack_max_$rf]]
-        set early [measured [get_property $port slack_min_$rf]]
-        dict lappend checks "[get_full_name $port] setup $rf" [expr {$late eq "-" ? "-" : $period - $late}]
-        dict lappend checks "[get_full_name $port] hold $rf" [expr {$early eq "-" ? "-" : -$early}]
+proc measure_checks {ports} {
+  set checks [dict create]
+  foreach clock_slew $::clock_slews {
+    set_input_transition $clock_slew $::clock_ports
+    foreach data_slew $::data_slews {
+      set_input_transition $data_slew $::data_inputs
+      foreach port $ports {
+        set period [get_property [get_clocks [port_clock $port]] period]
+        foreach rf {rise fall} {
+          set late [measured [get_property $port slack_max_$rf]]
+          set early [measured [get_property $port slack_min_$rf]]
+          dict lappend checks "[get_full_name $port] setup $rf" [expr {$late eq "-" ? "-" : $period - $late}]
+          dict lappend checks "[get_full_name $port] hold $rf" [expr {$early eq "-" ? "-" : -$early}]
+        }
       }
     }
   }
+  return $checks
+}
+set checks [measure_checks $data_inputs]
+
+# Scan inputs
+# The functional constraints hold the scan inputs still, which left them without checks, and the top's scan
+# shift then timed no path into them. The ports that those constraints hold and scan shift does not are
+# measured again with their case analysis lifted, and held again after.
+proc held_ports {sdc} {
+  set held [dict create]
+  set source [open $sdc]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(.+)\]\s*$} $line whole value pattern]} {
+      foreach port [get_ports [lindex $pattern 0]] {
+        dict set held [get_full_name $port] $value
+      }
+    }
+  }
+  close $source
+  return $held
+}
+set func_held [held_ports $views/$level.views.sdc]
+set shift_held [held_ports $::env(SDC_SHIFT)]
+set scan_inputs {}
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  if {[dict exists $func_held $name] && ![dict exists $shift_held $name]} {
+    lappend scan_inputs $port
+  }
+}
+if {[llength $scan_inputs]} {
+  unset_case_analysis $scan_inputs
+  set checks [dict merge $checks [measure_checks $scan_inputs]]
+  foreach port $scan_inputs {
+    set_case_analysis [dict get $func_held [get_full_name $port]] $port
+  }
+  puts "Scan inputs measured without the functional case analysis: [llength $scan_inputs]"
 }
 dict for {key values} $checks {
   if {"-" ni $values} {
