@@ -569,6 +569,8 @@ Arc                          Measured
 ============================ ==============================================
 Setup and hold of an input   with the derates, over data slews of 5 to
                              160 ps and clock slews of 5 to 60 ps
+Setup and hold of a scan     as for an input, with the functional case
+input                        analysis of ``scan_en`` and ``scan_in`` lifted
 Clock to output              without derate, early and late apart, over
                              clock slews of 5 to 60 ps and loads of 0.5 to
                              32 fF
@@ -576,8 +578,22 @@ Clock to output              without derate, early and late apart, over
 
 The top derates the clock-to-output arcs as it derates any cell. The early
 and late arcs of an output carry different ``sdf_cond`` values, because the
-timer merges two otherwise equal arcs into one. The stage also writes the
-partition's insertion delay for the corner.
+timer merges two otherwise equal arcs into one. The stage writes the same
+arcs again as an early and a late file, with one arc each and no condition,
+which is the form handed off. It also writes the partition's insertion delay
+for the corner.
+
+The arcs are read as pin slack at the ports with clock reconvergence
+pessimism removal off. No port path shares a clock path with its check, so
+nothing is lost, and in OpenSTA a pin's slack can otherwise take the credit
+of another path to the same endpoint. A comparison of pin slack with flat
+timing met that credit at four control inputs and read the views up to
+70 ps pessimistic there. By the worst path through each partition pin, the
+views of T15's top agree with flat timing within 4.1 ps into the partition
+and 10.4 ps out of it at SS (run record "Partition views against flat
+timing"). Its largest error reads hold out of the partition 8.9 ps better
+than flat timing, so the flat timing check stays the measure at the
+boundary.
 
 Memories
 --------
