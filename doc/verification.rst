@@ -314,7 +314,10 @@ hold the reset too, so the release is the usual one.
   the reset is still on and taken in the first cycle after it. After every
   reset the first APB access comes in the first ``pclk`` cycle after the
   release is seen (two cycles after the port rises): ``ID`` after an APB
-  reset, ``TABLE_DATA0`` after a core reset.
+  reset, ``TABLE_DATA0`` after a core reset. After a core reset alone a
+  ``STATUS`` read comes just before it, with its setup in the first ``pclk``
+  edge after ``rst_n`` rises, while the APB side must still see the core in
+  reset.
 * Fields that are read only with a valid, a select or a strobe carry random
   values otherwise (``+junk=0`` turns this off).
 
@@ -335,6 +338,18 @@ write's edge. An event captured before it is cleared, and one captured in that
 edge or later must stay set, because the write clears only what software could
 have read. Then 1000 beats check that ``ERR_COUNT`` counts every event, and
 65,536 more that it stops at 65,535.
+
+Before that, ``+flood`` sweeps a record's arrival across a take. It uses five
+symbols of the last slot that are not DMRS symbols in the last configuration
+(X, three more and Y), so that no output follows. Every panel queues the
+records of X and the next three, X the oldest, and panels 1 to 3 then take
+their newest and are empty. Y is strobed with panel 0's first beat of X 0 to
+20 cycles behind the strobe, one delay per round. When Y arrives before the
+take it finds the queue full and drops X, so the beat finds no record and
+``IRQ_STATUS`` reads 0x03. When it arrives in the take's cycle or later the
+take has freed an entry first and nothing is raised. A first beat of Y on
+every panel empties the queues after each round. In the mutant runs H2 (see
+"Mutants") the rounds from 7 cycles on read 0x03.
 
 Checks
 ~~~~~~
@@ -369,6 +384,12 @@ Error count          (``+flood``) ``ERR_COUNT`` differs from its value before th
                      they pass it; a write of ones to ``IRQ_STATUS`` clears an
                      event captured in its own edge or later, or keeps one
                      captured before; or no write of the sweep meets a capture
+Record races         (``+flood``) a round leaves ``IRQ_STATUS`` other than 0x00
+                     or 0x03, a longer delay keeps the record that a shorter one
+                     lost, or the sweep does not pass from kept to lost
+Core reset release   after a core reset alone, the ``STATUS`` read set up in the
+                     first ``pclk`` edge after ``rst_n`` rises ends with
+                     ``apb_pslverr`` or reads ``STATUS[0]`` clear
 Selection tables     a word that the model knows reads differently over APB at the
                      end of the run, or ``STATUS[2]`` names another table than the
                      last slot's
@@ -446,7 +467,8 @@ Run                 Bench timing                      What it shows             
 ``reset_core``                                        Half-written staging through a core reset, a      R5, R14, R24
                                                       reset inside a commit, a table read cut off by a
                                                       reset, a beat and an APB access in the first
-                                                      cycle after each reset
+                                                      cycle after each reset, ``STATUS[0]`` until the
+                                                      release is seen
 ``reset_apb``       ``+scan_reset`` from a random     APB reset inside a slot and inside a commit; the  R5, R14
                     start (``+verilator+rand+reset``) history kept through it; the first reset in test
                                                       mode
@@ -468,8 +490,157 @@ Run                 Bench timing                      What it shows             
                                                       that its queue and the join FIFOs fill, PRB and
                                                       port counts above their limits; ``ERR_COUNT`` to
                                                       saturation and clearing writes against event
-                                                      captures
+                                                      captures, a record's arrival against a take
 =================== ================================= ================================================= ===============
 
 Every run also reads the selection tables back over APB, checks the reset
 values of the registers and compares ``IRQ_STATUS`` with the model.
+
+Mutants
+-------
+
+The sign-off command's mutant check (``signoff help function``) draws 30
+mutants over all modules and 20 more in control logic, runs the twelve bench
+runs against each and needs 26 and 14 of them caught. The partition's check
+draws its mutants inside ``u_panel0`` of the same bench. A mutant that no run
+catches is a survivor. Each survivor is either caught by a check added for it
+or shown below to change nothing that a port can show within the
+specification. The draw is left as the command makes it.
+
+We ran ``signoff run signoff/NAME.toml --only mutants`` at ``-j 2`` on the
+bench before the two checks below (runs H1) and ``--only
+design,bench,mutants`` on the bench of 4ac7875 (runs H2). Both H2 runs pass
+the design and all twelve bench runs. The RTL is the same in all four runs. In
+each run one control mutant was proved equivalent and replaced. The record
+race adds 10,836 cycles to ``faults`` (128,833 cycles in the top's H1 run
+without mutants, 139,669 in H2), and the mutant checks took 1163 s and 1159 s for the top and
+335 s and 359 s for the partition in H1 and H2.
+
+========= ===== ================== ================ =================
+Level     Run   Bench              All modules      Control logic
+========= ===== ================== ================ =================
+bse_top   H1    before deeee59     27 of 30         16 of 20
+bse_top   H2    4ac7875            28 of 30         16 of 20
+bse_panel H1    before deeee59     28 of 30         18 of 20
+bse_panel H2    4ac7875            29 of 30         18 of 20
+========= ===== ================== ================ =================
+
+Survivors
+~~~~~~~~~
+
+Numbers are those of the check's ``mutants/mutants.csv``, which the draw keeps
+from run to run.
+
+=============== ========================================================= ============================
+Mutant          Change                                                    Outcome
+=============== ========================================================= ============================
+top H1, 1       ``bse_apb_regs``: the request term of ``table_start``     not visible (table read)
+                inverted
+top H1, 12      ``bse_top``: reset term of the written-flag copy's gate   not visible (flag gates)
+                enable inverted
+top H1, 22      ``bse_apb_regs``: the APB side takes the core reset       caught in H2 by
+                without its own ``pclk`` synchronizer                     ``reset_core``
+top H1, 90      ``bse_estimate_store`` of panel 2: memory 2 reads         not visible (extra reads)
+                without a request
+top H1, 95      ``bse_despread`` of panel 2: group 0's selecting flag     not visible (energy sums)
+                stuck at 1
+top H1, 96      ``bse_selection_table``: reset term of the flags' gate    not visible (flag gates)
+                enable inverted
+top H1, 106     ``bse_beam_energy`` of panel 3: ports 0 and 1 always      not visible (timing)
+                taken as summed
+panel H1, 0     ``bse_ingress``: ``err_overflow`` also when a record      caught in H2 by ``faults``
+                arrives in the cycle of a take
+panel H1, 2     ``bse_beam_filter``: the unit clock gate always open      not visible (filter gate)
+panel H1, 96    ``bse_despread``: group 0's write-out register without    not visible (write-out)
+                reset
+panel H1, 110   ``bse_beam_filter``: fetch delay not restarted for a      not visible (timing)
+                new job
+=============== ========================================================= ============================
+
+The two caught mutants broke rules that the interface note states (Resets,
+and Requests that can meet) and that the bench did not yet time exactly:
+
+* Top mutant 22 takes the test-mode path of the synchronizer that brings the
+  core's reset, already synchronized to ``clk``, to the APB side. The APB
+  side then sees the release about two ``clk`` cycles after ``rst_n`` rises
+  instead of two ``pclk`` cycles. In H2 the ``STATUS`` read after the core reset inside the
+  commit transfer of ``reset_core`` read 0x6 where 0x7 is expected. The
+  check needs two ``clk`` edges between the rise and the next ``pclk`` edge;
+  ``reset_both`` moves its core reset by one cycle in each of its 100
+  passes, so it meets every phase.
+* Partition mutant 0 raises ``err_overflow`` when a record arrives in the
+  cycle of a take, which frees an entry first. In H2 the round with a delay
+  of 6 cycles, the last one before X is lost, read 0x01 in ``faults``.
+
+Survivors that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Table read. The core side now starts a read of the word that
+  ``TABLE_INDEX`` names whenever it is not waiting for one, whether or not a
+  ``TABLE_DATA0`` read is pending, and acknowledges every word returned. The
+  reads keep the lowest priority, so the sorter and the gather never wait. A
+  ``TABLE_DATA0`` read then returns a copy made a few cycles before its
+  capture instead of one made just after its request. ``TABLE_INDEX`` changes
+  only by an earlier write, and the core holds a table for a few cycles at a
+  time (two words per port list), so the copy is of the same word and is made
+  during the access. The two differ only when the sorter writes that word
+  during the access, and the interface note (Selection table access) leaves
+  that outcome free.
+* Flag gates. Top mutants 12 and 96 invert the reset term of a clock gate's
+  enable, so the gate opens in every cycle out of reset and, in reset, only
+  for a flag change. Out of reset the extra edges load what the registers
+  hold already: the flags change only on a set or a switch, and the panels'
+  copy takes them one cycle after each change either way. In reset the
+  registers are no longer cleared. The panels' copy is loaded with the
+  cleared flags in the first ``clk`` edge after the release, while the panels,
+  which register the reset once more, are still in reset. The table's own
+  flags keep their old values, but after a core reset the table bit restarts
+  at 1, so the first DMRS record switches to table 0 and clears its flags,
+  and table 1's flags are cleared at the next slot's switch. Both happen
+  before a panel reads the flags for the first subband of that record.
+* Extra reads. Memory 2 of panel 2's estimate store also reads when the
+  address on its port register names it without a request. Writes still win.
+  The extra reads change only the memory's held read data. The store's
+  output register takes that data four cycles after a request, an extra read
+  that follows the request reaches it no earlier than that same edge, and the
+  gather takes ``rd_data`` only in that cycle. These are reads that no output
+  uses, which the check sets aside for a kit memory when its analysis ends in
+  time; on the whole top it did not.
+* Energy sums. Panel 2's despreader marks every estimate word of ports 0
+  and 1 as selecting, so the energy unit also sums ports 0 and 1 of subbands
+  that do not select. Those sums are never read out. A read-out needs ports
+  2 and 3 of a selecting subband to be complete, and their flag is unchanged.
+  A selecting subband starts its sums again with its first PRB, and its
+  read-out starts as soon as its sums are complete (the filter is always
+  waiting then, as the coverage exclusion of ``bse_beam_filter`` in the
+  sign-off configurations says) and ends 64 cycles later, before the next
+  subband's first estimate words, which follow the last subcarrier by at
+  least 88 cycles. The words of a subband that does not select also set the
+  done flag of ports 0 and 1, but the next selecting subband's first word
+  clears it before its ports 2 and 3 complete.
+* Timing. Two mutants move only the cycle in which a subband's energies leave
+  the panel. With ports 0 and 1 always taken as summed (top mutant 106), the
+  read-out starts when ports 2 and 3 are complete. When the last subcarrier
+  follows at full rate, group 0's last word reaches the sums up to two cycles
+  after that, which is still before the read-out reaches port 0's odd beams,
+  so the read-out starts up to two cycles early and reads the same sums. With
+  the fetch delay not restarted (partition mutant 110), every filter fetch
+  after the first takes one cycle more, and a read-out starts at most one
+  cycle later. Every beat keeps its value and its order. The specification
+  fixes no cycle for these beats, only the select latency's bound of 150
+  cycles, so a check that pinned the cycle would test this RTL and not the
+  specification.
+* Filter gate. The filter's clock gate stays open in every cycle. The
+  registers on that clock that load without a condition are the filter
+  pipeline's stages, which every filter run fills before their use (word k is
+  written in step 8k+12 from the energies of steps 8k+1 to 8k+8). Every other
+  register on it changes only on a push, a job, a completion, a sum or a
+  stream step, each of which opens the gate anyway. The mutant costs power
+  only.
+* Write-out. Group 0's write-out register in the partition's despreader
+  loses its reset. In reset the despreader's clock gate stays open and the
+  pilot stage, reset itself, sends nothing, so the one-hot register shifts
+  its contents out within eight cycles, well inside the minimum ``rst_n``
+  length of 64 cycles. After every reset of the specified length it holds
+  zero, as it would with the reset, and the rounding stages behind it keep
+  theirs.
