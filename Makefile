@@ -39,7 +39,7 @@ FLOORPLAN_SETTINGS := $(COMMON_SETTINGS) UTILIZATION ASPECT WIDTH_STEP CORE_MARG
 PDN_SETTINGS       := $(COMMON_SETTINGS) BUMP_PITCH BUMP_ORIGIN
 SCAN_SETTINGS      := $(COMMON_SETTINGS) SCAN_FLOP_MAP
 PLACE_SETTINGS     := $(COMMON_SETTINGS) PLACE_DENSITY SCAN_CHAINS SYNC_FIRST_STAGE
-CTS_SETTINGS       := $(COMMON_SETTINGS) FF_LIBS
+CTS_SETTINGS       := $(COMMON_SETTINGS) FF_LIBS $(if $(filter bse_top,$(LEVEL)),SCAN_CHAINS)
 ROUTE_SETTINGS     := $(COMMON_SETTINGS) FF_LIBS
 FINISH_SETTINGS    := $(COMMON_SETTINGS) FF_LIBS
 
@@ -128,15 +128,15 @@ CORNER_INPUTS  = $(COMMON_INPUTS) $(FF_LIBS) $(SCRIPTS)/corners.tcl $(SCRIPTS)/r
 # At the top, each corner also reads the partition's view of that corner
 BLOCK_ENV      = $(if $(call setting,BLOCK_LIBS),env SLOW_LIBS="$(SLOW_LIBS) $(call setting,BLOCK_LIBS)" \
                  FF_LIBS="$(FF_LIBS) $(call setting,BLOCK_FF_LIBS)" BLOCK_CLOCK="$(call setting,BLOCK_CLOCK)")
-CTS_SCRIPT    := $(if $(filter bse_top,$(LEVEL)),cts_top.tcl,cts.tcl)
+CTS_SCRIPT    := $(if $(filter bse_top,$(LEVEL)),cts_top.tcl scan_restitch.tcl,cts.tcl)
 ROUTE_SCRIPT  := $(if $(filter bse_top,$(LEVEL)),route_top.tcl,route.tcl)
 
 $(OUT)/6_cts.sig: $(OUT)/5_place.odb $(FF_LIBS) FORCE
-	@$(STAMP) $@ $(call settings,$(CTS_SETTINGS)) -- $(SCRIPTS)/$(CTS_SCRIPT) $(CORNER_INPUTS) $<
+	@$(STAMP) $@ $(call settings,$(CTS_SETTINGS)) -- $(addprefix $(SCRIPTS)/,$(CTS_SCRIPT)) $(CORNER_INPUTS) $<
 
 $(OUT)/6_cts.odb: $(OUT)/6_cts.sig
 	$(call run_stage,6_cts,$(CTS_SETTINGS),$(BLOCK_ENV) openroad -exit -no_splash -threads $(THREADS) \
-	  $(SCRIPTS)/$(CTS_SCRIPT))
+	  $(SCRIPTS)/$(firstword $(CTS_SCRIPT)))
 
 $(OUT)/7_route.sig: $(OUT)/6_cts.odb FORCE
 	@$(STAMP) $@ $(call settings,$(ROUTE_SETTINGS)) -- $(SCRIPTS)/$(ROUTE_SCRIPT) $(CORNER_INPUTS) $<
@@ -254,18 +254,30 @@ clean_level:
 	rm -rf $(OUT)
 
 # SIGN-OFF
-# Both levels to GDS, the partition's whole sign-off run before the top's (the top's verdict reads it), then the
-# project's own checks on the final databases and flat timing. Every step runs; the target fails if any failed.
-# SIGNOFF_FLAGS=--record adds the sign-off runs' figures to runs/signoff.csv.
+# Both levels to GDS, each judged by signoff run and by the project's own checks, then flat timing across both.
+# The partition's sign-off run and checks go beside the top's build, on SIDE_THREADS, and the top's checks
+# beside its sign-off run; the top's sign-off reads the partition's whole run, and flat timing reads both.
+# Every step runs; the target fails if any failed. SIGNOFF_FLAGS=--record adds the sign-off runs' figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIDE_THREADS  ?= 4
+SIGNOFF_LOGS  := build/logs/signoff
 signoff:
 	$(MAKE) LEVEL=bse_panel gds views picture
-	$(MAKE) LEVEL=bse_top gds picture
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/bse_panel.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	( side=0; \
+	  signoff run signoff/bse_panel.toml -j $(SIDE_THREADS) $(SIGNOFF_FLAGS) || side=1; \
+	  $(MAKE) -k LEVEL=bse_panel STAGE=eco THREADS=$(SIDE_THREADS) checks || side=1; \
+	  exit $$side ) > $(SIGNOFF_LOGS)/bse_panel.log 2>&1 & panel=$$!; \
+	$(MAKE) LEVEL=bse_top gds picture || status=1; \
+	wait $$panel || status=1; \
+	cat $(SIGNOFF_LOGS)/bse_panel.log; \
+	$(MAKE) -k LEVEL=bse_top STAGE=eco THREADS=$(SIDE_THREADS) checks > $(SIGNOFF_LOGS)/bse_top_checks.log 2>&1 & \
+	top_checks=$$!; \
 	signoff run signoff/bse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k LEVEL=bse_panel STAGE=eco checks || status=1; \
-	$(MAKE) -k LEVEL=bse_top STAGE=eco checks || status=1; \
+	wait $$top_checks || status=1; \
+	cat $(SIGNOFF_LOGS)/bse_top_checks.log; \
 	$(MAKE) check_flat_timing || status=1; \
 	exit $$status
 

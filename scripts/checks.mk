@@ -2,7 +2,7 @@
         check_reset_unknown check_reset_unknown_rtl check_reset_unknown_panel check_reset_unknown_netlist \
         check_reset_unknown_bad check_cells check_cells_bad check_scan_shift check_scan_shift_bad \
         check_clock_tree check_clock_tree_bad check_flat_timing check_flat_timing_placed check_flat_timing_bad \
-        check_idle_power check_idle_power_bad
+        check_idle_power check_idle_power_bad report_b0_margins report_hold_buffers
 
 CHECKS_OUT   := build/checks
 CHECK_CASES  := tests/cases/checks
@@ -120,3 +120,22 @@ check_flat_timing_bad: $(SLOW_LIBS)
 	@$(CORNER_SETTINGS) SDC_DIR=$(CHECK_CASES)/flat_timing FLAT_NETLISTS=$(CHECK_CASES)/flat_timing \
 	  scripts/expect_fail.sh flat_func_ss_setup,flat_func_ff_setup,flat_shift_ss_setup,flat_shift_ff_setup \
 	  scripts/check_flat_timing.sh
+
+# B0 MARGINS
+# Endpoints under 5 ps of hold slack per corner and mode, and data nets over 110 ps at SS, on the level's ECO
+# database with the flow's own extraction: the work that the B0 rules leave for an ECO
+report_b0_margins: $(SLOW_LIBS)
+	@mkdir -p $(CHECKS_OUT)/b0_margins
+	@for corner in ss ff; do for mode in func shift; do \
+	  if [ $$corner = ss ]; then libs="$(SLOW_CORNER_LIBS) $(call setting,BLOCK_LIBS)"; \
+	  else libs="$(FAST_CORNER_LIBS) $(call setting,BLOCK_FF_LIBS)"; fi; \
+	  env CORNER_LIBS="$$libs" CHECK_DB=$(OUT)/eco.odb SPEF=$(OUT)/eco.spef SDC=flow/constraints/$(LEVEL).$$mode.sdc \
+	    RC_TCL=$(RC_TCL) CORNER=$$corner MODE=$$mode openroad -exit -no_splash -threads 2 scripts/report_b0_margins.tcl \
+	    > $(CHECKS_OUT)/b0_margins/$(LEVEL)_$${corner}_$$mode.log 2>&1 & \
+	done; done; wait; \
+	grep -h "^MARGIN" $(CHECKS_OUT)/b0_margins/$(LEVEL)_*.log | sed "s/^MARGIN/MARGIN $(LEVEL)/"; \
+	test $$(grep -h "^MARGIN" $(CHECKS_OUT)/b0_margins/$(LEVEL)_*.log | wc -l) -eq 5
+
+# HOLD BUFFERS BY PATH CLASS
+report_hold_buffers:
+	@CHECK_DB=$(OUT)/eco.odb $(OPENROAD_RUN) scripts/report_hold_buffers.tcl | grep -v '^\['

@@ -34,6 +34,29 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 50
 
+# The builder's latency balancing puts BUFx16f delay buffers on the free trunk, where they toggle while every
+# unit is idle: 33 of them drew 0.31 mW of T15's 2.87 mW idle power. -delay_buffer_derate 0 did not stop
+# them, so they are taken out, and the balancing step below puts the delay behind the unit gates.
+set trunk_delays {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend trunk_delays $inst
+  }
+}
+foreach inst $trunk_delays {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "[llength $trunk_delays] trunk delay buffers of the tree builder taken out"
+
 # CLOCK PORTS TO THEIR ROOTS
 # The APB clock enters on the west edge and its tree's root stands near its registers in the middle of the
 # strip: on trial T10, 309 um of wire from the port left 433 ps of slew at the root buffer. A clock port whose
@@ -533,8 +556,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # CLOCK BALANCING INSIDE THE TOP
-# Early clock-gate and leaf groups get buffers at their clock input, about 20 ps each, until their mean is
-# within 10 ps of the arrival that nine leaf groups in ten reach
+# Early clock-gate and leaf groups get buffers, about 20 ps each, until their mean is within 10 ps of the
+# arrival that nine leaf groups in ten reach. A gate's delay goes behind it, in front of its subtree's root,
+# so that it stops with the gate: on T15, 141 delay buffers in front of the gates and the free leaves drew
+# 0.26 mW when idle. The gate's enable then has that much less time.
 proc gate_above {inst} {
   while {$inst ne ""} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -599,7 +624,10 @@ foreach clock {clk pclk} {
   foreach level {gate leaf} {
     dict for {driver pins} [register_groups $level $clock] {
       set input [get_pins [$driver getName]/[clock_input $driver]]
-      if {$level eq "leaf" && [drives_tree $driver]} {
+      if {$level eq "gate"} {
+        set input [get_pins -of_objects [get_nets -of_objects [get_pins [$driver getName]/GCLK]] \
+          -filter "direction == input"]
+      } elseif {[drives_tree $driver]} {
         set input $pins
       }
       # A delay in front of a group of register pins drives them all: a BUFx2 before 20 pclk registers read
@@ -849,6 +877,9 @@ proc repeat_held_port {block port} {
 estimate_parasitics -placement
 puts "test_mode: [repeat_held_port $block test_mode] repeaters"
 detailed_placement
+
+# SCAN CHAINS BY CLOCK LEAF
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # TIMING REPAIR ON THE BUILT TREE
 # The port budgets follow the registers' mean arrival, which the root delays moved: the constraints are read

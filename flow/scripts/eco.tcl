@@ -235,6 +235,125 @@ dict for {name pins} $slow_clock_drivers {
   }
 }
 puts "[dict size $slow_clock_drivers] clock drivers over 62 ps at SS, [llength $clock_swapped] swapped to SLVT; [slacks]"
+
+# LEAKAGE BY THRESHOLD VOLTAGE
+# At SS an LVT cell leaks about seven times its RVT twin and an SLVT cell six times its LVT twin (BUFx2), and
+# leakage was 45% of the partition's idle power on P10. Logic cells with setup slack to spare at SS go one
+# flavour slower, from the most slack down, in batches. A batch that takes setup at SS under 15 ps or hold
+# under 0 ps, or a swapped cell's net over 100 ps of slew at SS, is undone and tried again in halves. Flops,
+# clock cells, hold buffers and the swaps above keep their flavour.
+proc slower_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} {
+    set twin [get_lib_cells -quiet */${stem}L]
+  } elseif {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} {
+    set twin [get_lib_cells -quiet */${stem}R]
+  } else {
+    return ""
+  }
+  return [expr {[llength $twin] ? [get_name [lindex $twin 0]] : ""}]
+}
+
+proc hold_room {pin} {
+  set slack [get_property $pin slack_min]
+  return [expr {$slack eq "" ? 1e9 : $slack}]
+}
+
+# A twin's smaller input pins speed up the nets that feed it, so a cell is tried only where its own hold
+# paths and those of its inputs' drivers have 10 ps to spare
+set kept [concat $swapped $hold_swapped $slew_swapped $clock_swapped]
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isSequential] || [$master isBlock] || [regexp {^(clk|delaybuf|hold|scan_hold)} $name]
+      || [string match ICG* [$master getName]] || $name in $kept} {
+    continue
+  }
+  set twin [slower_twin [$master getName]]
+  if {$twin eq ""} {
+    continue
+  }
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {$clock_cell} {
+    continue
+  }
+  set output ""
+  set room 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set output [get_pins $name/[[$iterm getMTerm] getName]]
+      set output_net $net
+      set room [expr {min($room, [hold_room $output])}]
+    } elseif {[$iterm isInputSignal]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+          if {[llength $pin]} {
+            set room [expr {min($room, [hold_room $pin])}]
+          }
+        }
+      }
+    }
+  }
+  if {$output eq "" || $room < 10.0} {
+    continue
+  }
+  set slack [get_property $output slack_max]
+  if {$slack > 40.0 && $slack < 1e6} {
+    lappend candidates [list $name [$master getName] $twin $slack $output_net]
+  }
+}
+set candidates [lsort -real -decreasing -index 3 $candidates]
+set leakage_floor [expr {min(15.0, [sta::worst_slack -scene ss -max])}]
+set leakage_hold_floor [expr {min(0.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+
+# A swapped cell's slew is its own net's, so a cell over the slew limit is undone alone
+proc try_leakage_batch {batch floor hold_floor} {
+  foreach entry $batch {
+    lassign $entry name master twin
+    replace_cell [get_cells $name] $twin
+  }
+  set kept {}
+  foreach entry $batch {
+    lassign $entry name master twin slack net
+    if {[net_slew $net] > 100.0} {
+      replace_cell [get_cells $name] $master
+    } else {
+      lappend kept $entry
+    }
+  }
+  if {[sta::worst_slack -scene ss -max] >= $floor && [sta::worst_slack -scene ss -min] >= $hold_floor
+      && [sta::worst_slack -scene ff -min] >= $hold_floor} {
+    return [llength $kept]
+  }
+  foreach entry $kept {
+    lassign $entry name master twin
+    replace_cell [get_cells $name] $master
+  }
+  if {[llength $kept] < 16} {
+    return 0
+  }
+  set half [expr {[llength $kept] / 2}]
+  return [expr {[try_leakage_batch [lrange $kept 0 [expr {$half - 1}]] $floor $hold_floor]
+                + [try_leakage_batch [lrange $kept $half end] $floor $hold_floor]}]
+}
+set leakage_swaps 0
+for {set first 0} {$first < [llength $candidates]} {incr first 2000} {
+  incr leakage_swaps [try_leakage_batch [lrange $candidates $first [expr {$first + 1999}]] $leakage_floor \
+    $leakage_hold_floor]
+  puts "Leakage swaps to candidate $first: $leakage_swaps; [slacks]"
+}
+puts "[llength $candidates] logic cells with over 40 ps of setup slack, $leakage_swaps swapped one flavour slower; [slacks]"
+
 if {[sta::worst_slack -scene ss -min] < 0.0 || [sta::worst_slack -scene ff -min] < 0.0} {
   error "the threshold-voltage swaps left hold short: [slacks]"
 }
@@ -350,6 +469,7 @@ puts $summary "slvt_swaps     [llength $swapped]"
 puts $summary "rvt_hold_swaps [llength $hold_swapped]"
 puts $summary "slvt_slew_swaps [llength $slew_swapped]"
 puts $summary "slvt_clock_swaps [llength $clock_swapped]"
+puts $summary "leakage_swaps  $leakage_swaps"
 puts $summary "supply_vias    $supply_vias"
 # The ECO stage does not route: the router's count stands in the finish stage's summary
 close $summary
