@@ -283,3 +283,4 @@ signoff:
 
 # PROJECT CHECKS
 include scripts/checks.mk
+include flow/handoff.mk
