@@ -230,10 +230,15 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R43
      - The partition's timing views are optimistic at the boundary. write_timing_model ignores the constraints' set_timing_derate, and it writes scalar setup and hold arcs at the ideal input slew of its session. On the input sym_data[11], whose register sits behind two HB4xp67 delay cells, the SS setup arc is 12.2 ps where flat numbers give about 68 ps; with an 80 ps input slew the arc reads 37.0 ps. The top's flow and the sign-off tool both time the top with these views, so setup through the partition's inputs is read about 50 ps better than the flat timing check reads it
      - serious
-     - None yet. The views need the derates and the input slew folded into their arcs, by characterising each pin's arcs with the derates applied or by tables indexed by the pin's transition; the flat timing check is the measure
-     - The flat timing check on S10's top and S14's partition (runs/own_checks.rst)
+     - The view stage measures each port's setup and hold with the derates over data and clock slew, and its early and late clock-to-output apart over clock slew and load (779b911). It reads pin slack without reconvergence credit and measures the scan inputs too (776b7d9, 5744112). On T15 the views agree with flat timing at every partition pin within 4.1 ps into the partition and 10.4 ps out of it at SS; hold out of the partition reads up to 8.9 ps better than flat, so the flat timing check stays the measure
+     - The flat timing check on S10's top and S14's partition (runs/own_checks.rst); T15 on the views against flat timing, pin by pin at SS and FF in both modes (runs/partition_views.rst)
    * - R44
      - The top's standard cells burn 2.88 mW when idle against 3.46 mW at full load (0.8324 at the top on R1); with the four partitions' 0.1278 the design's idle figure is 0.162, over the specification's 15%. Clock distribution is 1.75 mW of the top's idle power: the free trees of clk and pclk, with the balancing step's delay buffers (249 on clk and 49 on pclk at T14's tree stage), toggle whether the units work or not
      - serious
-     - None yet. The delay that balances the top's registers belongs behind the unit gates, where it stops with them, and the pclk tree can be gated while the bus is quiet
-     - The idle power check on R1 (runs/own_checks.rst)
+     - T15 read by instance (runs/top_idle_hold.rst): the free clk distribution drew 1.57 of the top's 2.87 mW idle, 0.31 mW of it in 33 trunk delay buffers of the tree builder's latency balancing and 0.26 mW in the balancing step's delays ahead of the gates; leakage at SS was 0.80 mW at the top and 45% of the partition's idle power. The builder's trunk delays are taken out and the balancing delay goes behind each gate, in front of its subtree (1676f7e); the ECO stage of both levels swaps logic cells with setup slack one threshold flavour slower (SLVT to LVT, LVT to RVT), which took 25,888 of the partition's cells and setup at SS from 19.5 to 15.4 ps. The pclk tree stays free: at 100 MHz it drew 0.03 mW. The specification now states the idle figure once, for the whole design, and the check fails on that
+     - The idle power check on R1 and T15 (runs/own_checks.rst, runs/top_idle_hold.rst); M2
+   * - R45
+     - The top's hold buffers stood at 8.6 to 9.4% of its cell area (M1, T15) against the 10% limit, with B0 to add 5 ps of hold uncertainty. By path class on T15, 3,375 of 4,522 sat on scan links: stitched by location before the tree exists, 4,777 of 5,589 links joined flops under different leaf buffers, whose clocks with the derates differ by 20 to 60 ps at FF, and one HB4xp67 each mended 2,945 of them
+     - serious
+     - The tree stage walks each chain again by leaf buffer once the tree stands, keeping each chain's flops and ends (1676f7e): on T15's tree the links between leaves fell from 5,127 to 808, and the stage's hold repair inserted 1,164 to 1,222 buffers where M1's had inserted 3,653
+     - T15 (runs/top_idle_hold.rst, ``make report_hold_buffers``); T16; M2
