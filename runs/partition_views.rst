@@ -146,6 +146,41 @@ and ``scan_in`` hold 36.0 against 35.2. The functional arcs of the new views
 equal the old ones, and the top's functional slack at every partition pin is
 unchanged.
 
+Early and late files
+--------------------
+
+The view stage also writes each corner's arcs as an early and a late file,
+with one clock-to-output arc per output and no ``sdf_cond`` (776b7d9). We
+read T15's top on the partition's views in three ways and compared the slack
+at every partition pin in functional mode with that of the single file::
+
+    read_liberty bse_panel_ss.lib                                      ;# single file
+    read_liberty -min bse_panel_ss_early.lib; read_liberty -max bse_panel_ss_late.lib
+    read_liberty bse_panel_ss.lib                                      ;# with every sdf_cond line taken out
+
+=============================== ======================= =============
+Reading                         SS                      FF
+=============================== ======================= =============
+Early and late pair             within 0.1 ps           within 0.1 ps
+Single file without sdf_cond    setup out of the        not run
+                                partition 16.8 to
+                                30.9 ps better, the
+                                rest within 0.1 ps
+=============================== ======================= =============
+
+The 0.1 ps is the wire behind the view's output pin, whose delay OpenSTA
+works out from the driving arcs: on ``u_panel3/err_framing`` the pin's delay
+and slew are the same both ways, and the next buffer's delay differs by
+0.04 ps. Without its conditions, the single file lost its late arcs, since
+OpenSTA keeps one of two equal timing groups, and the first is the early
+one.
+
+OpenSTA read all twelve Liberty files of the A0 hand-off without an error or
+warning. Yosys 0.69 (``read_liberty -lib``, then ``write_verilog
+-blackboxes``) read them too and gave the same black box for the early and
+the late file of each corner, 27 port declarations for the partition and 55
+for the top. Yosys reads no timing, so it shows only that the files parse.
+
 Not checked
 -----------
 

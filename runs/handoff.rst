@@ -1,0 +1,71 @@
+Hand-off A0
+===========
+
+The hand-off views of A0 were built by ``make handoff`` (f58411f) from P10's
+partition and T15's top. A new run of the top was writing the top's build
+folder at the time, so the databases were read from copies taken before it
+reached them::
+
+    make handoff REVISION=A0 THREADS=2 \
+      HANDOFF_DATABASE.A0.bse_panel=COPY/bse_panel/eco.odb HANDOFF_GDS.A0.bse_panel=COPY/bse_panel/final.gds \
+      HANDOFF_DATABASE.A0.bse_top=COPY/bse_top/eco.odb HANDOFF_GDS.A0.bse_top=COPY/bse_top/final.gds
+
+The copies' netlists and parasitics were T15's and P10's as well; the
+partition's database is the one that sign-off run S14 passed. The run wrote
+``build/handoff/A0/bse_panel``, ``build/handoff/A0/bse_top`` and
+``SHA256SUMS``, and took 27 min 25 s at two threads, one session at a time:
+
+=========================== ================ ================
+Step                        Partition        Top
+=========================== ================ ================
+Views at SS, TT and FF      9 min            9.5 min
+Constraints of both modes   3.5 min          3.5 min
+Constraints read back       1 min            1 min
+=========================== ================ ================
+
+The constraints name the register that each clock's port budgets count from,
+the one nearest the mean register arrival at SS, TT and FF together::
+
+    #   clk: u_spatial_dft.g_acc_lane[0].g_acc_k0[3].even_real[18]$_DFF_P_/CLK, mean register arrival SS 329.5 ps, TT 243.1 ps, FF 196.2 ps
+    #   clk: u_gather.u_beam_fifo.g_entry[1].entry_data[18]$_DFF_P_/CLK, mean register arrival SS 474.5 ps, TT 348.5 ps, FF 277.6 ps
+    #   pclk: u_apb_regs.committed_config[6]$_SDFFE_PN0P_/CLK, mean register arrival SS 295.2 ps, TT 227.3 ps, FF 188.9 ps
+
+Each level's constraints were read back in plain OpenSTA at SS with the
+hand-off netlist and parasitics (``flow/scripts/handoff_read.tcl``), where
+``check_setup -verbose`` reported nothing. The same session on the committed
+constraints, which source the sign-off helper, gave the second column:
+
+=========================== ================ ================
+Level, mode, check          Hand-off         Committed
+=========================== ================ ================
+``bse_panel`` func setup    +19.5 ps         +19.0 ps
+``bse_panel`` func hold     +14.5 ps         +14.5 ps
+``bse_panel`` shift setup   +3958.0 ps       +3957.5 ps
+``bse_panel`` shift hold    +14.5 ps         +14.5 ps
+``bse_top`` func setup      +3.7 ps          +3.5 ps
+``bse_top`` func hold       +15.4 ps         +15.4 ps
+``bse_top`` shift setup     +419.5 ps        +419.3 ps
+``bse_top`` shift hold      +15.4 ps         +15.4 ps
+=========================== ================ ================
+
+The committed constraints, read at SS alone, take the register nearest the
+mean at SS, and the hand-off's is nearest at all three corners, hence the
+0.5 ps at most. The read-back stops on constraints that still refer to the
+helper. Given the committed ``bse_panel.func.sdc`` under the hand-off's
+name, it ended with::
+
+    Error: handoff_read.tcl, 21 /tmp/badhandoff/bse_panel.func.sdc refers to the sign-off helper
+
+The top's worst setup at SS in these sessions is +3.7 ps, from ``sel_ready``
+to ``sel_data[21]``, a port path whose budget counts from the reference
+register. T15's own ECO report, from a session with SS and FF loaded, read
++9.7 ps. We did not find which reference register that session took.
+
+Not done
+--------
+
+* B0 was not built: the B0 ECO has written no database yet.
+* The hand-off parasitics are the flow's extraction. Sign-off extracts again,
+  and the two were not compared.
+* The top's own views were written and read by OpenSTA and Yosys, but no
+  parent times them, so they were not compared with flat timing.
