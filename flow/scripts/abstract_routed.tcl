@@ -88,29 +88,31 @@ foreach port [all_inputs] {
 set outputs [all_outputs]
 
 # PORT CLOCKS
-# A port belongs to the clock of the registers that it meets, and to clk where it meets none of another
-# clock's (a partition pin at the top, or an untimed port)
+# A port belongs to the clock of most of the registers that it meets, through arcs that case analysis holds
+# still too, since the scan inputs are held here. It belongs to clk where it meets none (a partition pin at
+# the top).
 set port_clock [dict create]
-foreach clock [all_clocks] {
-  if {[get_name $clock] eq "clk"} {
-    continue
-  }
-  set registers [dict create]
-  foreach pin [concat [all_registers -clock $clock -data_pins] [all_registers -clock $clock -clock_pins]] {
-    dict set registers [get_full_name $pin] 1
-  }
-  foreach port $data_inputs {
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      if {[dict exists $registers [get_full_name $pin]]} {
-        dict set port_clock $port [get_name $clock]
-      }
+if {[llength [all_clocks]] > 1} {
+  set register_clock [dict create]
+  foreach clock [all_clocks] {
+    foreach pin [concat [all_registers -clock $clock -data_pins] [all_registers -clock $clock -clock_pins]] {
+      dict set register_clock [get_full_name $pin] [get_name $clock]
     }
   }
-  foreach port $outputs {
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-      if {[dict exists $registers [get_full_name $pin]]} {
-        dict set port_clock $port [get_name $clock]
+  foreach port [concat $data_inputs $outputs] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat -trace_arcs all]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs all]
+    }
+    set counts [dict create]
+    foreach pin $pins {
+      if {[dict exists $register_clock [get_full_name $pin]]} {
+        dict incr counts [dict get $register_clock [get_full_name $pin]]
       }
+    }
+    if {[dict size $counts]} {
+      dict set port_clock $port [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
     }
   }
 }
@@ -192,6 +194,20 @@ if {[llength $scan_inputs]} {
     set_case_analysis [dict get $func_held [get_full_name $port]] $port
   }
   puts "Scan inputs measured without the functional case analysis: [llength $scan_inputs]"
+}
+# Asynchronous inputs
+# A port whose hold is cut by the constraints, such as a reset into its synchronizer, is bounded there by a
+# maximum delay, which an arc from the clock edge would misstate. Such a port keeps no timing arc.
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  set hold [concat [dict get $checks "$name hold rise"] [dict get $checks "$name hold fall"]]
+  set setup [concat [dict get $checks "$name setup rise"] [dict get $checks "$name setup fall"]]
+  if {[lsort -unique $hold] eq "-" && [lsort -unique $setup] ne "-"} {
+    puts $table "asynchronous $name"
+    foreach key [list "$name setup rise" "$name setup fall"] {
+      dict unset checks $key
+    }
+  }
 }
 dict for {key values} $checks {
   if {"-" ni $values} {

@@ -8,6 +8,7 @@ axes = {}
 checks = {}
 outputs = {}
 related = {}
+asynchronous = set()
 for line in open(arcs_path):
     fields = line.split()
     if not fields:
@@ -22,6 +23,8 @@ for line in open(arcs_path):
         outputs.setdefault(port, {})[(side, edge, quantity)] = [float(value) for value in fields[5:]]
     elif fields[0] == "clock":
         related[fields[1]] = fields[2]
+    elif fields[0] == "asynchronous":
+        asynchronous.add(fields[1])
     else:
         sys.exit(f"{arcs_path}: unparsed line: {line.strip()}")
 
@@ -126,7 +129,7 @@ def rewrite(lines, sides, library):
                        f"    {index_line('index_2', loads)}",
                        "  }"]
             templates_added = True
-        if match and (match.group(1) in checks or match.group(1) in outputs):
+        if match and (match.group(1) in checks or match.group(1) in outputs or match.group(1) in asynchronous):
             pin = (match.group(1), depth)
         if pin and skipping == 0 and re.match(r"\s*timing\(\)\s*\{", line):
             skipping = depth + 1
@@ -137,13 +140,16 @@ def rewrite(lines, sides, library):
             continue
         if pin and depth + opens - closes == pin[1]:
             name = pin[0]
-            result += check_groups(name) if name in checks else output_groups(name, sides)
+            if name in checks:
+                result += check_groups(name)
+            elif name in outputs:
+                result += output_groups(name, sides)
             replaced.add(name)
             pin = None
         depth += opens - closes
         result.append(line)
 
-    missing = (set(checks) | set(outputs)) - replaced
+    missing = (set(checks) | set(outputs) | asynchronous) - replaced
     if missing or not templates_added or depth != 0:
         sys.exit(f"{model_path}: not rewritten (templates {templates_added}, depth {depth}, "
                  f"ports not found {sorted(missing)[:5]})")
