@@ -581,7 +581,10 @@ and late arcs of an output carry different ``sdf_cond`` values, because the
 timer merges two otherwise equal arcs into one. The stage writes the same
 arcs again as an early and a late file, with one arc each and no condition,
 which is the form handed off. It also writes the partition's insertion delay
-for the corner.
+for the corner. Each port's arcs relate to the clock of most of the
+registers that it meets. A port whose hold the constraints cut, such as a
+reset into its synchronizer, keeps no arc, since its bound is a maximum
+delay and no arc from the clock edge.
 
 The arcs are read as pin slack at the ports with clock reconvergence
 pessimism removal off. No port path shares a clock path with its check, so
