@@ -581,6 +581,61 @@ state the run was made from. A record of each decisive run is beside this file.
      - 5325
      - 698e089
      - top_route.rst
+   * - S15
+     - bse_top
+     - T15's top judged on power, ir, slack, clocks, electrical and goals after the locked limits changed (``--only``, -j 4): power and ir now run and pass (IR drop 1.07% against 2.0%), slack, clocks and electrical pass; goals fail only because ``--only`` left out the checks that give their figures
+     - +3.7
+     - 0
+     - FF +8.8
+     - n/a
+     - n/a
+     - n/a
+     - 2184e35 (layout of 698e089)
+     - top_idle_hold.rst
+   * - T16
+     - bse_top
+     - tree stage on T15's placement with the scan chains walked by leaf buffer and the balancing delay behind the gates: 1,222 hold buffers inserted (M1: 3,653)
+     - +19.9 before repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - uncommitted, then 1676f7e
+     - top_idle_hold.rst
+   * - T17
+     - bse_top
+     - tree stage of 1676f7e on T15's placement in a scratch folder (4 threads): the builder's 34 trunk delays out, 1,164 hold buffers (2.41% of cell area); idle power 2.32 of 2.86 mW with placement parasitics
+     - +19.1
+     - 0
+     - SS +16.9, FF +7.5
+     - n/a
+     - n/a
+     - 4843
+     - 1676f7e
+     - top_idle_hold.rst
+   * - P11
+     - bse_panel
+     - P10's routed partition through the ECO stage of 1676f7e: 25,888 logic cells one threshold flavour slower; idle 1.7095 of 15.9905 mW (0.1069)
+     - +15.4 (ECO)
+     - 0
+     - SS +14.3, FF +1.3
+     - 0
+     - 0
+     - 8030
+     - 1676f7e
+     - top_idle_hold.rst
+   * - T18
+     - bse_top
+     - the top on P11's views in the working build: stopped by the memory guard as its detailed route started beside M2's partition route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1676f7e
+     - top_idle_hold.rst
 
 Function runs
 -------------

@@ -109,3 +109,61 @@ delay behind the gates (``make LEVEL=bse_top THREADS=8 cts``)::
 
 M1's tree stage had inserted 3,653 hold buffers at the same point. The
 builder's 33 trunk delay buffers were still in T16.
+
+T17: the tree stage with all three tree fixes
+----------------------------------------------
+
+T17 ran the committed tree stage (1676f7e) on T15's placement in a scratch
+folder, four threads, and the idle power check on its database with
+placement parasitics (``IDLE_POWER_DATABASE=... make LEVEL=bse_top
+STAGE=6_cts check_idle_power``)::
+
+    34 trunk delay buffers of the tree builder taken out
+    Clock balancing clk: target 319.2 ps, 452 delay buffers so far
+    Top registers 483.6 ps after 7 root delay buffers; partition registers 487.8 ps less the offset
+    Scan links between leaf buffers: 5127 before, 808 after the walk
+    [INFO RSZ-0032] Inserted 1164 hold buffers.
+    standard-cell power: full load 2.8647 mW, idle 2.3207 mW
+
+=============================== ============= =============
+Tree stage summary              M1            T17
+=============================== ============= =============
+Setup at SS                     +3.8 ps       +19.1 ps
+Hold at SS and FF               +9.7, +8.1 ps +16.9, +7.5 ps
+Cells, cell area                40,283, 5,107 37,746, 4,843
+Hold buffers                    3,653, 7.24%  1,164, 2.41%
+Clock buffers                   947           968
+=============================== ============= =============
+
+The free ``clk`` delay buffers now draw 0.16 mW when idle, against 0.57 mW
+on T15; the free tree itself still draws 0.73 mW. These idle figures rest on
+placement parasitics and come before the ECO stage's leakage swaps.
+
+P11: the partition's ECO stage with the leakage swaps
+-----------------------------------------------------
+
+P11 reran the partition's ECO stage on P10's routed database in the working
+build (``make LEVEL=bse_top THREADS=8 gds``, which rebuilt the partition's
+ECO stage and views first)::
+
+    28122 logic cells with over 40 ps of setup slack, 25888 swapped one flavour slower; setup 15.4 ps at SS, hold 14.3 ps at SS and 1.3 ps at FF
+
+An earlier attempt of the stage had also swapped the tree builder's
+``delaybuf`` cells and reached hold at SS of 0.5 ps; clock cells are now
+left out by net type as well as by name. The partition's cells are now 36.1%
+LVT (flops and clock cells), 62.6% RVT and 1.4% SLVT. Its idle power check
+(``make LEVEL=bse_panel STAGE=eco check_idle_power``)::
+
+    POWER bse_panel full cells_mw 15.9905 sequential_mw 7.5028 combinational_mw 5.0299 clock_mw 3.4578 macro_mw 13.8712
+    POWER bse_panel idle cells_mw 1.7095 sequential_mw 0.6760 combinational_mw 0.2593 clock_mw 0.7741 macro_mw 13.8697
+    FIGURE bse_panel_idle_power_ratio 0.1069
+    design: four partitions at 1.7095 of 15.9905 mW, the top at 2.8717 of 3.4539 mW
+    CHECK design_idle_power_ratio 0.1440 0.15 PASS
+
+The design's figure here pairs P11 with T15's top, which has none of the
+top's fixes. With T17's tree-stage figures for the top it would be 0.137.
+The top's own routed figure comes from M2.
+
+T18, the top on P11's views in the working build, was stopped by the memory
+guard when its detailed route started beside M2's partition route and
+another 17 GB job.
