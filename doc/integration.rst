@@ -56,7 +56,9 @@ Resets
 on both edges. ``rst_n`` must be held low for at least 64 cycles of ``clk``
 and ``presetn`` for at least 8 cycles of ``pclk``, with both clocks running
 (interface note, "Resets"). ``test_mode`` must be 0 in functional use and 1
-during scan, where it passes both resets straight through.
+during scan, where it passes both resets straight through. The top's timing
+views carry no arc on either reset pin: each enters a synchronizer, and the
+constraints bound it only by a 1000 ps maximum delay from the pin.
 
 Pins and timing budgets
 -----------------------
@@ -113,7 +115,8 @@ and one on ``pclk`` on ``scan_in[36:32]``). Chain n runs from ``scan_in[n]``
 to ``scan_out[n]``. ``SDFH`` has only an inverted output, so a chain may
 invert its data; the inversions are in the flow's scan report. During shift
 ``test_mode`` is 1 and ``scan_en`` is 1; clock gates are forced open by
-``scan_en``.
+``scan_en``. The timing views carry setup and hold arcs for ``scan_en`` and
+every ``scan_in``, which the functional constraints hold still.
 
 ======================= ======= ============ ==================
 Chains                  Clock   Flops each   Scan ports

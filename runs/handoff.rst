@@ -23,6 +23,20 @@ Constraints of both modes   3.5 min          3.5 min
 Constraints read back       1 min            1 min
 =========================== ================ ================
 
+The top's first views gave its reset pins setup arcs read against the
+period, 9254 ps on ``presetn``, and put ``scan_in[36]`` on ``clk``. After
+the view stage's fix (dd7b695) the same command built the views and
+constraints again in 25 min 56 s, the copies of layout, netlist and
+parasitics being in place. The reset pins now carry no arc,
+``scan_in[36]`` has its arcs on ``pclk``, and every other arc of the top
+and every file of the partition came out as before.
+
+The B0 constraints step was tried once with the A0 partition's database in
+place of B0's, ``make LEVEL=bse_panel REVISION=B0
+HANDOFF_DATABASE.B0.bse_panel=COPY/bse_panel/eco.odb
+build/handoff/B0/bse_panel/bse_panel.func.sdc``: the file ended with the B0
+rules after the functional constraints, and was deleted after.
+
 The constraints name the register that each clock's port budgets count from,
 the one nearest the mean register arrival at SS, TT and FF together::
 
