@@ -27,9 +27,10 @@ The top's first views gave its reset pins setup arcs read against the
 period, 9254 ps on ``presetn``, and put ``scan_in[36]`` on ``clk``. After
 the view stage's fix (dd7b695) the same command built the views and
 constraints again in 25 min 56 s, the copies of layout, netlist and
-parasitics being in place. The reset pins now carry no arc,
-``scan_in[36]`` has its arcs on ``pclk``, and every other arc of the top
-and every file of the partition came out as before.
+parasitics being in place. The reset pins now carry no arc and
+``scan_in[36]`` has its arcs on ``pclk``. At SS, compared in a session of
+their own, every other arc of the top and the partition's arcs, Liberty
+files and abstract came out as before; TT and FF were not compared.
 
 The B0 constraints step was tried once with the A0 partition's database in
 place of B0's, ``make LEVEL=bse_panel REVISION=B0
