@@ -49,11 +49,11 @@ Method
 ------
 
 Each figure comes from one ``sta`` session per mode and corner with one
-thread. The flat session reads T15's top netlist and parasitics
-(build/flow/bse_top/eco.v and eco.spef) and the partition's
-(build/flow/bse_panel/eco.v and eco.spef, the latter once per copy with
-``read_spef -path``). The view session reads the top the same way with the
-partition's Liberty view in place of its netlist. Both read the top's SDC of
+thread. The flat session reads T15's top netlist and parasitics and P10's
+(copies of ``eco.v`` and ``eco.spef`` of each level's build folder, the
+partition's parasitics once per copy with ``read_spef -path``). The view
+session reads the top the same way with the partition's Liberty view, as
+the view stage wrote it from P10, in place of its netlist. Both read the top's SDC of
 the mode with the port budgets' reference pin fixed to the register that the
 view session chose at SS
 (``u_gather.u_entry_fifo.g_entry[0].entry_data[20]$_DFF_P_/CLK``), then read
@@ -99,7 +99,8 @@ earlier comparison's own data: M1's sign-off netlists and SS parasitics, with
 the views measured then.
 
 Over every partition pin of T15 (908 inputs and 397 outputs of the four
-copies), views minus flat by the worst path:
+copies), views minus flat by pin slack with the credit off, which is the
+worst path:
 
 ========================== ============== ==============
 Check                      SS             FF
