@@ -48,25 +48,34 @@ with the credit off equals the worst path through the pin. On the 76 pins
 Method
 ------
 
-Each figure comes from one ``sta`` session per mode and corner with one
-thread. The flat session reads T15's top netlist and parasitics and P10's
-(copies of ``eco.v`` and ``eco.spef`` of each level's build folder, the
-partition's parasitics once per copy with ``read_spef -path``). The view
-session reads the top the same way with the partition's Liberty view, as
-the view stage wrote it from P10, in place of its netlist. Both read the top's SDC of
-the mode with the port budgets' reference pin fixed to the register that the
-view session chose at SS
-(``u_gather.u_entry_fifo.g_entry[0].entry_data[20]$_DFF_P_/CLK``), then read
-it again with the clocks propagated, as the flat timing check does. Per
-partition pin, the sessions read::
+Each figure comes from one ``sta`` session per mode and corner. The flat
+session reads the top's netlist and parasitics of T15 and the partition's of
+P10, the latter once per copy with ``read_spef -path``. The view session
+reads the top the same way with the partition's Liberty view in place of its
+netlist. Both read constraints whose port budgets count from a named
+register, so that the two readings share one reference. The sessions print,
+for every partition pin, its pin slack with the credit on (``PIN1``) and off
+(``PIN0``), and the worst path through the pins named in ``PATH_PINS``
+(``PATH``). An input is read at the leaf inputs of its net inside the
+partition (flat) or at the view's pin, an output at the top's inputs on its
+net. For the A0 hand-off at SS in functional mode::
 
-    get_property $pin slack_min_rise                       ;# with sta::set_crpr_enabled 1, then 0
-    find_timing_paths -path_delay min -rise_through $hpin -group_path_count 1 -endpoint_path_count 1
+    H=build/handoff/A0
+    export CORNER=ss CORNER_LIBS="SS libraries and SRAM views" SDC=$H/bse_top/bse_top.func.sdc \
+      TOP_NETLIST=$H/bse_top/bse_top.v TOP_SPEF=$H/bse_top/bse_top_ss.spef \
+      PANEL_NETLIST=$H/bse_panel/bse_panel.v PANEL_SPEF=$H/bse_panel/bse_panel_ss.spef \
+      PATH_PINS="nrg_ready sym_valid buf_release rd_valid err_*"
+    PANEL=flat sta -no_init -exit scripts/view_pins.tcl > flat.txt
+    PANEL=$H/work/bse_panel/bse_panel_ss.lib sta -no_init -exit scripts/view_pins.tcl > view.txt
+    python3 scripts/view_pins.py flat.txt view.txt PIN1     # as the earlier comparison read it
+    python3 scripts/view_pins.py flat.txt view.txt PIN0
+    python3 scripts/view_pins.py flat.txt view.txt PATH
 
-and the same for ``max`` and for falling edges. ``$pin`` is the leaf input
-on the partition's net inside it (flat) or the view's pin (views) for an
-input, and the top's receiving pins for an output. ``$hpin`` is the
-partition pin. A row takes the larger difference over the four copies and
+The tables below were made by scratch sessions of the same method before
+these scripts were written, with the top's committed constraints and their
+reference register fixed by hand, on views of P10 written before this
+change. The scripts on the A0 hand-off gave the same SS functional figures
+within 0.1 ps. A row takes the larger difference over the four copies and
 the worse of rise and fall.
 
 The view stage itself reads pin slack at its ports. In a session of the
