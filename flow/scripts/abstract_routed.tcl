@@ -63,15 +63,17 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 # again. Each arc is therefore measured per port from the clock edge at the ports: the checks with the
 # derates applied, over the data and clock slews at the pins, and the clock-to-output delays without derate,
 # since the top applies its own to them, early and late apart, over the clock slew and the load.
-# A pin's slack in OpenSTA can carry the clock reconvergence credit of another path to the same endpoint. No
-# port path here shares a clock path with its check, so the credit is turned off to keep it out of the arcs.
-sta::set_crpr_enabled 0
 proc measured {value} {
   if {$value eq "INF" || $value eq "" || abs($value) > 1e20} {
     return "-"
   }
   return $value
 }
+
+# A pin's slack in OpenSTA can carry the clock reconvergence credit of another path to the same endpoint. No
+# port path here shares a clock path with its check, so the credit is turned off to keep it out of the arcs.
+sta::set_crpr_enabled 0
+
 set clock_names {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
