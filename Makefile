@@ -284,3 +284,4 @@ signoff:
 # PROJECT CHECKS
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/b0.mk

@@ -1,0 +1,567 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
+set prefix $out/reports/b0
+
+# SESSION
+# The routed A0 database at SS and FF, timed with A0's functional constraints and the B0 rules read after
+# them. The A0 database is only read: every result goes to the B0 files.
+define_corners ss ff
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner ff $lib
+}
+set ::clock_tree_built 1
+if {[resuming_route]} {
+  stage_input b0 b0_unrouted
+  read_db $out/b0_unrouted.odb
+} else {
+  read_db $::env(B0_FROM)/eco.odb
+}
+read_timing_setup
+read_sdc $::env(SDC_B0)
+set_routing_layers -signal $::env(ROUTING) -clock $::env(CLOCK_ROUTING)
+clock_wire_rc
+set block [ord::get_db_block]
+
+# The scan enable is timed as in shift mode, from the mean register arrival with no delay, so that its pins
+# are held to the B0 hold uncertainty and its nets to the data-net slew limit
+unset_path_exceptions -from [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
+# FIGURES
+# The B0 limit of data-net slew at SS is held here and in the project's own check, not in the constraints,
+# since the timer would give a clock's data-path limit to the frozen clock tree as well
+set slew_limit 110.0
+proc data_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+proc slew_figures {limit} {
+  set worst 0.0
+  set over 0
+  foreach net [data_nets] {
+    set slew [net_slew $net]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  return [list $worst $over]
+}
+proc slacks {} {
+  return [format "setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" [sta::worst_slack -scene ss -max] \
+    [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min]]
+}
+
+if {![resuming_route]} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(B0_FROM)/eco.spef
+  }
+  lassign [slew_figures $slew_limit] worst over
+  set before [format "%s; data-net slew %.1f ps at SS, %d nets over %.0f ps" [slacks] $worst $over $slew_limit]
+  puts "A0 under the B0 rules: $before"
+
+  # Cells as A0 left them, to tell new, resized and moved cells apart later
+  set start [dict create]
+  foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [$inst getMaster] [list [$inst getLocation] [$inst getOrient]]]
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  # CELLS THAT MAY CHANGE
+  # Clock-tree cells, clock gates and macros are frozen. A register may change its threshold voltage or
+  # size, but no cell changes its function: a cell gives way only to one of the same stem and pins.
+  set frozen [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set frozen [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set cell_pattern {^(.*?)x([0-9]*)(p[0-9]+)?(f?)_ASAP7_75t_(L|R|SL)$}
+  set families [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp $cell_pattern [$master getName] -> stem]} {
+        dict lappend families $stem $master
+      }
+    }
+  }
+  proc may_change {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![dict exists $::frozen [$inst getName]]
+                  && [regexp $::cell_pattern [$master getName]]}]
+  }
+  proc pins_of {master} {
+    return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  }
+  # Drive strength and speed of a master; SLVT is the fastest flavour and RVT the slowest
+  proc drive {master} {
+    regexp $::cell_pattern [$master getName] -> stem whole part
+    return [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0.0 : "0.[string range $part 1 end]")}]
+  }
+  proc speed {master} {
+    regexp $::cell_pattern [$master getName] -> stem whole part fast flavour
+    return [dict get {SL 3 L 2 R 1} $flavour]
+  }
+  # Other masters of a cell's family
+  proc variants {master} {
+    regexp $::cell_pattern [$master getName] -> stem
+    set found {}
+    foreach other [dict get $::families $stem] {
+      if {$other ne $master && [pins_of $other] eq [pins_of $master]} {
+        lappend found $other
+      }
+    }
+    return $found
+  }
+  # A size that the flow keeps out of repair serves only as a flavour twin of the same footprint
+  proc usable {other master} {
+    if {[drive $other] == [drive $master] && [$other getWidth] == [$master getWidth]} {
+      return 1
+    }
+    foreach pattern $::env(RESIZE_DONT_USE) {
+      if {[string match $pattern [$other getName]]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+    return ""
+  }
+  proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+      }
+    }
+    return $nets
+  }
+  proc swap {inst master} {
+    replace_cell [get_cells [$inst getName]] [$master getName]
+  }
+
+  # DATA-NET SLEW BY SIZING
+  # Nets are repaired to 105 ps against the 110 ps limit, which leaves room for the new wires of moved
+  # cells. The driver of each net over that takes, in this order, a faster flavour of the same footprint (so
+  # nothing moves), then a stronger cell of its own or a faster flavour, smallest first. A choice stands if
+  # the net comes under the target, no input net of the driver ends over the limit or its own slew before,
+  # setup at SS stays at 5 ps or its value before, and hold stays at 2 ps or its value before. An input
+  # net that ends over the target is taken in the next pass.
+  set slew_target 105.0
+  proc slew_candidates {master} {
+    set found {}
+    foreach other [variants $master] {
+      if {[speed $other] < [speed $master] || [drive $other] < [drive $master] || ![usable $other $master]} {
+        continue
+      }
+      lappend found [list [$other getWidth] [drive $other] [speed $other] $other]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -real -index 2 [lsort -real -index 1 $found]]] {lindex $entry 3}]
+  }
+  proc timing_holds {setup_floor hold_floor} {
+    return [expr {[sta::worst_slack -scene ss -max] >= $setup_floor && [sta::worst_slack -scene ss -min] >= $hold_floor
+                  && [sta::worst_slack -scene ff -min] >= $hold_floor}]
+  }
+  proc slow_nets {target} {
+    set found {}
+    foreach net [data_nets] {
+      set slew [net_slew $net]
+      if {$slew > $target} {
+        lappend found [list $slew [$net getName]]
+      }
+    }
+    return [lsort -real -decreasing -index 0 $found]
+  }
+  set slew_resized {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set slow [slow_nets $slew_target]
+    set unsized {}
+    set before_pass [llength $slew_resized]
+    foreach entry $slow {
+      lassign $entry slew name
+      set net [$block findNet $name]
+      set slew [net_slew $net]
+      set driver [driver_of $net]
+      if {$slew <= $slew_target} {
+        continue
+      }
+      if {$driver eq "" || ![may_change $driver]} {
+        lappend unsized $name
+        continue
+      }
+      set master [$driver getMaster]
+      set inputs [lmap input [input_nets $driver] {list $input [expr {max($slew_limit, [net_slew $input])}]}]
+      set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+      set hold_floor [expr {min(2.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+      set chosen ""
+      foreach other [slew_candidates $master] {
+        swap $driver $other
+        set fits [expr {[net_slew $net] <= $slew_target && [timing_holds $setup_floor $hold_floor]}]
+        foreach input $inputs {
+          lassign $input input_net bound
+          if {[net_slew $input_net] > $bound} {
+            set fits 0
+          }
+        }
+        if {$fits} {
+          set chosen $other
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        swap $driver $master
+        lappend unsized $name
+      } else {
+        lappend slew_resized [$driver getName]
+        puts [format "Slew %s to %s: %s from %.1f to %.1f ps" [$driver getName] [$chosen getName] $name $slew \
+          [net_slew $net]]
+      }
+    }
+    puts [format "Slew pass %d: %d data nets over %.0f ps, %d drivers resized, %d left; %s" $pass [llength $slow] \
+      $slew_target [expr {[llength $slew_resized] - $before_pass}] [llength $unsized] [slacks]]
+    if {[llength $slew_resized] == $before_pass} {
+      break
+    }
+  }
+
+  # DATA-NET SLEW BY BUFFERS
+  # A net that no size of its driver brings under the target is split. Its loads are halved along the
+  # longer side of the net, and the half farther from the driver gets an LVT BUFx4 at its centre. The
+  # extracted parasitics still hold the net as it was and the new net has none, so the split nets are judged
+  # on their routed wires, in the reports.
+  proc centre {loads} {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set x [expr {$x + [lindex $load 0]}]
+      set y [expr {$y + [lindex $load 1]}]
+    }
+    return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  }
+  set slew_buffers {}
+  foreach name $unsized {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      puts "Slew on $name: no driving cell to split from"
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set xs [concat $driver_x [lmap load $loads {lindex $load 0}]]
+    set ys [concat $driver_y [lmap load $loads {lindex $load 1}]]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set far [lrange $sorted $half end]
+    if {$half > 0} {
+      set near [lrange $sorted 0 [expr {$half - 1}]]
+      lassign [centre $near] near_x near_y
+      lassign [centre $far] far_x far_y
+      if {abs($near_x - $driver_x) + abs($near_y - $driver_y) > abs($far_x - $driver_x) + abs($far_y - $driver_y)} {
+        set far $near
+      }
+    }
+    lassign [centre $far] x y
+    set pins {}
+    foreach load $far {
+      lappend pins [get_pins [lindex $load 2]]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name slew_b0 \
+      -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
+    lappend slew_buffers $name
+    puts [format "Slew split %s: %d of %d loads behind a new BUFx4" $name [llength $far] [llength $loads]]
+  }
+  puts "[llength $slew_buffers] buffers for slew; [slacks]"
+
+  # HOLD BY SLOWER CELLS
+  # Each path short of 2 ps beyond the B0 uncertainty at SS or FF is tried cell by cell from its launch on,
+  # the capturing register and the clock tree aside: first as a slower flavour of the same footprint, then
+  # as a weaker size of its own flavour, and a hold buffer of A0 as a delay cell. A swap stands if the path's
+  # slack rises, setup at SS stays at 5 ps or its value before, and the cell's output net stays within the
+  # slew target.
+  set hold_target 2.0
+  proc hold_slack_at {pin} {
+    set worst 1e9
+    foreach path [find_timing_paths -to $pin -scenes {ss ff} -path_delay min -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+  }
+  proc short_paths {target} {
+    set jobs {}
+    foreach path [find_timing_paths -scenes {ss ff} -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max $target] {
+      set endpoint [get_property $path endpoint]
+      set capture [[sta::sta_to_db_pin $endpoint] getInst]
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {$inst ne $capture && [$inst getName] ni $cells} {
+          lappend cells [$inst getName]
+        }
+      }
+      lappend jobs [list [get_full_name $endpoint] $cells]
+    }
+    return $jobs
+  }
+  set delay_cells [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
+  proc hold_candidates {inst} {
+    set master [$inst getMaster]
+    set found {}
+    foreach other [variants $master] {
+      if {[drive $other] == [drive $master] && [$other getWidth] == [$master getWidth] && [speed $other] < [speed $master]} {
+        lappend found [list 0 [expr {-[speed $other]}] $other]
+      } elseif {[drive $other] < [drive $master] && [speed $other] == [speed $master] && [usable $other $master]} {
+        lappend found [list 1 [expr {-[drive $other]}] $other]
+      }
+    }
+    if {[regexp {^(hold|scan_hold|scan_enable_hold)} [$inst getName]] && [string match BUF* [$master getName]]} {
+      foreach cell $::delay_cells {
+        lappend found [list 2 0 $cell]
+      }
+    }
+    return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
+  }
+  set hold_resized {}
+  for {set round 0} {$round < 3} {incr round} {
+    set jobs [short_paths $hold_target]
+    if {![llength $jobs]} {
+      break
+    }
+    set before_round [llength $hold_resized]
+    foreach job $jobs {
+      lassign $job endpoint cells
+      set slack [hold_slack_at [get_pins $endpoint]]
+      foreach name $cells {
+        if {$slack >= $hold_target} {
+          break
+        }
+        set inst [$block findInst $name]
+        if {![may_change $inst]} {
+          continue
+        }
+        set master [$inst getMaster]
+        set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+        set net [output_net $inst]
+        foreach other [hold_candidates $inst] {
+          swap $inst $other
+          set trial [hold_slack_at [get_pins $endpoint]]
+          if {$trial > $slack && [sta::worst_slack -scene ss -max] >= $setup_floor
+              && ($net eq "" || [net_slew $net] <= $slew_target)} {
+            puts [format "Hold swap %s from %s to %s: %s from %.1f to %.1f ps" $name [$master getName] [$other getName] \
+              $endpoint $slack $trial]
+            set slack $trial
+            set master $other
+            lappend hold_resized $name
+          } else {
+            swap $inst $master
+          }
+        }
+      }
+    }
+    puts [format "Hold round %d: %d endpoints short of %.0f ps, %d swaps; %s" $round [llength $jobs] $hold_target \
+      [expr {[llength $hold_resized] - $before_round}] [slacks]]
+    if {[llength $hold_resized] == $before_round} {
+      break
+    }
+  }
+
+  # HOLD BY DELAY CELLS
+  # An endpoint still short gets an RVT HB4xp67 delay cell in front of it, the cell of A0's hold repair,
+  # if its setup slack at SS leaves room for it; otherwise an RVT BUFx2
+  set hold_buffers 0
+  for {set round 0} {$round < 3} {incr round} {
+    set jobs [short_paths $hold_target]
+    if {![llength $jobs]} {
+      break
+    }
+    foreach job $jobs {
+      lassign $job endpoint
+      set pin [get_pins $endpoint]
+      if {[hold_slack_at $pin] >= $hold_target} {
+        continue
+      }
+      set room [get_property $pin slack_max]
+      set cell [expr {$room > 80.0 ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_b0
+      incr hold_buffers
+      puts [format "Hold buffer %s before %s, setup room %.1f ps: hold now %.1f ps" $cell $endpoint $room \
+        [hold_slack_at $pin]]
+    }
+    puts "Hold buffer round $round: [llength $jobs] endpoints short, $hold_buffers buffers in all; [slacks]"
+  }
+
+  # PLACEMENT OF NEW AND RESIZED CELLS
+  # A flavour twin has the footprint and pins of the cell it replaces, so it stays where it is with its wires.
+  # Only new cells and cells of another size move and are routed again. New cells stand one site clear of
+  # their neighbours, as in the finish stage, to leave pin access to the cells that are not routed again.
+  proc footprint {master} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}]
+  }
+  set changed {}
+  set kept {}
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      lappend changed $inst
+      lappend new_cells $name
+    } elseif {[footprint [lindex [dict get $start $name] 0]] ne [footprint [$inst getMaster]]} {
+      lappend changed $inst
+    } else {
+      lappend kept [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  if {[llength $new_cells]} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  }
+  detailed_placement
+  if {[llength $new_cells]} {
+    set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
+  }
+  foreach entry $kept {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+
+  # COUNTS AGAINST A0
+  # Taken over every instance but fill and tap cells, which the filler and tap stages own
+  set added 0
+  set resized 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $start $name] old_master old_location
+    if {$old_master ne $master} {
+      incr resized
+    }
+    if {$old_location ne [list [$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    }
+  }
+  set rerouted [destroy_wires_near $block $changed 0.1]
+  puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of $rerouted nets destroyed"
+  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+  set keep [dict create before $before added $added resized $resized moved $moved \
+    slew_resized [llength [lsort -unique $slew_resized]] slew_buffers [llength $slew_buffers] hold_resized [llength [lsort -unique $hold_resized]] \
+    hold_buffers $hold_buffers]
+  dict for {name value} $keep {
+    set ::$name $value
+  }
+} else {
+  set keep {}
+}
+
+# ROUTE
+if {[resuming_route] || $rerouted} {
+  route_or_restart $block ${prefix}_drc.rpt b0_unrouted $keep
+}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+
+# CHECKS
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# B0 DATABASE, DEF AND NETLIST
+write_db $out/b0.odb.part
+file rename -force $out/b0.odb.part $out/b0.odb
+write_def $out/b0.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out/b0.v
+
+# REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/b0.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/b0.spef
+}
+set stage b0
+source [file join [file dirname [info script]] report_corners.tcl]
+lassign [slew_figures $slew_limit] worst over
+set after [format "%s; data-net slew %.1f ps at SS, %d nets over %.0f ps" [slacks] $worst $over $slew_limit]
+puts "B0: $after"
+set violations 0
+if {[file exists ${prefix}_drc.rpt]} {
+  set report [open ${prefix}_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+set summary [open ${prefix}_summary.txt a]
+puts $summary "a0_under_b0    $before"
+puts $summary "b0             $after"
+puts $summary "cells_added    $added"
+puts $summary "cells_resized  $resized"
+puts $summary "cells_moved    $moved"
+puts $summary "slew_resized   $slew_resized"
+puts $summary "slew_buffers   $slew_buffers"
+puts $summary "hold_resized   $hold_resized"
+puts $summary "hold_buffers_added $hold_buffers"
+puts $summary "router_drc     $violations"
+close $summary
