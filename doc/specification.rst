@@ -663,3 +663,41 @@ left out of both.
 The figure must be at most 0.15. Each level's own ratio is reported beside it
 but is not a target, since the top's clock distribution to the partitions
 runs in both windows.
+
+B0 stepping
+-----------
+
+A0 is signed off at the base rules. The B0 stepping raises the hold
+uncertainty to 10 ps at SS and FF in both modes and limits the slew of data
+nets to 110 ps at SS. Clock nets keep the A0 limit of 160 ps, because the
+clock tree is frozen. B0 is an ECO on each level's routed A0 database, first
+on the partition and then on the top, which reads the partition's B0 views
+and GDS. Every other target stands as for A0.
+
+The ECO keeps the function, the clock tree, the macros, the pins and the power
+grid of A0. It adds no flop and keeps every register's name. Hold is mended
+first by changes that add no instance: cells of a short path take a slower
+threshold voltage of the same footprint or a weaker size, and A0's hold
+buffers become delay cells. Only then are delay cells added. Data-net slew is
+mended by sizing the driver, and only then by a buffer that takes the far
+half of the net's loads. Cells that keep their footprint stay where they are
+during legalization, so only new and resized cells move.
+
+The bounds on the ECO are counted over every instance of the A0 database
+except fill and tap cells: standard cells, clock-tree cells and macros, with
+each partition one instance of the top. An instance is added when its name is
+not in A0, and moved when its location or orientation differs from A0's.
+
+=============== ================= ===================== =====================
+Level           A0 instances      Added, at most (3%)   Moved, at most (5%)
+=============== ================= ===================== =====================
+``bse_panel``   46,437            1,393                 2,321
+``bse_top``     31,529            945                   1,576
+=============== ================= ===================== =====================
+
+The A0 counts are those of run M1's ECO databases. The hold uncertainty is
+read from a constraints file after A0's. The slew limit of data nets is not
+in the constraints, because the timer gives a clock's data-path slew limit to
+the pins of its propagated tree as well, and three pins of the frozen A0 tree
+of the partition read over 110 ps at SS (113.6 to 117.1 ps). The project's
+own check measures it on the data nets instead.
