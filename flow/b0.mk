@@ -32,17 +32,26 @@ $(B0_BLOCK) &: FORCE
 endif
 
 # ECO
+# The ECO session edits, routes and writes the routed database; a second session applies the threshold-voltage
+# touch-up that the first chose on the extracted wires, and writes the B0 database
+B0_ENV = env $(call settings,$(B0_SETTINGS)) OUT=$(B0_OUT) B0_FROM=$(B0_FROM) SDC_B0=$(SDC_B0) THREADS=$(THREADS) \
+         $(B0_BLOCK_ENV)
+
 $(B0_OUT)/b0.sig: $(B0_FROM)/eco.odb $(B0_BLOCK) FORCE
 	@$(STAMP) $@ $(call settings,$(B0_SETTINGS)) B0_FROM=$(B0_FROM) B0_OUT=$(B0_OUT) -- $(SCRIPTS)/b0.tcl \
-	  $(SCRIPTS)/reroute.tcl $(SCRIPTS)/restartable.sh $(CORNER_INPUTS) $(SDC_B0) $(B0_FROM)/eco.spef $< $(B0_BLOCK)
+	  $(SCRIPTS)/b0_touchup.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/restartable.sh $(CORNER_INPUTS) $(SDC_B0) \
+	  $(B0_FROM)/eco.spef $< $(B0_BLOCK)
 
 $(B0_OUT)/b0.odb: $(B0_OUT)/b0.sig
 	@echo "[$(LEVEL)] b0"
 	@mkdir -p $(B0_OUT)/logs $(B0_OUT)/reports
-	@env $(call settings,$(B0_SETTINGS)) OUT=$(B0_OUT) B0_FROM=$(B0_FROM) SDC_B0=$(SDC_B0) THREADS=$(THREADS) \
-	  $(B0_BLOCK_ENV) $(SCRIPTS)/restartable.sh openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0.tcl \
+	@$(B0_ENV) $(SCRIPTS)/restartable.sh openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0.tcl \
 	  > $(B0_OUT)/logs/b0.log 2>&1 \
 	  || { tail -40 $(B0_OUT)/logs/b0.log; echo "[$(LEVEL)] b0 failed, see $(B0_OUT)/logs/b0.log"; exit 1; }
+	@echo "[$(LEVEL)] b0_touchup"
+	@$(B0_ENV) openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0_touchup.tcl > $(B0_OUT)/logs/b0_touchup.log 2>&1 \
+	  || { tail -40 $(B0_OUT)/logs/b0_touchup.log; echo "[$(LEVEL)] b0_touchup failed, see $(B0_OUT)/logs/b0_touchup.log"; \
+	       exit 1; }
 
 # GDS
 # Streamed as A0's, from the B0 DEF, with the technology file of its own folder under a name of its own

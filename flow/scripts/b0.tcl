@@ -34,6 +34,7 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 # The B0 limit of data-net slew at SS is held here and in the project's own check, not in the constraints,
 # since the timer would give a clock's data-path limit to the frozen clock tree as well
 set slew_limit 110.0
+
 proc data_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -43,6 +44,7 @@ proc data_nets {} {
   }
   return $nets
 }
+
 proc net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -53,6 +55,7 @@ proc net_slew {net} {
   }
   return $worst
 }
+
 proc slew_figures {limit} {
   set worst 0.0
   set over 0
@@ -65,9 +68,195 @@ proc slew_figures {limit} {
   }
   return [list $worst $over]
 }
+
 proc slacks {} {
   return [format "setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" [sta::worst_slack -scene ss -max] \
     [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min]]
+}
+
+# CELLS THAT MAY CHANGE
+# Clock-tree cells, clock gates and macros are frozen. A register may change its threshold voltage or
+# size, but no cell changes its function: a cell gives way only to one of the same stem and pins.
+set frozen [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set frozen [[$iterm getInst] getName] 1
+    }
+  }
+}
+set cell_pattern {^(.*?)x([0-9]*)(p[0-9]+)?(f?)_ASAP7_75t_(L|R|SL)$}
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp $cell_pattern [$master getName] -> stem]} {
+      dict lappend families $stem $master
+    }
+  }
+}
+
+proc may_change {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![dict exists $::frozen [$inst getName]]
+                && [regexp $::cell_pattern [$master getName]]}]
+}
+
+proc pins_of {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+
+# Drive strength and speed of a master; SLVT is the fastest flavour and RVT the slowest
+proc drive {master} {
+  regexp $::cell_pattern [$master getName] -> stem whole part
+  return [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0.0 : "0.[string range $part 1 end]")}]
+}
+
+proc speed {master} {
+  regexp $::cell_pattern [$master getName] -> stem whole part fast flavour
+  return [dict get {SL 3 L 2 R 1} $flavour]
+}
+
+# Other masters of a cell's family
+proc variants {master} {
+  regexp $::cell_pattern [$master getName] -> stem
+  set found {}
+  foreach other [dict get $::families $stem] {
+    if {$other ne $master && [pins_of $other] eq [pins_of $master]} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+# A size that the flow keeps out of repair serves only as a flavour twin of the same footprint
+proc usable {other master} {
+  if {[drive $other] == [drive $master] && [$other getWidth] == [$master getWidth]} {
+    return 1
+  }
+  foreach pattern $::env(RESIZE_DONT_USE) {
+    if {[string match $pattern [$other getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc swap {inst master} {
+  replace_cell [get_cells [$inst getName]] [$master getName]
+}
+
+# A flavour twin keeps the footprint and pins of the cell it replaces
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}]
+}
+
+proc timing_holds {setup_floor hold_floor} {
+  return [expr {[sta::worst_slack -scene ss -max] >= $setup_floor && [sta::worst_slack -scene ss -min] >= $hold_floor
+                && [sta::worst_slack -scene ff -min] >= $hold_floor}]
+}
+
+proc slow_nets {target} {
+  set found {}
+  foreach net [data_nets] {
+    set slew [net_slew $net]
+    if {$slew > $target} {
+      lappend found [list $slew [$net getName]]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $found]
+}
+
+proc slew_candidates {master} {
+  set found {}
+  foreach other [variants $master] {
+    if {[speed $other] < [speed $master] || [drive $other] < [drive $master] || ![usable $other $master]} {
+      continue
+    }
+    lappend found [list [$other getWidth] [drive $other] [speed $other] $other]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 2 [lsort -real -index 1 $found]]] {lindex $entry 3}]
+}
+
+proc hold_slack_at {pin} {
+  set worst 1e9
+  foreach path [find_timing_paths -to $pin -scenes {ss ff} -path_delay min -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc short_paths {target} {
+  set jobs {}
+  foreach path [find_timing_paths -scenes {ss ff} -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max $target] {
+    set endpoint [get_property $path endpoint]
+    set capture [[sta::sta_to_db_pin $endpoint] getInst]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {$inst ne $capture && [$inst getName] ni $cells} {
+        lappend cells [$inst getName]
+      }
+    }
+    lappend jobs [list [get_full_name $endpoint] $cells]
+  }
+  return $jobs
+}
+
+set delay_cells [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
+
+proc hold_candidates {inst} {
+  set master [$inst getMaster]
+  set found {}
+  foreach other [variants $master] {
+    if {[drive $other] == [drive $master] && [$other getWidth] == [$master getWidth] && [speed $other] < [speed $master]} {
+      lappend found [list 0 [expr {-[speed $other]}] $other]
+    } elseif {[drive $other] < [drive $master] && [speed $other] == [speed $master] && [usable $other $master]} {
+      lappend found [list 1 [expr {-[drive $other]}] $other]
+    }
+  }
+  if {[regexp {^(hold|scan_hold|scan_enable_hold)} [$inst getName]] && [string match BUF* [$master getName]]} {
+    foreach cell $::delay_cells {
+      lappend found [list 2 0 $cell]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
 }
 
 if {![resuming_route]} {
@@ -86,131 +275,15 @@ if {![resuming_route]} {
   remove_fillers
   global_route -start_incremental
 
-  # CELLS THAT MAY CHANGE
-  # Clock-tree cells, clock gates and macros are frozen. A register may change its threshold voltage or
-  # size, but no cell changes its function: a cell gives way only to one of the same stem and pins.
-  set frozen [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set frozen [[$iterm getInst] getName] 1
-      }
-    }
-  }
-  set cell_pattern {^(.*?)x([0-9]*)(p[0-9]+)?(f?)_ASAP7_75t_(L|R|SL)$}
-  set families [dict create]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp $cell_pattern [$master getName] -> stem]} {
-        dict lappend families $stem $master
-      }
-    }
-  }
-  proc may_change {inst} {
-    set master [$inst getMaster]
-    return [expr {![$master isBlock] && ![dict exists $::frozen [$inst getName]]
-                  && [regexp $::cell_pattern [$master getName]]}]
-  }
-  proc pins_of {master} {
-    return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-  }
-  # Drive strength and speed of a master; SLVT is the fastest flavour and RVT the slowest
-  proc drive {master} {
-    regexp $::cell_pattern [$master getName] -> stem whole part
-    return [expr {($whole eq "" ? 0 : $whole) + ($part eq "" ? 0.0 : "0.[string range $part 1 end]")}]
-  }
-  proc speed {master} {
-    regexp $::cell_pattern [$master getName] -> stem whole part fast flavour
-    return [dict get {SL 3 L 2 R 1} $flavour]
-  }
-  # Other masters of a cell's family
-  proc variants {master} {
-    regexp $::cell_pattern [$master getName] -> stem
-    set found {}
-    foreach other [dict get $::families $stem] {
-      if {$other ne $master && [pins_of $other] eq [pins_of $master]} {
-        lappend found $other
-      }
-    }
-    return $found
-  }
-  # A size that the flow keeps out of repair serves only as a flavour twin of the same footprint
-  proc usable {other master} {
-    if {[drive $other] == [drive $master] && [$other getWidth] == [$master getWidth]} {
-      return 1
-    }
-    foreach pattern $::env(RESIZE_DONT_USE) {
-      if {[string match $pattern [$other getName]]} {
-        return 0
-      }
-    }
-    return 1
-  }
-  proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        return [$iterm getInst]
-      }
-    }
-    return ""
-  }
-  proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        return [$iterm getNet]
-      }
-    }
-    return ""
-  }
-  proc input_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend nets $net
-      }
-    }
-    return $nets
-  }
-  proc swap {inst master} {
-    replace_cell [get_cells [$inst getName]] [$master getName]
-  }
-
   # DATA-NET SLEW BY SIZING
-  # Nets are repaired to 105 ps against the 110 ps limit, which leaves room for the new wires of moved
-  # cells. The driver of each net over that takes, in this order, a faster flavour of the same footprint (so
-  # nothing moves), then a stronger cell of its own or a faster flavour, smallest first. A choice stands if
-  # the net comes under the target, no input net of the driver ends over the limit or its own slew before,
-  # setup at SS stays at 5 ps or its value before, and hold stays at 2 ps or its value before. An input
-  # net that ends over the target is taken in the next pass.
-  set slew_target 105.0
-  proc slew_candidates {master} {
-    set found {}
-    foreach other [variants $master] {
-      if {[speed $other] < [speed $master] || [drive $other] < [drive $master] || ![usable $other $master]} {
-        continue
-      }
-      lappend found [list [$other getWidth] [drive $other] [speed $other] $other]
-    }
-    return [lmap entry [lsort -integer -index 0 [lsort -real -index 2 [lsort -real -index 1 $found]]] {lindex $entry 3}]
-  }
-  proc timing_holds {setup_floor hold_floor} {
-    return [expr {[sta::worst_slack -scene ss -max] >= $setup_floor && [sta::worst_slack -scene ss -min] >= $hold_floor
-                  && [sta::worst_slack -scene ff -min] >= $hold_floor}]
-  }
-  proc slow_nets {target} {
-    set found {}
-    foreach net [data_nets] {
-      set slew [net_slew $net]
-      if {$slew > $target} {
-        lappend found [list $slew [$net getName]]
-      }
-    }
-    return [lsort -real -decreasing -index 0 $found]
-  }
+  # Nets are repaired to 100 ps against the 110 ps limit. When the router falls back to a full route, nets
+  # that no edit touched come out up to 25 ps slower or faster (B1), and the touch-up after the route has
+  # only threshold voltages to mend them with. The driver of each net over the target takes, in this order,
+  # a faster flavour of the same footprint (so nothing moves), then a stronger cell of its own or a faster
+  # flavour, smallest first. A choice stands if the net comes under the target, no input net of the driver
+  # ends over the limit or its own slew before, setup at SS stays at 5 ps or its value before, and hold
+  # stays at 2 ps or its value before. An input net that ends over the target is taken in the next pass.
+  set slew_target 100.0
   set slew_resized {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set slow [slow_nets $slew_target]
@@ -265,7 +338,8 @@ if {![resuming_route]} {
 
   # DATA-NET SLEW BY BUFFERS
   # A net that no size of its driver brings under the target is split. Its loads are halved along the
-  # longer side of the net, and the half farther from the driver gets an LVT BUFx4 at its centre. The
+  # longer side of the net, and the half farther from the driver gets a buffer at its centre: the driver's
+  # own cell in LVT where the driver is a buffer, else an LVT BUFx4. The
   # extracted parasitics still hold the net as it was and the new net has none, so the split nets are judged
   # on their routed wires, in the reports.
   proc centre {loads} {
@@ -312,10 +386,14 @@ if {![resuming_route]} {
     foreach load $far {
       lappend pins [get_pins [lindex $load 2]]
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name slew_b0 \
+    set cell BUFx4_ASAP7_75t_L
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set cell [regsub {_ASAP7_75t_(R|SL)$} [[$driver getMaster] getName] {_ASAP7_75t_L}]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name slew_b0 \
       -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
     lappend slew_buffers $name
-    puts [format "Slew split %s: %d of %d loads behind a new BUFx4" $name [llength $far] [llength $loads]]
+    puts [format "Slew split %s: %d of %d loads behind a new %s" $name [llength $far] [llength $loads] $cell]
   }
   puts "[llength $slew_buffers] buffers for slew; [slacks]"
 
@@ -326,52 +404,6 @@ if {![resuming_route]} {
   # slack rises, setup at SS stays at 5 ps or its value before, and the cell's output net stays within the
   # slew target.
   set hold_target 2.0
-  proc hold_slack_at {pin} {
-    set worst 1e9
-    foreach path [find_timing_paths -to $pin -scenes {ss ff} -path_delay min -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    return $worst
-  }
-  proc short_paths {target} {
-    set jobs {}
-    foreach path [find_timing_paths -scenes {ss ff} -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-                    -slack_max $target] {
-      set endpoint [get_property $path endpoint]
-      set capture [[sta::sta_to_db_pin $endpoint] getInst]
-      set cells {}
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-          continue
-        }
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {$inst ne $capture && [$inst getName] ni $cells} {
-          lappend cells [$inst getName]
-        }
-      }
-      lappend jobs [list [get_full_name $endpoint] $cells]
-    }
-    return $jobs
-  }
-  set delay_cells [lmap name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {[ord::get_db] findMaster ${name}_ASAP7_75t_R}]
-  proc hold_candidates {inst} {
-    set master [$inst getMaster]
-    set found {}
-    foreach other [variants $master] {
-      if {[drive $other] == [drive $master] && [$other getWidth] == [$master getWidth] && [speed $other] < [speed $master]} {
-        lappend found [list 0 [expr {-[speed $other]}] $other]
-      } elseif {[drive $other] < [drive $master] && [speed $other] == [speed $master] && [usable $other $master]} {
-        lappend found [list 1 [expr {-[drive $other]}] $other]
-      }
-    }
-    if {[regexp {^(hold|scan_hold|scan_enable_hold)} [$inst getName]] && [string match BUF* [$master getName]]} {
-      foreach cell $::delay_cells {
-        lappend found [list 2 0 $cell]
-      }
-    }
-    return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
-  }
   set hold_resized {}
   for {set round 0} {$round < 3} {incr round} {
     set jobs [short_paths $hold_target]
@@ -443,11 +475,10 @@ if {![resuming_route]} {
 
   # PLACEMENT OF NEW AND RESIZED CELLS
   # A flavour twin has the footprint and pins of the cell it replaces, so it stays where it is with its wires.
-  # Only new cells and cells of another size move and are routed again. New cells stand one site clear of
-  # their neighbours, as in the finish stage, to leave pin access to the cells that are not routed again.
-  proc footprint {master} {
-    return [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}]
-  }
+  # Only new cells and cells of another size move and are routed again. They stand one site clear of their
+  # neighbours, as new cells do in the finish stage, and only their own nets lose their wires: on B1, the
+  # wires destroyed beside them took a neighbour's scan-enable net along, and the incremental route then
+  # found no access point for one of its pins (DRT-1231) and fell back to a full route.
   set changed {}
   set kept {}
   set new_cells {}
@@ -463,12 +494,13 @@ if {![resuming_route]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  if {[llength $new_cells]} {
-    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  set moving [lmap inst $changed {$inst getName}]
+  if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
   }
   detailed_placement
-  if {[llength $new_cells]} {
-    set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
+  if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 0 -right 0
   }
   foreach entry $kept {
     lassign $entry inst status
@@ -498,7 +530,7 @@ if {![resuming_route]} {
       incr moved
     }
   }
-  set rerouted [destroy_wires_near $block $changed 0.1]
+  set rerouted [destroy_wires_near $block $changed 0.01]
   puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of $rerouted nets destroyed"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
   set keep [dict create before $before added $added resized $resized moved $moved \
@@ -525,24 +557,11 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# B0 DATABASE, DEF AND NETLIST
-write_db $out/b0.odb.part
-file rename -force $out/b0.odb.part $out/b0.odb
-write_def $out/b0.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out/b0.v
-
-# REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/b0.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/b0.spef
-}
-set stage b0
-source [file join [file dirname [info script]] report_corners.tcl]
-lassign [slew_figures $slew_limit] worst over
-set after [format "%s; data-net slew %.1f ps at SS, %d nets over %.0f ps" [slacks] $worst $over $slew_limit]
-puts "B0: $after"
+# ROUTED DATABASE
+# Written before extraction, which rewrites the wires it reads and drops the router's patches; the touch-up
+# below is applied to this database in a session of its own (flow/scripts/b0_touchup.tcl)
+write_db $out/b0_routed.odb.part
+file rename -force $out/b0_routed.odb.part $out/b0_routed.odb
 set violations 0
 if {[file exists ${prefix}_drc.rpt]} {
   set report [open ${prefix}_drc.rpt]
@@ -553,15 +572,90 @@ if {[file exists ${prefix}_drc.rpt]} {
   }
   close $report
 }
-set summary [open ${prefix}_summary.txt a]
-puts $summary "a0_under_b0    $before"
-puts $summary "b0             $after"
-puts $summary "cells_added    $added"
-puts $summary "cells_resized  $resized"
-puts $summary "cells_moved    $moved"
-puts $summary "slew_resized   $slew_resized"
-puts $summary "slew_buffers   $slew_buffers"
-puts $summary "hold_resized   $hold_resized"
-puts $summary "hold_buffers_added $hold_buffers"
-puts $summary "router_drc     $violations"
-close $summary
+
+# TOUCH-UP ON THE ROUTED WIRES
+# The routed nets read slower or faster than before the route. With the extracted wires, each data net
+# over 105 ps at SS gets a faster flavour of its driver, and each endpoint short of 1 ps of hold a slower
+# flavour of a cell on its path, each at the same footprint, so no wire changes. A swap stands on the
+# conditions of the sizing and hold steps above.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/b0_routed.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/b0_routed.spef
+}
+lassign [slew_figures $slew_limit] worst over
+puts [format "Routed: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps" [slacks] $worst $over $slew_limit]
+set touchup {}
+foreach entry [slow_nets 105.0] {
+  lassign $entry slew name
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![may_change $driver]} {
+    continue
+  }
+  set master [$driver getMaster]
+  set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+  set hold_floor [expr {min(1.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+  set trial_slew $slew
+  foreach other [slew_candidates $master] {
+    if {[footprint $other] ne [footprint $master]} {
+      continue
+    }
+    swap $driver $other
+    if {[net_slew $net] < $trial_slew && [timing_holds $setup_floor $hold_floor]} {
+      set trial_slew [net_slew $net]
+      set master $other
+    } else {
+      swap $driver $master
+    }
+  }
+  if {$trial_slew < $slew} {
+    lappend touchup [list [$driver getName] [$master getName]]
+    puts [format "Touch-up %s to %s: %s from %.1f to %.1f ps" [$driver getName] [$master getName] $name $slew $trial_slew]
+  }
+}
+foreach job [short_paths 1.0] {
+  lassign $job endpoint cells
+  set slack [hold_slack_at [get_pins $endpoint]]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$slack >= 1.0 || ![may_change $inst]} {
+      continue
+    }
+    set original [$inst getMaster]
+    set master $original
+    set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+    set net [output_net $inst]
+    foreach other [hold_candidates $inst] {
+      if {[footprint $other] ne [footprint $original]} {
+        continue
+      }
+      swap $inst $other
+      set trial [hold_slack_at [get_pins $endpoint]]
+      if {$trial > $slack && [sta::worst_slack -scene ss -max] >= $setup_floor
+          && ($net eq "" || [net_slew $net] <= 105.0)} {
+        set slack $trial
+        set master $other
+      } else {
+        swap $inst $master
+      }
+    }
+    if {$master eq $original} {
+      continue
+    }
+    lappend touchup [list $name [$master getName]]
+    puts [format "Touch-up %s to %s: %s at %.1f ps" $name [$master getName] $endpoint $slack]
+  }
+}
+lassign [slew_figures $slew_limit] worst over
+puts [format "Touched up: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps; %d swaps" [slacks] $worst $over \
+  $slew_limit [llength $touchup]]
+
+# Swaps and counts for the touch-up session
+set saved [open $out/b0_touchup.tcl w]
+foreach name {before added resized moved slew_resized slew_buffers hold_resized hold_buffers violations} {
+  puts $saved [list set ::$name [set $name]]
+}
+puts $saved [list set ::touchup $touchup]
+close $saved
