@@ -439,3 +439,26 @@ modes at both corners where R1 failed by 42.0 ps of setup and 12.6 ps of
 hold. The clock match, flat setup and flat hold rows are removed from
 signoff/pending.
 
+
+The design's idle figure
+------------------------
+
+The idle power check now gives each level's own ratio as a figure and fails
+on the design's, the four partitions and the top together (specification,
+"Idle power"). The other level's power comes from its latest run in
+build/checks/idle_power. On P11's partition with T15's top::
+
+    FIGURE bse_panel_idle_power_ratio 0.1069
+    design: four partitions at 1.7095 of 15.9905 mW, the top at 2.8717 of 3.4539 mW
+    CHECK design_idle_power_ratio 0.1440 0.15 PASS
+
+Its bad case adds 4,000 flops on the free clock to P11's partition
+(``make LEVEL=bse_panel STAGE=eco check_idle_power_bad``) and failed as it
+should::
+
+    POWER bse_panel idle cells_mw 5.1219 sequential_mw 4.0885 combinational_mw 0.2593 clock_mw 0.7741 macro_mw 13.8697
+    CHECK design_idle_power_ratio 0.2881 0.15 FAIL
+    BAD CASE design_idle_power_ratio failed as it should
+
+Run at the partition before the top has figures, the check gives the
+partition's figure alone and passes; the top's run gives the design's.
