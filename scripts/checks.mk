@@ -21,7 +21,9 @@ FAST_CORNER_LIBS  = $(FAST_LIBS) $(MACRO_LIBS)
 CORNER_SETTINGS   = SLOW_CORNER_LIBS="$(SLOW_CORNER_LIBS)" FAST_CORNER_LIBS="$(FAST_CORNER_LIBS)" \
                     SDC_DIR=flow/constraints RC_TCL=$(RC_TCL)
 
-checks: check_reset_unknown check_cells check_scan_shift check_idle_power check_clock_tree
+# The netlist reset check reads both levels' netlists, so it runs with the top's checks
+RESET_CHECKS = $(if $(filter bse_top,$(LEVEL)),check_reset_unknown_netlist,check_reset_unknown_rtl check_reset_unknown_panel)
+checks: $(RESET_CHECKS) check_cells check_scan_shift check_idle_power check_clock_tree
 checks_bad: check_reset_unknown_bad check_cells_bad check_scan_shift_bad check_clock_tree_bad check_flat_timing_bad \
             check_idle_power_bad
 
