@@ -167,3 +167,64 @@ The top's own routed figure comes from M2.
 T18, the top on P11's views in the working build, was stopped by the memory
 guard when its detailed route started beside M2's partition route and
 another 17 GB job.
+
+M2: the fixes from a clean checkout
+-----------------------------------
+
+M2 (``make signoff`` on 1676f7e, runs/make_signoff.rst) built both levels
+with all fixes. Its partition came out as P11, with the same ECO netlist. The
+top's stage summaries, against M1's at the same stages:
+
+=============================== ============== ==============
+Top                             M1             M2
+=============================== ============== ==============
+Builder's trunk delays out      none           38
+Scan links between leaves       not walked     5,091 to 801
+Hold buffers, tree stage        3,653          1,176
+Setup at SS, routed             n/a            +32.5 ps
+Setup at SS, ECO stage          +21.0 ps       +15.2 ps
+Hold at SS and FF, ECO stage    +15.6, +8.3 ps +21.6, +10.0 ps
+Cells, cell area                42,480, 5,357  38,579, 4,930
+Hold buffers, ECO stage         4,551, 8.59%   1,295, 2.64%
+Leakage swaps                   none           16,463
+LVT, RVT, SLVT share of cells   81, 13, 6%     58, 42, 0.5%
+=============================== ============== ==============
+
+The top's ECO stage gave up 17 ps of setup for its leakage swaps, down to the
+15 ps floor. By path class (``make report_hold_buffers`` on M2's top, which
+also counts the 185 scan hold cells that the stage summary lists apart)::
+
+    Path class                            Buffers   Area um2
+    APB                                         5        0.5
+    other ports                                 5        0.5
+    ports through to partition inputs         292       29.8
+    scan                                      746       70.7
+    top into its SRAMs                         88        6.9
+    top registers and logic                   344       35.1
+    All                                      1480      143.4
+
+What B0 will need
+-----------------
+
+``make report_b0_margins`` counts, on each level's ECO database with the
+flow's extraction and one corner and mode a session, the endpoints whose hold
+slack is under 5 ps (B0 adds 5 ps of hold uncertainty) and the data nets over
+110 ps at SS (the B0 slew limit). On M2's databases (the partition's is P11's,
+the same netlist):
+
+=========== ======= ====== ============================= ======================
+Level       Corner  Mode   Hold endpoints under 5 ps     Data nets over 110 ps
+=========== ======= ====== ============================= ======================
+bse_panel   SS      func   0 (worst +14.3 ps)            113 (worst 142.6 ps)
+bse_panel   SS      shift  0 (worst +14.3 ps)
+bse_panel   FF      func   1 (worst +1.3 ps)
+bse_panel   FF      shift  1 (worst +1.3 ps)
+bse_top     SS      func   0 (worst +21.6 ps)            101 (worst 126.8 ps)
+bse_top     SS      shift  0 (worst +21.6 ps)
+bse_top     FF      func   0 (worst +10.0 ps)
+bse_top     FF      shift  0 (worst +10.0 ps)
+=========== ======= ====== ============================= ======================
+
+So B0's hold work is one endpoint in the partition, and its slew work about
+110 data nets in each level. These counts rest on the flow's extraction, not
+on sign-off's.

@@ -546,7 +546,7 @@ bff376e estimates the parasitics again before the repeaters.
 .. image:: pictures/bse_top_route.png
    :width: 700
 
-The top of run M1 without its power grid: partitions blue, its own cells orange, channels grey.
+The top of run M2 (the committed picture is redrawn by each make signoff) without its power grid: partitions blue, its own cells orange, channels grey.
 
 * GDS: the first stream placed the mirrored partitions 2 and 3 about their
   left edge, 161 um west of their places: the top's LEF list for the
