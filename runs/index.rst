@@ -636,6 +636,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - 1676f7e
      - top_idle_hold.rst
+   * - M2
+     - both
+     - ``make signoff`` from a clean checkout with the leakage swaps, the scan walk by leaf buffer and the delay behind the gates: the partition as P11 (SIGNOFF PASS, 28 passed), the top routed at 0 with 1,295 hold buffers (2.64%); own checks pass, the design's idle figure 0.1350
+     - panel +15.4, top +15.2 (ECO)
+     - 0
+     - FF: panel +1.3, top +10.0
+     - 0
+     - 0
+     - panel 8030, top 4930
+     - 1676f7e
+     - make_signoff.rst, top_idle_hold.rst
 
 Function runs
 -------------

@@ -101,3 +101,82 @@ build/signoff/bse_top_m1b``; the build was left as M1 made it)::
 
 Everything that fails is on the pending list: the power and IR runs, which
 stop on the locked macro power limit.
+
+
+M2: ``make signoff`` on 1676f7e
+-------------------------------
+
+A fresh clone of 1676f7e, with ``build/`` linked to an empty folder and the
+locked limits beside it, ran::
+
+    make signoff THREADS=10 SIDE_THREADS=4 SIGNOFF_FLAGS=--record
+
+The target now judges the partition (its sign-off run and own checks, on four
+threads) while the top builds, and runs the top's own checks beside its
+sign-off run. Other jobs shared the machine: a B0 ECO trial of up to 17 GB and
+three threads, and the hand-off build.
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Partition, synthesis to views       2 h 08 min     the same netlist as P11
+Top, synthesis to GDS               1 h 36 min     route at 0, finish's
+                                                   incremental route at 0
+Partition's sign-off and checks     beside the     SIGNOFF PASS, 28 passed;
+                                    top's build    one check ran too early
+Top's sign-off run                  see below      see below
+Top's own checks                    beside the     all pass, the design's
+                                    top's sign-off idle figure 0.1350
+=================================== ============== ==========================
+
+The partition's final database has the same netlist as P10's, and its ECO
+netlist the same checksum as P11's; the ECO stage swapped 25,888 logic cells
+one threshold flavour slower. The top's incremental route in the finish stage
+reached zero violations without the full reroute that T15 and the partition
+needed.
+
+Sign-off
+~~~~~~~~
+
+The partition's run::
+
+    SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +15.4 ps at SS, hold +1.3 ps at FF, clock-pin slew 40.7 ps at TT, IR
+drop 0.098%, 38.90 mW. lock and goals now pass in the clone too, since the
+locked limits stand beside it and the outline meets the die-area goal
+(19,004.9 um2 against 19,005).
+
+Own checks
+~~~~~~~~~~
+
+=================================== =================================== ======
+Check                               Figure                              State
+=================================== =================================== ======
+partition utilization               0.527 (0.53 +- 0.01)                pass
+partition SLVT share                1.45% (at most 32%)                 pass
+partition hold buffers              6.60% of cell area (under 10%)      pass
+partition scan shift                8 chains, 0 wrong                   pass
+partition clock arrivals, SS, FF    within the tree                     pass
+top SLVT share                      0.76%                               pass
+top hold buffers                    3.11% of cell area                  pass
+top scan shift                      37 chains, 0 wrong                  pass
+top clock arrivals, SS, FF          within their trees                  pass
+partition against top, SS and FF    7.0 and 21.3 ps apart (at most 51)  pass
+four-state reset, RTL and panel     0 unknown control outputs           pass
+four-state reset, both netlists     0 unknown (top's checks)            pass
+idle power, the design              0.1350 (at most 0.15)               pass
+=================================== =================================== ======
+
+The partition's checks ran the four-state reset check on both levels'
+netlists before the top's netlist existed, and it failed for that
+(``no top netlist build/flow/bse_top/eco.v``). The top's checks ran the same
+check once both netlists stood, and it passed. The check now runs with the
+top's checks only (commit after 1676f7e). The idle power lines::
+
+    POWER bse_panel idle cells_mw 1.7095 ... (full 15.9905)
+    POWER bse_top full cells_mw 2.7721 sequential_mw 0.7087 combinational_mw 0.4356 clock_mw 1.6278 macro_mw 0.3442
+    POWER bse_top idle cells_mw 2.1709 sequential_mw 0.4891 combinational_mw 0.2642 clock_mw 1.4177 macro_mw 0.2578
+    FIGURE bse_top_idle_power_ratio 0.7831
+    design: four partitions at 1.7095 of 15.9905 mW, the top at 2.1709 of 2.7721 mW
+    CHECK design_idle_power_ratio 0.1350 0.15 PASS
