@@ -39,15 +39,23 @@ B0_ENV = env $(call settings,$(B0_SETTINGS)) OUT=$(B0_OUT) B0_FROM=$(B0_FROM) SD
 
 $(B0_OUT)/b0.sig: $(B0_FROM)/eco.odb $(B0_BLOCK) FORCE
 	@$(STAMP) $@ $(call settings,$(B0_SETTINGS)) B0_FROM=$(B0_FROM) B0_OUT=$(B0_OUT) -- $(SCRIPTS)/b0.tcl \
-	  $(SCRIPTS)/b0_touchup.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/restartable.sh $(CORNER_INPUTS) $(SDC_B0) \
+	  $(SCRIPTS)/b0_touchup.tcl $(SCRIPTS)/reroute.tcl $(CORNER_INPUTS) $(SDC_B0) \
 	  $(B0_FROM)/eco.spef $< $(B0_BLOCK)
 
+# A session that ends with status 3 has left its route to a fresh one (flow/scripts/b0.tcl, ROUTE)
 $(B0_OUT)/b0.odb: $(B0_OUT)/b0.sig
 	@echo "[$(LEVEL)] b0"
 	@mkdir -p $(B0_OUT)/logs $(B0_OUT)/reports
-	@$(B0_ENV) $(SCRIPTS)/restartable.sh openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0.tcl \
-	  > $(B0_OUT)/logs/b0.log 2>&1 \
-	  || { tail -40 $(B0_OUT)/logs/b0.log; echo "[$(LEVEL)] b0 failed, see $(B0_OUT)/logs/b0.log"; exit 1; }
+	@: > $(B0_OUT)/logs/b0.log; attempt=1; \
+	while :; do \
+	  $(B0_ENV) B0_ROUTE_ATTEMPT=$$attempt $$([ $$attempt -gt 1 ] && echo env ROUTE_RESUME=1) \
+	    openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0.tcl >> $(B0_OUT)/logs/b0.log 2>&1 \
+	    && status=0 || status=$$?; \
+	  if [ $$status -ne 3 ] || [ $$attempt -ge 4 ]; then break; fi; \
+	  attempt=$$((attempt + 1)); echo "[$(LEVEL)] b0 route, session $$attempt"; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -40 $(B0_OUT)/logs/b0.log; echo "[$(LEVEL)] b0 failed, see $(B0_OUT)/logs/b0.log"; \
+	  exit 1; fi
 	@echo "[$(LEVEL)] b0_touchup"
 	@$(B0_ENV) openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0_touchup.tcl > $(B0_OUT)/logs/b0_touchup.log 2>&1 \
 	  || { tail -40 $(B0_OUT)/logs/b0_touchup.log; echo "[$(LEVEL)] b0_touchup failed, see $(B0_OUT)/logs/b0_touchup.log"; \

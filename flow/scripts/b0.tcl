@@ -544,8 +544,78 @@ if {![resuming_route]} {
 }
 
 # ROUTE
-if {[resuming_route] || $rerouted} {
-  route_or_restart $block ${prefix}_drc.rpt b0_unrouted $keep
+# The router's incremental run stops on a pin that has no access point among the wires left standing
+# (DRT-1231): on B1 and B3 it was one scan-enable pin in the energy unit, on a net that no edit touched, and
+# the fall-back full route then moved the slew of untouched nets by up to 25 ps. Such a stop is followed by
+# a fresh session in which every net whose route guides pass within 2 um of a named pin loses its wires too,
+# up to twice; only then are all signal wires destroyed for a full route. The make rule runs the sessions.
+set attempt [expr {[info exists ::env(B0_ROUTE_ATTEMPT)] ? $::env(B0_ROUTE_ATTEMPT) : 1}]
+proc checkpoint {block keep} {
+  write_db $::env(OUT)/b0_unrouted.odb
+  set saved [open $::env(OUT)/b0_unrouted.tcl w]
+  dict for {name value} $keep {
+    puts $saved [list set ::$name $value]
+  }
+  close $saved
+}
+if {$attempt >= 4} {
+  detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 24 -verbose 1
+} elseif {[resuming_route] || $rerouted} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {DRT-1231} "$message $output"]} {
+      error $message
+    }
+    set keep [dict create]
+    foreach name {before added resized moved slew_resized slew_buffers hold_resized hold_buffers} {
+      dict set keep $name [set ::$name]
+    }
+    set destroyed 0
+    if {$attempt < 3} {
+      set margin [ord::microns_to_dbu 2.0]
+      set boxes {}
+      foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst ne "NULL"} {
+          set box [$inst getBBox]
+          lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        set near 0
+        foreach guide [$net getGuides] {
+          set box [$guide getBox]
+          foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+              set near 1
+            }
+          }
+        }
+        if {$near} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "Route attempt $attempt stopped on DRT-1231 at [llength $boxes] pins; wires of $destroyed nets near them destroyed"
+    } else {
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "Route attempt $attempt stopped on DRT-1231; wires of all $destroyed signal nets destroyed for a full route"
+    }
+    checkpoint $block $keep
+    exit 3
+  }
 }
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
