@@ -242,3 +242,8 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - serious
      - The tree stage walks each chain again by leaf buffer once the tree stands, keeping each chain's flops and ends (1676f7e): on T15's tree the links between leaves fell from 5,127 to 808, and the stage's hold repair inserted 1,164 to 1,222 buffers where M1's had inserted 3,653
      - T15 (runs/top_idle_hold.rst, ``make report_hold_buffers``); T16; M2
+   * - R46
+     - M2's top failed sign-off's port skew at SS in func mode: 61.0 ps against 50.85 ps, with 86 of 271 port registers late (sel_data[9] at 539 ps, mean 478 ps; M1 read 30.3 ps). The sel output stage's clock gate hangs on a leaf buffer behind two far-load repeaters, and once the tree builder's trunk delays were taken out (R44) nothing lifts the other groups toward these late port groups, since the balancing step only delays early groups
+     - serious
+     - None yet. The balancing step must aim at the port registers too: either bring the port registers' gates onto the trunk without the repeater chain, or take the latest port group as the target so that the mean rises to meet it, with the root delays cut to keep the match with the partitions
+     - M2 (runs/make_signoff.rst); listed in signoff/pending

@@ -638,8 +638,8 @@ state the run was made from. A record of each decisive run is beside this file.
      - top_idle_hold.rst
    * - M2
      - both
-     - ``make signoff`` from a clean checkout with the leakage swaps, the scan walk by leaf buffer and the delay behind the gates: the partition as P11 (SIGNOFF PASS, 28 passed), the top routed at 0 with 1,295 hold buffers (2.64%); own checks pass, the design's idle figure 0.1350
-     - panel +15.4, top +15.2 (ECO)
+     - ``make signoff`` from a clean checkout with the leakage swaps, the scan walk by leaf buffer and the delay behind the gates: the partition as P11 (SIGNOFF PASS, 28 passed), the top routed at 0 with 1,295 hold buffers (2.64%) and SIGNOFF FAIL, 28 passed, only on port skew at SS (61.0 ps against 50.85); own checks pass, the design's idle figure 0.1350
+     - panel +15.4, top +7.2 (sign-off)
      - 0
      - FF: panel +1.3, top +10.0
      - 0

@@ -124,7 +124,8 @@ Top, synthesis to GDS               1 h 36 min     route at 0, finish's
                                                    incremental route at 0
 Partition's sign-off and checks     beside the     SIGNOFF PASS, 28 passed;
                                     top's build    one check ran too early
-Top's sign-off run                  see below      see below
+Top's sign-off run                  1 h 03 min     SIGNOFF FAIL, 28 passed,
+                                                   failed on port skew
 Top's own checks                    beside the     all pass, the design's
                                     top's sign-off idle figure 0.1350
 =================================== ============== ==========================
@@ -143,7 +144,25 @@ The partition's run::
     SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Setup +15.4 ps at SS, hold +1.3 ps at FF, clock-pin slew 40.7 ps at TT, IR
-drop 0.098%, 38.90 mW. lock and goals now pass in the clone too, since the
+drop 0.098%, 38.90 mW.
+
+The top's run::
+
+    SIGNOFF FAIL bse_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.061028 ns (at most 0.05085), sel_data[9]$_DFFE_PP_/CLK at 0.539, mean 0.4779; 86 of 271 port registers over
+
+Everything else passes: setup +7.2 ps at SS, hold +10.0 ps at FF, clock-pin
+slew 37.2 ps, IR drop 1.06% against 2.0% (power and IR now run, with the
+top's macro power naming the selection tables only), drc, lvs, routing,
+levels and the die-area goal. M1 had read 30.3 ps of port skew at the same
+point. The late port registers are the output stages': the sel stage's
+clock gate hangs on a leaf buffer behind two far-load repeaters, about 70 ps
+at SS. Once the tree builder's trunk delays were taken out for idle power,
+nothing lifted the other register groups toward these late ones, since the
+balancing step only delays early groups. The miss stands in signoff/pending
+and in review R46. A fix needs the tree stage and a new top run, which this
+session could not fit. lock and goals now pass in the clone too, since the
 locked limits stand beside it and the outline meets the die-area goal
 (19,004.9 um2 against 19,005).
 

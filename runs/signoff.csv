@@ -14,8 +14,8 @@ bse_panel,excepted_endpoints,0
 bse_panel,exceptions,3
 bse_panel,hold_slack_ns,0.00129
 bse_panel,period_ns,1.017
-bse_panel,power_mw,39.1188
-bse_panel,setup_slack_ns,0.019107
+bse_panel,power_mw,38.8951
+bse_panel,setup_slack_ns,0.015418
 bse_panel,synth_cells,39217
 bse_panel,timed_endpoints,55188
 bse_panel,wire_length_um,260789
@@ -27,15 +27,16 @@ bse_top,bench_idle_end_ns,170486
 bse_top,bench_idle_start_ns,143833
 bse_top,bench_ingress_cycles,26208
 bse_top,bench_select_latency_cycles,122
-bse_top,cell_area_um2,5037.43
+bse_top,cell_area_um2,4610.4
 bse_top,core_area_um2,149579
 bse_top,die_area_um2,151543
 bse_top,excepted_endpoints,952
 bse_top,exceptions,14
-bse_top,hold_slack_ns,0.008297
+bse_top,hold_slack_ns,0.00996
 bse_top,max_delays_ns,1
 bse_top,period_ns,1.017
-bse_top,setup_slack_ns,0.02827
+bse_top,power_mw,164.529
+bse_top,setup_slack_ns,0.007161
 bse_top,synth_cells,20138
-bse_top,timed_endpoints,33018
-bse_top,wire_length_um,363811
+bse_top,timed_endpoints,33054
+bse_top,wire_length_um,310046
