@@ -128,6 +128,9 @@ Top's sign-off run                  1 h 03 min     SIGNOFF FAIL, 28 passed,
                                                    failed on port skew
 Top's own checks                    beside the     all pass, the design's
                                     top's sign-off idle figure 0.1350
+Flat timing across both levels      9 min          passes in both modes at
+                                                   SS and FF
+Whole command                       4 h 58 min     make's error (see below)
 =================================== ============== ==========================
 
 The partition's final database has the same netlist as P10's, and its ECO
@@ -199,3 +202,20 @@ top's checks only (commit after 1676f7e). The idle power lines::
     FIGURE bse_top_idle_power_ratio 0.7831
     design: four partitions at 1.7095 of 15.9905 mW, the top at 2.1709 of 2.7721 mW
     CHECK design_idle_power_ratio 0.1350 0.15 PASS
+
+Flat timing across both levels, on the sign-off runs' netlists and
+parasitics (``make check_flat_timing``)::
+
+    CHECK flat_func_ss_setup 5.2 0 PASS
+    CHECK flat_func_ss_hold 14.3 0 PASS
+    CHECK flat_func_ff_setup 233.5 0 PASS
+    CHECK flat_func_ff_hold 1.3 0 PASS
+    CHECK flat_shift_ss_setup 271.7 0 PASS
+    CHECK flat_shift_ss_hold 14.3 0 PASS
+    CHECK flat_shift_ff_setup 656.5 0 PASS
+    CHECK flat_shift_ff_hold 1.3 0 PASS
+
+The worst setup path through a partition pin reads +13.6 ps at SS. The
+command ended with make's error, for two reasons: the top's sign-off verdict,
+and the partition's netlist reset check that ran before the top's netlist
+existed.
