@@ -245,5 +245,5 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R46
      - M2's top failed sign-off's port skew at SS in func mode: 61.0 ps against 50.85 ps, with 86 of 271 port registers late (sel_data[9] at 539 ps, mean 478 ps; M1 read 30.3 ps). The sel output stage's clock gate hangs on a leaf buffer behind two far-load repeaters, and once the tree builder's trunk delays were taken out (R44) nothing lifts the other groups toward these late port groups, since the balancing step only delays early groups
      - serious
-     - None yet. The balancing step must aim at the port registers too: either bring the port registers' gates onto the trunk without the repeater chain, or take the latest port group as the target so that the mean rises to meet it, with the root delays cut to keep the match with the partitions
+     - None yet. The balancing step must aim at the port registers too, for instance by bringing the output stages' gates onto the trunk without the repeater chain. Balancing every group to the latest one instead of the ninth decile was tried at the tree stage on M2's placement: 1,418 delay buffers in place of 558, 4 root delays in place of 7, and setup at -55.3 ps before repair, so it was dropped
      - M2 (runs/make_signoff.rst); listed in signoff/pending
