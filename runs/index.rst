@@ -647,6 +647,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - panel 8030, top 4930
      - 1676f7e
      - make_signoff.rst, top_idle_hold.rst
+   * - T19
+     - bse_top
+     - tree stage on M2's placement with every group balanced to the latest one (a scratch trial for review R46): 1,418 delay buffers, 4 root delays; stopped after the first reports, dropped
+     - -55.3 before repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - b8e993a with one line changed
+     - make_signoff.rst
 
 Function runs
 -------------
