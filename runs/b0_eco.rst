@@ -1,0 +1,112 @@
+B0 ECO
+======
+
+The B0 stepping keeps A0's design and tightens two sign-off rules: 10 ps of
+hold uncertainty at SS and FF in both modes, and 110 ps of slew on data nets
+at SS. The ECO stage (``make b0``, ``flow/scripts/b0.tcl`` and
+``flow/scripts/b0_touchup.tcl``) starts from a level's routed A0 database.
+These runs took run M1's partition database (the same as P10's), copied into
+a scratch folder, at three threads.
+
+A0 under the B0 rules
+---------------------
+
+Read with the B0 constraints, M1's partition misses hold at FF by 3.7 ps on
+one scan input, and 135 data nets are over 110 ps at SS (143.5 ps at worst,
+on a hold buffer of A0 that drives a 30 um wire to a port repeater)::
+
+    A0 under the B0 rules: setup 19.5 ps at SS, hold 9.5 ps at SS and -3.7 ps at FF; data-net slew 143.5 ps at SS, 135 nets over 110 ps
+
+Three pins of the clock tree are over 110 ps at SS as well (the root buffer's
+input at 113.6 ps, and a read-clock gate of an estimate memory and the buffer
+it drives at 116.6 and 117.1 ps). The tree is frozen, so the B0 slew rule can
+only bind data nets.
+
+B1: first ECO
+-------------
+
+The stage first sizes the driver of each data net over 105 ps, faster
+flavour of the same footprint first, then mends hold by slower cells and
+delay cells, places the new and resized cells with the others locked, and
+routes the nets it touched. Four passes resized 231 drivers, four nets that
+no size served were split behind a buffer, one hold swap and seven delay
+cells mended hold::
+
+    Slew pass 0: 235 data nets over 105 ps, 227 drivers resized, 7 left
+    Hold buffer round 0: 7 endpoints short, 7 buffers in all; setup 29.0 ps at SS, hold 5.5 ps at SS and 2.7 ps at FF
+    B0 edits: 11 cells added, 231 resized, 22 moved; wires of 802 nets destroyed
+
+The seven endpoints short of hold are scan inputs fed straight from the
+previous register of their chain; their launching registers had just taken
+their SLVT twins for the slew of their other loads, so no slower cell could
+serve and a delay cell went in front of each.
+
+The incremental route stopped on a pin without an access point
+(``DRT-1231``) on a scan-enable pin of the energy unit, on a net that no edit
+had touched, and the stage fell back to the finish stage's full route, which
+took 1 h 57 min and ended with no violation. The full route moved the slew of
+nets that no edit had touched by up to 25 ps either way (standard deviation
+3.2 ps), so ten data nets came out over 110 ps::
+
+    B0: setup 17.5 ps at SS, hold 4.9 ps at SS and 1.0 ps at FF; data-net slew 124.1 ps at SS, 10 nets over 110 ps
+
+The stage then stopped in its summary report, after the database and DEF
+were written, and make deleted the database. It was read back from the
+stage's DEF, which writes out again identical.
+
+B2: touch-up on B1's wires
+--------------------------
+
+A touch-up after the route now gives each data net over 105 ps a faster
+flavour of its driver, and each endpoint short of hold a slower flavour, at
+the same footprint, so no wire changes. It runs on the extracted wires and
+is applied in a session of its own, since extraction rewrites the wires in
+the database. On B1's routed database it made 19 swaps and left six nets
+over 110 ps, all driven by placement buffers of 15 to 61 loads that were
+already SLVT or whose twin was not enough::
+
+    Touched up: setup 17.4 ps at SS, hold 4.9 ps at SS and 1.0 ps at FF; data-net slew 117.4 ps at SS, 6 nets over 110 ps; 19 swaps
+
+Sign-off on B2 (``signoff run signoff/bse_panel_b0.toml -j 3 --out
+build/signoff/bse_panel_b0_b2``, with the constraints of that time) passed 28
+checks, frozen, equiv, rtl, slack and goals among them, and failed
+electrical and record. Electrical failed because the B0 constraints then also
+set a data-path slew limit of 110 ps on the clock. The timer gives that limit
+to the pins of a propagated tree as well, so the three tree pins above failed
+with the data nets, at every corner. The constraints now keep only the hold
+uncertainty, and the project's own check measures the data nets at SS. Record
+failed because ``runs/signoff.csv`` has no row for the B0 configuration yet.
+
+================================== ============ ============
+Figure                             A0 (M1)      B2
+================================== ============ ============
+Setup, SS, func                    +19.1 ps     +17.4 ps
+Hold, SS, func and shift           +9.5 ps      +4.9 ps
+Hold, TT, func and shift           +7.4 ps      +4.8 ps
+Hold, FF, func and shift           -3.7 ps      +1.0 ps
+Data nets over 110 ps at SS        135          6
+Worst data-net slew at SS          143.5 ps     117.4 ps
+Instances added                    -            11
+Instances resized                  -            248
+Instances moved                    -            22
+SLVT share of cells                4.5%         4.9%
+Hold buffers, share of cell area   6.51%        6.52%
+Leakage power (sign-off, TT)       0.735 mW     0.739 mW
+================================== ============ ============
+
+A0's hold figures here are sign-off's M1 figures less the 5 ps that B0 adds.
+B2's are sign-off's, but the slew figures, the SLVT share and the hold-buffer
+share, which are the stage's own summary. The added, resized and moved counts
+are sign-off's.
+
+B3: more margin before the route
+--------------------------------
+
+B3 repaired slew to 100 ps before the route, split nets behind a buffer of
+the driver's own size, and padded every moved cell by a site. It made 17
+instances new, resized 348 and moved 48, and its incremental route stopped on
+the same scan-enable pin as B1's. It was stopped in its fall-back full route.
+
+A stop on ``DRT-1231`` is now followed by a fresh session that destroys the
+wires of the nets whose route guides pass near the named pin and routes
+incrementally again, twice at most, before the full route.
