@@ -110,3 +110,13 @@ the same scan-enable pin as B1's. It was stopped in its fall-back full route.
 A stop on ``DRT-1231`` is now followed by a fresh session that destroys the
 wires of the nets whose route guides pass near the named pin and routes
 incrementally again, twice at most, before the full route.
+
+B5: the top, unfinished
+-----------------------
+
+B5 ran the stage on M1's top and was stopped before its route and sign-off
+ended. One finding stands: a 110 um repeater net that the stage had sized to
+99.9 ps on A0's wires came out at 145.5 ps on its new wires after the
+reroute. A resized driver's long net needs a lower target than short nets,
+or a split, before the route. That change was written but not run, and is
+not in the stage.
