@@ -376,6 +376,93 @@ foreach tap $sram_taps {
   puts "SRAM clock $name from the net of [$nearest getName] below $gated"
 }
 
+# CLOCK GATES ON A NEAR LEAF
+# The tree builder clusters the unit gates where the placer put them, by their enable logic, and hangs them on
+# a leaf buffer there; the step above then moves each gate beside its subtree, which can lie far from that
+# leaf. On M2 the sel output stage's gate stood 20 um from the clk root but hung on a leaf 90 um west of it,
+# reached back through two far-load repeaters: its 215 registers, all on the sel_data ports, arrived 61 ps
+# after the mean at SS, against the 50.85 ps that registers on port paths are allowed. A gate over 30 um from
+# its leaf moves to the nearest buffer of the same free tree that drives registers, where that is less than
+# half as far; a gate below another gate keeps its driver.
+proc tree_root {inst} {
+  # The clock port net above a buffer or gate, and whether a gate stands between them
+  set gated 0
+  while 1 {
+    set input [$inst findITerm [clock_input $inst]]
+    if {$input eq "NULL"} {
+      # Not a buffer or a gate: not a tree of the clock ports
+      return [list NULL 1]
+    }
+    set driver [clock_driver $input]
+    if {$driver eq ""} {
+      return [list [$input getNet] $gated]
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gated 1
+    }
+    set inst $driver
+  }
+}
+proc rehang_far_gates {block} {
+  set limit [ord::microns_to_dbu 30.0]
+  set free_leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL" || ![drives_registers [$output getNet]]} {
+      continue
+    }
+    lassign [tree_root $inst] root gated
+    if {!$gated && $root ne "NULL"} {
+      dict lappend free_leaves [$root getName] $inst
+    }
+  }
+  set rehung 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set driver [clock_driver $clock_pin]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [tree_root $driver] root gated
+    if {$gated || $root eq "NULL" || ![dict exists $free_leaves [$root getName]]} {
+      continue
+    }
+    lassign [center_of $gate] gate_x gate_y
+    lassign [center_of $driver] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set nearest ""
+    set best $distance
+    foreach leaf [dict get $free_leaves [$root getName]] {
+      lassign [center_of $leaf] x y
+      set candidate [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$candidate < $best} {
+        set best $candidate
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq "" || $best > $distance / 2} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    puts [format "Clock gate %s from %s (%.1f um) to %s (%.1f um)" [$gate getName] [$driver getName] \
+      [ord::dbu_to_microns $distance] [$nearest getName] [ord::dbu_to_microns $best]]
+    incr rehung
+  }
+  return $rehung
+}
+puts "[rehang_far_gates $block] clock gates hung on a nearer leaf"
+estimate_parasitics -placement
+
 # CLOCK SLEW
 # Trial sign-off run S6 read clock slew over the limits on T12's routed layout in two places: 67.9 ps at TT
 # (against 60) at the clock pins of 60 APB registers, whose pclk leaf buffers read 92.5 ps at SS after the
