@@ -254,31 +254,57 @@ clean_level:
 	rm -rf $(OUT)
 
 # SIGN-OFF
-# Both levels to GDS, each judged by signoff run and by the project's own checks, then flat timing across both.
-# The partition's sign-off run and checks go beside the top's build, on SIDE_THREADS, and the top's checks
-# beside its sign-off run; the top's sign-off reads the partition's whole run, and flat timing reads both.
-# Every step runs; the target fails if any failed. SIGNOFF_FLAGS=--record adds the sign-off runs' figures to
-# runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-SIDE_THREADS  ?= 4
-SIGNOFF_LOGS  := build/logs/signoff
+# A0 and B0 of both levels: each level to GDS, each revision's database judged by signoff run and by the
+# project's own checks, then flat timing across both levels for each revision. Every step runs; the target
+# fails if any failed. SIGNOFF_FLAGS=--record adds the sign-off runs' figures to runs/signoff.csv.
+# While the top builds on THREADS, the partition's side job (SIDE_THREADS) builds its B0 database and views
+# first, which the top's B0 stage waits for, then runs the partition's sign-off runs and checks of both
+# revisions. Once the top stands, its A0 sign-off run (TOP_SIGNOFF_THREADS) and A0 checks (SIDE_THREADS) go
+# beside its B0 stage (B0_THREADS); its B0 sign-off run then takes THREADS. Each job's thread count is fixed,
+# so that each result repeats; the sum stays within 15 cores but for the side job's tail.
+SIGNOFF_FLAGS       ?=
+SIDE_THREADS        ?= 4
+TOP_SIGNOFF_THREADS ?= 6
+B0_THREADS          ?= 5
+SIGNOFF_LOGS        := build/logs/signoff
+PANEL_B0_READY      := $(SIGNOFF_LOGS)/bse_panel_b0.ready
 signoff:
 	$(MAKE) LEVEL=bse_panel gds views picture
 	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(PANEL_B0_READY) $(PANEL_B0_READY).failed
 	status=0; \
 	( side=0; \
+	  if $(MAKE) LEVEL=bse_panel THREADS=$(SIDE_THREADS) b0 b0_gds b0_views; then touch $(PANEL_B0_READY); \
+	  else side=1; touch $(PANEL_B0_READY).failed; fi; \
 	  signoff run signoff/bse_panel.toml -j $(SIDE_THREADS) $(SIGNOFF_FLAGS) || side=1; \
 	  $(MAKE) -k LEVEL=bse_panel STAGE=eco THREADS=$(SIDE_THREADS) checks || side=1; \
+	  signoff run signoff/bse_panel_b0.toml -j $(SIDE_THREADS) $(SIGNOFF_FLAGS) || side=1; \
+	  $(MAKE) -k LEVEL=bse_panel STAGE=b0 THREADS=$(SIDE_THREADS) checks check_power_grid check_b0_rules || side=1; \
 	  exit $$side ) > $(SIGNOFF_LOGS)/bse_panel.log 2>&1 & panel=$$!; \
 	$(MAKE) LEVEL=bse_top gds picture || status=1; \
-	wait $$panel || status=1; \
-	cat $(SIGNOFF_LOGS)/bse_panel.log; \
+	signoff run signoff/bse_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/bse_top.log 2>&1 & \
+	top_a0=$$!; \
 	$(MAKE) -k LEVEL=bse_top STAGE=eco THREADS=$(SIDE_THREADS) checks > $(SIGNOFF_LOGS)/bse_top_checks.log 2>&1 & \
 	top_checks=$$!; \
-	signoff run signoff/bse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	while [ ! -e $(PANEL_B0_READY) ] && [ ! -e $(PANEL_B0_READY).failed ]; do sleep 20; done; \
+	b0=0; \
+	if [ -e $(PANEL_B0_READY) ]; then \
+	  $(MAKE) LEVEL=bse_top THREADS=$(B0_THREADS) b0 b0_gds || b0=1; \
+	else echo "the partition's B0 stage failed: no top B0"; b0=1; fi; \
+	wait $$top_a0 || status=1; \
+	cat $(SIGNOFF_LOGS)/bse_top.log; \
+	if [ $$b0 -eq 0 ]; then \
+	  $(MAKE) -k LEVEL=bse_top STAGE=b0 THREADS=$(SIDE_THREADS) checks check_power_grid check_b0_rules \
+	    > $(SIGNOFF_LOGS)/bse_top_b0_checks.log 2>&1 & top_b0_checks=$$!; \
+	  signoff run signoff/bse_top_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  wait $$top_b0_checks || status=1; \
+	else status=1; fi; \
 	wait $$top_checks || status=1; \
-	cat $(SIGNOFF_LOGS)/bse_top_checks.log; \
-	$(MAKE) check_flat_timing || status=1; \
+	wait $$panel || status=1; \
+	cat $(SIGNOFF_LOGS)/bse_panel.log $(SIGNOFF_LOGS)/bse_top_checks.log; \
+	if [ -e $(SIGNOFF_LOGS)/bse_top_b0_checks.log ]; then cat $(SIGNOFF_LOGS)/bse_top_b0_checks.log; fi; \
+	$(MAKE) check_flat_timing REVISION=A0 || status=1; \
+	$(MAKE) check_flat_timing REVISION=B0 || status=1; \
 	exit $$status
 
 # PROJECT CHECKS

@@ -3,7 +3,7 @@
 # and FF (flow/constraints/b0.sdc, read after A0's constraints) and 110 ps of slew on data nets at SS. A0's
 # stages, scripts and files stay as they are. B0_FROM names the folder of the A0 database and B0_OUT that of
 # the B0 files; both are the level's build folder unless given.
-.PHONY: b0 b0_gds b0_views b0_signoff check_power_grid check_power_grid_bad check_b0_rules check_b0_rules_bad
+.PHONY: b0 b0_gds b0_views check_power_grid check_power_grid_bad check_b0_rules check_b0_rules_bad
 
 B0_FROM       ?= $(OUT)
 B0_OUT        ?= $(OUT)
@@ -114,17 +114,7 @@ $(B0_VIEWS)/b0.sdc: $(SDC_B0)
 	cp $< $@
 
 # SIGN-OFF
-# Both levels' B0 databases to GDS, the partition's sign-off run before the top's, then the B0 checks
-b0_signoff:
-	$(MAKE) LEVEL=bse_panel b0_gds b0_views
-	$(MAKE) LEVEL=bse_top b0_gds
-	status=0; \
-	signoff run signoff/bse_panel_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/bse_top_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for level in bse_panel bse_top; do \
-	  $(MAKE) -k LEVEL=$$level check_power_grid check_b0_rules || status=1; \
-	done; \
-	exit $$status
+# make signoff builds and judges B0 beside A0 (Makefile)
 
 # POWER GRID
 # The grid is frozen from A0: every supply shape of the B0 database must be one of the A0 database, and

@@ -709,3 +709,14 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - pass, 12 runs
      - lines 100%, branches 100%, mutants 27 of 30 and 16 of 20 caught
      - b4e69d2
+   * - T20
+     - bse_top
+     - tree stage on M2's placement and views with clock gates hung on a near leaf (a scratch trial for review R46): 7 gates re-hung, the sel output stage's from a leaf 133.8 um away to one 3.8 um away; every top port register within -11 to +14 ps of the mean at SS on the placement estimate (M2's tree: +69 ps at the sel stage); 666 delay buffers in place of 558, as the ninth-decile target rose 8.6 ps
+     - +8.7 after the stage's repair (M2's tree stage +14.9)
+     - 0
+     - FF -1.1 (M2's -6.0)
+     - n/a
+     - n/a
+     - 4859
+     - 183e596
+     - make_signoff.rst

@@ -1,6 +1,6 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set name flat_${mode}_$corner
+set name flat[expr {[info exists ::env(NAME_SUFFIX)] ? $::env(NAME_SUFFIX) : {}}]_${mode}_$corner
 
 # LOAD
 # The kit's Liberty has timing groups on output pins, which STA warns about by the thousand
@@ -12,6 +12,11 @@ read_verilog $::env(PANEL_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design bse_top
 read_sdc $::env(SDC)
+# B0: the stepping's rules after the mode's constraints
+set extra_sdc [expr {[info exists ::env(SDC_EXTRA)] ? $::env(SDC_EXTRA) : ""}]
+if {$extra_sdc ne ""} {
+  read_sdc $extra_sdc
+}
 
 # PARASITICS
 # The top's own nets, then each panel copy from the partition's extraction
@@ -36,6 +41,9 @@ if {$::env(TOP_SPEF) ne ""} {
     return $clock
   }
   read_sdc $::env(SDC)
+  if {$extra_sdc ne ""} {
+    read_sdc $extra_sdc
+  }
   rename create_clock {}
   rename flat_create_clock create_clock
 } else {

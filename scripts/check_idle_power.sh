@@ -9,7 +9,9 @@ stage=${2:?stage}
 name=${level}_idle_power
 limit=${IDLE_POWER_LIMIT:-0.15}
 coverage_limit=0.95
-out=build/checks/idle_power/$level${IDLE_POWER_DATABASE:+_given}
+# A0 and B0 keep their figures apart, so that the design's figure pairs the levels of one revision
+revision=$([ "$stage" = b0 ] && echo b0 || echo a0)
+out=build/checks/idle_power/$revision/$level${IDLE_POWER_DATABASE:+_given}
 workload="+test=workload +lag +period=35072 +full +figures +junk=0 +table_words=48 +period_ns=1.017"
 verilate="verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module power_window_tb"
 
@@ -137,14 +139,15 @@ echo "standard-cell power: full load $full_mw mW, idle $idle_mw mW"
 echo "FIGURE ${level}_idle_power_ratio $ratio"
 
 # THE DESIGN'S FIGURE
-# Four partitions and the top together; the other level's figures come from its own latest run
+# Four partitions and the top together; the other level's figures come from its own latest run of the same
+# revision
 name=design_idle_power_ratio
 if [ "$level" = bse_panel ]; then
   other=bse_top
 else
   other=bse_panel
 fi
-other_out=build/checks/idle_power/$other
+other_out=build/checks/idle_power/$revision/$other
 if [ ! -s $other_out/full.power.log ] || [ ! -s $other_out/idle.power.log ]; then
   if [ "$level" = bse_panel ]; then
     echo "the design's figure comes with the top's run, which has no figures in $other_out yet"

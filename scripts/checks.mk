@@ -103,9 +103,10 @@ check_clock_tree_bad: $(SLOW_LIBS)
 	  scripts/check_clock_tree.sh bse_panel 6_cts
 
 # FLAT TIMING
-# Reads the final netlists and parasitics that sign-off writes for each level
+# Reads the final netlists and parasitics that sign-off writes for each level; REVISION=B0 reads the B0 runs'
+# and times them under the B0 rules
 check_flat_timing: $(SLOW_LIBS)
-	@$(CORNER_SETTINGS) scripts/check_flat_timing.sh build/signoff
+	@$(CORNER_SETTINGS) REVISION=$(REVISION) scripts/check_flat_timing.sh build/signoff
 
 # Before routing: the placed netlists of both levels, with no parasitics
 check_flat_timing_placed: $(SLOW_LIBS)

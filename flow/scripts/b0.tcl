@@ -283,10 +283,36 @@ if {![resuming_route]} {
   # flavour, smallest first. A choice stands if the net comes under the target, no input net of the driver
   # ends over the limit or its own slew before, setup at SS stays at 5 ps or its value before, and hold
   # stays at 2 ps or its value before. An input net that ends over the target is taken in the next pass.
+  # A long net needs more margin: on the top's trial B5 a 110 um repeater net sized to 99.9 ps on A0's wires
+  # read 145.5 ps on its new wires, since its resized driver moved and the net was routed again. A net whose
+  # pins span over 60 um (half perimeter) is repaired to 85 ps.
   set slew_target 100.0
+  set long_target 85.0
+  proc net_target {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      return $::slew_target
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$span > [ord::microns_to_dbu 60.0] ? $::long_target : $::slew_target}]
+  }
   set slew_resized {}
   for {set pass 0} {$pass < 4} {incr pass} {
-    set slow [slow_nets $slew_target]
+    set slow [lmap entry [slow_nets $long_target] {
+      if {[lindex $entry 0] <= [net_target [$block findNet [lindex $entry 1]]]} {
+        continue
+      }
+      set entry
+    }]
     set unsized {}
     set before_pass [llength $slew_resized]
     foreach entry $slow {
@@ -294,7 +320,8 @@ if {![resuming_route]} {
       set net [$block findNet $name]
       set slew [net_slew $net]
       set driver [driver_of $net]
-      if {$slew <= $slew_target} {
+      set target [net_target $net]
+      if {$slew <= $target} {
         continue
       }
       if {$driver eq "" || ![may_change $driver]} {
@@ -308,7 +335,7 @@ if {![resuming_route]} {
       set chosen ""
       foreach other [slew_candidates $master] {
         swap $driver $other
-        set fits [expr {[net_slew $net] <= $slew_target && [timing_holds $setup_floor $hold_floor]}]
+        set fits [expr {[net_slew $net] <= $target && [timing_holds $setup_floor $hold_floor]}]
         foreach input $inputs {
           lassign $input input_net bound
           if {[net_slew $input_net] > $bound} {
@@ -322,15 +349,18 @@ if {![resuming_route]} {
       }
       if {$chosen eq ""} {
         swap $driver $master
-        lappend unsized $name
+        # A long net that no size takes under 85 ps stays as it is where it is under 100 ps already
+        if {$slew > $slew_target} {
+          lappend unsized $name
+        }
       } else {
         lappend slew_resized [$driver getName]
         puts [format "Slew %s to %s: %s from %.1f to %.1f ps" [$driver getName] [$chosen getName] $name $slew \
           [net_slew $net]]
       }
     }
-    puts [format "Slew pass %d: %d data nets over %.0f ps, %d drivers resized, %d left; %s" $pass [llength $slow] \
-      $slew_target [expr {[llength $slew_resized] - $before_pass}] [llength $unsized] [slacks]]
+    puts [format "Slew pass %d: %d data nets over %.0f ps (%.0f ps if long), %d drivers resized, %d left; %s" $pass \
+      [llength $slow] $slew_target $long_target [expr {[llength $slew_resized] - $before_pass}] [llength $unsized] [slacks]]
     if {[llength $slew_resized] == $before_pass} {
       break
     }
