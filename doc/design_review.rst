@@ -245,5 +245,10 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R46
      - M2's top failed sign-off's port skew at SS in func mode: 61.0 ps against 50.85 ps, with 86 of 271 port registers late (sel_data[9] at 539 ps, mean 478 ps; M1 read 30.3 ps). The sel output stage's clock gate hangs on a leaf buffer behind two far-load repeaters, and once the tree builder's trunk delays were taken out (R44) nothing lifts the other groups toward these late port groups, since the balancing step only delays early groups
      - serious
-     - None yet. The balancing step must aim at the port registers too, for instance by bringing the output stages' gates onto the trunk without the repeater chain. Balancing every group to the latest one instead of the ninth decile was tried at the tree stage on M2's placement: 1,418 delay buffers in place of 558, 4 root delays in place of 7, and setup at -55.3 ps before repair, so it was dropped
-     - M2 (runs/make_signoff.rst); listed in signoff/pending
+     - Traced on M2's routed top: the sel stage's gate stood 20 um from the clk root buffer but hung on a leaf buffer 90 um west of it, which the tree builder had placed among the unit gates where the placer left them, and two far-load repeaters led back. The tree stage now hangs a gate that stands over 30 um from its leaf on the nearest leaf of the same free tree (183e596): on M2's placement 7 gates moved, the sel stage's from 133.8 um to 3.8 um, and every top port register lies within -11 to +14 ps of the mean at the tree stage (T20). The ninth-decile balancing target rose 8.6 ps with the late sel groups gone (666 delay buffers in place of 558), and setup after the tree stage's repair fell from +14.9 to +8.7 ps on the clock-gate enables of the join FIFOs. Balancing every group to the latest one was tried first and dropped: 1,418 delay buffers, setup at -55.3 ps before repair (T19)
+     - T20 at the tree stage; M3's top sign-off (runs/make_signoff.rst)
+   * - R47
+     - Every incremental detailed route after an edit of a routed database stops on DRT-1231 (a pin without an access point) at the scan-enable pin of an SDFHx1 that no edit touched: the partition's finish stage on M1 and M2, the top's finish stage on M3 (``u_beam_sorter.out_entry[48]``), and each of B6's three B0 sessions at a new pin. The stages then route every signal net again: 38 minutes at ten threads for the partition, about two hours at four, and the full route moves the slew of untouched nets by up to 25 ps
+     - serious
+     - On M2's partition, a fresh pin access gives ``chain[203]/SE`` its preferred access point on M1 in a gcell where A0's guides for its net hold only M3. The router's pin access picks one pattern for each class of like cells from a representative, so an edit anywhere can move access points of untouched pins, while a net whose wires are destroyed keeps its old guides. The B0 stage now runs pin access on the edited database before its incremental global route ends and routes every net that lost its wires again globally (b0.tcl): on B8 the first pass ran through without the stop. The finish stages of A0 keep their full-route fall-back
+     - B6, B8 (runs/b0_eco.rst); M3's top finish stage (runs/make_signoff.rst)

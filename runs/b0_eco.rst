@@ -118,5 +118,67 @@ B5 ran the stage on M1's top and was stopped before its route and sign-off
 ended. One finding stands: a 110 um repeater net that the stage had sized to
 99.9 ps on A0's wires came out at 145.5 ps on its new wires after the
 reroute. A resized driver's long net needs a lower target than short nets,
-or a split, before the route. That change was written but not run, and is
-not in the stage.
+or a split, before the route. The stage now repairs a net whose pins span
+over 60 um (half perimeter) to 85 ps instead of 100 ps before the route
+(e15c6a9).
+
+B6: the partition on M2, stopped in its full route
+--------------------------------------------------
+
+B6 ran ``make b0`` at four threads on M2's partition database (the same as
+P11's), copied in place, with e15c6a9's stage::
+
+    A0 under the B0 rules: setup 15.4 ps at SS, hold 9.3 ps at SS and -3.7 ps at FF; data-net slew 142.6 ps at SS, 113 nets over 110 ps
+    Slew pass 0: 375 data nets over 100 ps (85 ps if long), 356 drivers resized, 16 left; setup 13.2 ps at SS, hold 4.9 ps at SS and -3.6 ps at FF
+    13 buffers for slew; setup 13.2 ps at SS, hold 4.9 ps at SS and -3.5 ps at FF
+    Hold buffer round 0: 9 endpoints short, 9 buffers in all; setup 13.2 ps at SS, hold 4.9 ps at SS and 2.2 ps at FF
+    B0 edits: 22 cells added, 361 resized, 49 moved; wires of 1048 nets destroyed
+
+The edits stay well inside the B0 bounds (1,393 added, 2,321 moved). The
+route did not converge incrementally. Each session stopped on ``DRT-1231`` at
+the scan-enable pin of a different SDFHx1 flop, none of them a cell that an
+edit had touched:
+
+=========== ================================================== ===============
+Session     Pin without an access point                        Wires destroyed
+=========== ================================================== ===============
+1           ``u_beam_energy...chain[203]/SE`` (the same as B1,  149 nets near it
+            B3 and the finish stage of M1 and M2)
+2           ``u_beam_filter.stage2_decoded[15]/SE``            172 nets near it
+3           ``u_spatial_dft.far_store[145]/SE``, in the second  every signal net
+            pass (iteration 0 ended at 7,218 violations)
+=========== ================================================== ===============
+
+The fourth session, the full route, was stopped by the memory guard at 18:29
+after 15 minutes, when scratch probes of the same fault (one scan-enable
+net's wires destroyed on M2's routed partition, routed again with and without
+a fresh pin access) took the machine's memory beside M3. Those probes were
+stopped before they ended and decided nothing. The fault is open: each
+incremental session of the partition costs about 15 minutes at four threads
+before it stops, and the full route about two hours.
+
+B8: the partition on M2, with pin access before the guides
+----------------------------------------------------------
+
+B8 ran the same stage as B6 with pin access read again on the edited
+database before the incremental global route ends, and every net that lost
+its wires routed again globally (review R47)::
+
+    B0 edits: 22 cells added, 361 resized, 49 moved; wires of 1048 nets destroyed
+    Access points read again; 1048 nets without wires routed again globally
+
+The first pass of the detailed route ran through without a stop on
+``DRT-1231``, where each of B6's sessions had stopped: it ended at 16,168
+violations, and the second pass was at 8,941 when the memory guard stopped the
+run at 20:13, beside M3's top sign-off and the paused B7. B8 wrote no
+database. Its figures before the route equal B6's, as they should.
+
+B7: the top on M2, with the partition's A0 views
+------------------------------------------------
+
+B7 runs the stage on M2's top at three threads. Since B6 wrote no B0 views,
+M2's A0 views of the partition stand in for them; the partition's B0 edits
+change no port. Read under the B0 rules, M2's top is::
+
+    A0 under the B0 rules: setup 15.2 ps at SS, hold 16.6 ps at SS and 5.0 ps at FF; data-net slew 126.8 ps at SS, 101 nets over 110 ps
+

@@ -560,8 +560,35 @@ if {![resuming_route]} {
       incr moved
     }
   }
+  set wired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend wired $net
+    }
+  }
   set rerouted [destroy_wires_near $block $changed 0.01]
   puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of $rerouted nets destroyed"
+  # ACCESS POINTS BEFORE THE GUIDES
+  # The router's pin access picks one access pattern for each class of like instances from a representative
+  # cell, so the edits can move the access points of pins far from any edit. On B6 each incremental session
+  # stopped on DRT-1231 at the scan-enable pin of an untouched SDFHx1 whose net had lost its wires: on M2's
+  # partition the pin's preferred access point (M1) lay in a gcell where A0's guides for the net held only
+  # M3, so the router found no access point inside them. Pin access is run on the edited database before the
+  # incremental global route ends, and every net that lost its wires is routed again by the global router
+  # (taking a pin off and back on marks it), so that its guides reach the access points of this session.
+  pin_access
+  set guided 0
+  foreach net $wired {
+    if {[$net getWire] eq "NULL"} {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+        incr guided
+      }
+    }
+  }
+  puts "Access points read again; $guided nets without wires routed again globally"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
   set keep [dict create before $before added $added resized $resized moved $moved \
     slew_resized [llength [lsort -unique $slew_resized]] slew_buffers [llength $slew_buffers] hold_resized [llength [lsort -unique $hold_resized]] \
