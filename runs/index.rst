@@ -720,3 +720,47 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - 4859
      - 183e596
      - make_signoff.rst
+   * - M3
+     - both
+     - ``make signoff`` from a clean checkout with the gates hung on a near leaf: the partition as M2 (SIGNOFF PASS, 28 passed), the top routed at 0 after the finish stage's full route; the top's sign-off failed only on the port-skew row of signoff/pending, with port skew at 17.2 ps at SS; own checks pass, the design's idle figure 0.1349
+     - panel +15.4, top +15.9 (sign-off)
+     - 0
+     - FF: panel +1.3, top +8.0
+     - 0
+     - 0
+     - panel 8030, top 4636
+     - 183e596
+     - make_signoff.rst
+   * - M3/S
+     - bse_top
+     - M3's top judged again in the same clone, with signoff/pending of 067bc33 (the port-skew row removed)
+     - see make_signoff.rst
+     - 0
+     - see make_signoff.rst
+     - 0
+     - 0
+     - 4636
+     - 183e596, signoff/pending of 067bc33
+     - make_signoff.rst
+   * - B6
+     - bse_panel
+     - B0 stage on M2's partition: 22 added, 361 resized, 49 moved before the route; three incremental route sessions stopped on DRT-1231 at new scan-enable pins; the full route stopped by the memory guard
+     - 13.2 before the route
+     - 0
+     - FF +2.2 before the route
+     - n/a
+     - n/a
+     - n/a
+     - e15c6a9
+     - b0_eco.rst
+   * - B8
+     - bse_panel
+     - as B6 with pin access read again before the global route's end (review R47): the first route pass ran through without DRT-1231 (16,168 violations), stopped by the memory guard in the second
+     - 13.2 before the route
+     - 0
+     - FF +2.2 before the route
+     - n/a
+     - n/a
+     - n/a
+     - 17aa80e
+     - b0_eco.rst

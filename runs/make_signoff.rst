@@ -219,3 +219,105 @@ The worst setup path through a partition pin reads +13.6 ps at SS. The
 command ended with make's error, for two reasons: the top's sign-off verdict,
 and the partition's netlist reset check that ran before the top's netlist
 existed.
+
+
+M3: ``make signoff`` on 183e596
+-------------------------------
+
+A fresh clone of 183e596, with ``build/`` linked to an empty folder and the
+locked limits beside it, ran::
+
+    make signoff THREADS=10 SIDE_THREADS=4 SIGNOFF_FLAGS=--record
+
+183e596 adds one step to the top's tree stage (review R46): a clock gate that
+stands over 30 um from its leaf buffer is hung on the nearest leaf of the same
+free tree. Other jobs shared the machine: the B0 trials B6 to B8 at three to
+four threads, and short scratch probes of the router's pin access.
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Partition, synthesis to views       1 h 49 min     the same netlist as M2
+Top, synthesis to GDS               1 h 38 min     the finish stage's route
+                                                   fell back to a full route
+Partition's sign-off and checks     beside the     SIGNOFF PASS, 28 passed;
+                                    top's build    own checks pass
+Top's sign-off run                  59 min         SIGNOFF FAIL, 28 passed:
+                                                   only the port-skew row of
+                                                   signoff/pending, which
+                                                   nothing failed under
+Top's own checks                    beside the     all pass, the design's
+                                    top's sign-off idle figure 0.1349
+=================================== ============== ==========================
+
+The partition's ECO netlist is byte for byte M2's. The top's tree stage gave
+the same lines as the scratch trial T20 on M2's placement: 7 gates hung on a
+nearer leaf, 666 delay buffers, 7 root delays, setup +8.7 ps after the stage's
+repair. The top's finish stage stopped on ``DRT-1231`` at
+``u_beam_sorter.out_entry[48]/SE``, a pin of no repaired cell, and routed
+every signal net again (review R47); that route ended with no violation.
+
+Sign-off
+~~~~~~~~
+
+The partition's run::
+
+    SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +15.4 ps at SS, hold +1.3 ps at FF, clock-pin slew 40.7 ps at TT, as
+M2. The top's run::
+
+    FAIL  clocks       16 of 17 items passed, 3099 s
+            fail pending/port_skew/func/SS/clk: nothing fails under the pending row bse_top:clocks:port_skew/func/SS/clk: remove the row
+    SIGNOFF FAIL bse_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Port skew at SS is 17.2 ps against 50.85 ps (M2: 61.0 ps), with no port
+register over, and 13.7 and 14.5 ps at TT and FF. Every other check passes:
+setup +15.9 ps at SS (M2: +7.2 ps), hold +8.0 ps at FF, clock-pin slew
+31.1 ps at TT, IR drop 1.06% on VDD and VSS against 2.0%, 164.5 mW, drc, lvs
+and routing. The only failure is the pending row that the fix left with
+nothing under it, which sign-off asks to remove.
+
+Own checks
+~~~~~~~~~~
+
+=================================== =================================== ======
+Check                               Figure                              State
+=================================== =================================== ======
+partition utilization               0.527 (0.53 +- 0.01)                pass
+partition SLVT share                1.45% (at most 32%)                 pass
+partition hold buffers              6.60% of cell area (under 10%)      pass
+partition scan shift                0 wrong                             pass
+partition clock arrivals, SS, FF    within the tree                     pass
+top SLVT share                      0.72%                               pass
+top hold buffers                    3.46% of cell area (stage summary   pass
+                                    2.96%, 1,471 buffers)
+top scan shift                      0 wrong                             pass
+top clock arrivals, SS, FF          within their trees                  pass
+partition against top, SS and FF    15.2 and 17.4 ps apart (at most 51) pass
+four-state reset, RTL and panel     0 unknown control outputs           pass
+four-state reset, both netlists     0 unknown (top's checks)            pass
+idle power, the design              0.1349 (at most 0.15)               pass
+=================================== =================================== ======
+
+The idle power lines::
+
+    FIGURE bse_panel_idle_power_ratio 0.1069
+    FIGURE bse_top_idle_power_ratio 0.7822
+    design: four partitions at 1.7095 of 15.9905 mW, the top at 2.1634 of 2.7659 mW
+    CHECK design_idle_power_ratio 0.1349 0.15 PASS
+
+Flat timing across both levels, on the sign-off runs' netlists and
+parasitics::
+
+    CHECK flat_func_ss_setup 12.1 0 PASS
+    CHECK flat_func_ss_hold 13.5 0 PASS
+    CHECK flat_func_ff_setup 230.3 0 PASS
+    CHECK flat_func_ff_hold 1.3 0 PASS
+    CHECK flat_shift_ss_setup 254.1 0 PASS
+    CHECK flat_shift_ss_hold 13.5 0 PASS
+    CHECK flat_shift_ff_setup 656.3 0 PASS
+    CHECK flat_shift_ff_hold 1.3 0 PASS
+
+The whole command took 4 h 40 min (16:38 to 21:18) and ended with make's
+error, for the top's sign-off verdict alone.
