@@ -182,3 +182,18 @@ change no port. Read under the B0 rules, M2's top is::
 
     A0 under the B0 rules: setup 15.2 ps at SS, hold 16.6 ps at SS and 5.0 ps at FF; data-net slew 126.8 ps at SS, 101 nets over 110 ps
 
+
+With the stage of 17aa80e it made few edits and read pin access again before
+the global route ended::
+
+    Slew pass 0: 351 data nets over 100 ps (85 ps if long), 347 drivers resized, 2 left; setup 15.3 ps at SS, hold 14.3 ps at SS and 5.0 ps at FF
+    1 buffers for slew; setup 15.3 ps at SS, hold 14.3 ps at SS and 5.0 ps at FF
+    B0 edits: 1 cells added, 354 resized, 45 moved; wires of 699 nets destroyed
+    Access points read again; 699 nets without wires routed again globally
+
+Hold at FF stays at +5.0 ps under the B0 rules, so no hold cell was needed.
+The first route pass ran through without a stop on ``DRT-1231`` (14,724
+violations), where M3's top finish stage had stopped at a scan-enable pin;
+the second pass had reached 4,810 violations at 80% when the session ended
+with the run still going. Two earlier starts of B7 were stopped by the memory
+guard. B7 wrote no database.

@@ -733,10 +733,10 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - make_signoff.rst
    * - M3/S
      - bse_top
-     - M3's top judged again in the same clone, with signoff/pending of 067bc33 (the port-skew row removed)
-     - see make_signoff.rst
+     - M3's top judged again in the same clone, with signoff/pending of 067bc33 (the port-skew row removed): SIGNOFF PASS, 29 passed
+     - +15.9 (sign-off)
      - 0
-     - see make_signoff.rst
+     - FF +8.0
      - 0
      - 0
      - 4636
@@ -759,6 +759,17 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - 13.2 before the route
      - 0
      - FF +2.2 before the route
+     - n/a
+     - n/a
+     - n/a
+     - 17aa80e
+     - b0_eco.rst
+   * - B7
+     - bse_top
+     - B0 stage on M2's top with M2's partition views: 1 added, 354 resized, 45 moved before the route; the first route pass ran through without DRT-1231; still routing at the end of the session
+     - 15.3 before the route
+     - 0
+     - FF +5.0 before the route
      - n/a
      - n/a
      - n/a

@@ -321,3 +321,20 @@ parasitics::
 
 The whole command took 4 h 40 min (16:38 to 21:18) and ended with make's
 error, for the top's sign-off verdict alone.
+
+The top judged again (M3/S)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the emptied port-skew row removed from signoff/pending (067bc33, that
+file alone checked out into the clone; the build was left as M3 made it), the
+top's sign-off ran again on M3's layout::
+
+    signoff run signoff/bse_top.toml -j 10 --record --out build/signoff/bse_top_m3b
+
+    PASS  clocks       16 of 16 items passed, 2534 s
+    SIGNOFF PASS bse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal M3's first run (setup +15.9 ps at SS, hold +8.0 ps at FF);
+runs/signoff.csv holds them. A0 thus signs off at both levels on M3's
+layouts, though not yet within one clean ``make signoff``: the next clean run
+starts from a commit without the row.

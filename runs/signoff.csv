@@ -27,16 +27,16 @@ bse_top,bench_idle_end_ns,170486
 bse_top,bench_idle_start_ns,143833
 bse_top,bench_ingress_cycles,26208
 bse_top,bench_select_latency_cycles,122
-bse_top,cell_area_um2,4610.4
+bse_top,cell_area_um2,4635.84
 bse_top,core_area_um2,149579
 bse_top,die_area_um2,151543
 bse_top,excepted_endpoints,952
 bse_top,exceptions,14
-bse_top,hold_slack_ns,0.00996
+bse_top,hold_slack_ns,0.008044
 bse_top,max_delays_ns,1
 bse_top,period_ns,1.017
-bse_top,power_mw,164.529
-bse_top,setup_slack_ns,0.007161
+bse_top,power_mw,164.52
+bse_top,setup_slack_ns,0.015916
 bse_top,synth_cells,20138
 bse_top,timed_endpoints,33054
-bse_top,wire_length_um,310046
+bse_top,wire_length_um,310440
