@@ -257,34 +257,41 @@ clean_level:
 # A0 and B0 of both levels: each level to GDS, each revision's database judged by signoff run and by the
 # project's own checks, then flat timing across both levels for each revision. Every step runs; the target
 # fails if any failed. SIGNOFF_FLAGS=--record adds the sign-off runs' figures to runs/signoff.csv.
-# While the top builds on THREADS, the partition's side job (SIDE_THREADS) builds its B0 database and views
-# first, which the top's B0 stage waits for, then runs the partition's sign-off runs and checks of both
-# revisions. Once the top stands, its A0 sign-off run (TOP_SIGNOFF_THREADS) and A0 checks (SIDE_THREADS) go
-# beside its B0 stage (B0_THREADS); its B0 sign-off run then takes THREADS. Each job's thread count is fixed,
-# so that each result repeats; the sum stays within 15 cores but for the side job's tail.
+# While the top builds on THREADS, the partition's side job (SIDE_THREADS) judges A0 first, by its sign-off
+# run and own checks, then builds the B0 database and views that the top's B0 stage waits for, and judges B0.
+# A0's judgement thus never waits on the B0 route (in M4 the partition's B0 route, behind which A0's sign-off
+# then stood, had not ended 2 h 23 min in). Once the top stands, its A0 sign-off run (TOP_SIGNOFF_THREADS) and
+# A0 checks (SIDE_THREADS) go beside its B0 stage (B0_THREADS); its B0 sign-off run then takes THREADS. Each
+# job's thread count is fixed, so that each result repeats; the sum stays within 15 cores but for the side
+# job's tail.
 SIGNOFF_FLAGS       ?=
 SIDE_THREADS        ?= 4
 TOP_SIGNOFF_THREADS ?= 6
 B0_THREADS          ?= 5
 SIGNOFF_LOGS        := build/logs/signoff
 PANEL_B0_READY      := $(SIGNOFF_LOGS)/bse_panel_b0.ready
+# The top's own checks start once the partition's A0 checks have ended, since the design's idle figure takes
+# the partition's power runs (in M4 the top's check came first and failed for want of them)
+PANEL_A0_CHECKED    := $(SIGNOFF_LOGS)/bse_panel_a0.checked
 signoff:
 	$(MAKE) LEVEL=bse_panel gds views picture
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(PANEL_B0_READY) $(PANEL_B0_READY).failed
+	@rm -f $(PANEL_B0_READY) $(PANEL_B0_READY).failed $(PANEL_A0_CHECKED)
 	status=0; \
 	( side=0; \
-	  if $(MAKE) LEVEL=bse_panel THREADS=$(SIDE_THREADS) b0 b0_gds b0_views; then touch $(PANEL_B0_READY); \
-	  else side=1; touch $(PANEL_B0_READY).failed; fi; \
 	  signoff run signoff/bse_panel.toml -j $(SIDE_THREADS) $(SIGNOFF_FLAGS) || side=1; \
 	  $(MAKE) -k LEVEL=bse_panel STAGE=eco THREADS=$(SIDE_THREADS) checks || side=1; \
+	  touch $(PANEL_A0_CHECKED); \
+	  if $(MAKE) LEVEL=bse_panel THREADS=$(SIDE_THREADS) b0 b0_gds b0_views; then touch $(PANEL_B0_READY); \
+	  else side=1; touch $(PANEL_B0_READY).failed; fi; \
 	  signoff run signoff/bse_panel_b0.toml -j $(SIDE_THREADS) $(SIGNOFF_FLAGS) || side=1; \
 	  $(MAKE) -k LEVEL=bse_panel STAGE=b0 THREADS=$(SIDE_THREADS) checks check_power_grid check_b0_rules || side=1; \
 	  exit $$side ) > $(SIGNOFF_LOGS)/bse_panel.log 2>&1 & panel=$$!; \
 	$(MAKE) LEVEL=bse_top gds picture || status=1; \
 	signoff run signoff/bse_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/bse_top.log 2>&1 & \
 	top_a0=$$!; \
-	$(MAKE) -k LEVEL=bse_top STAGE=eco THREADS=$(SIDE_THREADS) checks > $(SIGNOFF_LOGS)/bse_top_checks.log 2>&1 & \
+	( while [ ! -e $(PANEL_A0_CHECKED) ]; do sleep 20; done; \
+	  $(MAKE) -k LEVEL=bse_top STAGE=eco THREADS=$(SIDE_THREADS) checks ) > $(SIGNOFF_LOGS)/bse_top_checks.log 2>&1 & \
 	top_checks=$$!; \
 	while [ ! -e $(PANEL_B0_READY) ] && [ ! -e $(PANEL_B0_READY).failed ]; do sleep 20; done; \
 	b0=0; \

@@ -250,5 +250,5 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R47
      - Every incremental detailed route after an edit of a routed database stops on DRT-1231 (a pin without an access point) at the scan-enable pin of an SDFHx1 that no edit touched: the partition's finish stage on M1 and M2, the top's finish stage on M3 (``u_beam_sorter.out_entry[48]``), and each of B6's three B0 sessions at a new pin. The stages then route every signal net again: 38 minutes at ten threads for the partition, about two hours at four, and the full route moves the slew of untouched nets by up to 25 ps
      - serious
-     - On M2's partition, a fresh pin access gives ``chain[203]/SE`` its preferred access point on M1 in a gcell where A0's guides for its net hold only M3. The router's pin access picks one pattern for each class of like cells from a representative, so an edit anywhere can move access points of untouched pins, while a net whose wires are destroyed keeps its old guides. The B0 stage now runs pin access on the edited database before its incremental global route ends and routes every net that lost its wires again globally (b0.tcl): on B8 the first pass ran through without the stop. The finish stages of A0 keep their full-route fall-back
-     - B6, B8 (runs/b0_eco.rst); M3's top finish stage (runs/make_signoff.rst)
+     - On M2's partition, a fresh pin access gives ``chain[203]/SE`` its preferred access point on M1 in a gcell where A0's guides for its net hold only M3. The router's pin access picks one pattern for each class of like cells from a representative, so an edit anywhere can move access points of untouched pins, while a net whose wires are destroyed keeps its old guides. The B0 stage now runs pin access on the edited database before its incremental global route ends and routes every net that lost its wires again globally (b0.tcl): on B8 the first pass ran through without the stop. The finish stages of A0 keep their full-route fall-back. Open: on M4 that route ran without the stop but left 16,168 violations after its first pass and 1,984 after its third, at 27 to 32 minutes a pass over the whole partition at four threads, and was stopped unfinished after 2 h 23 min. The cause is not yet shown; the suspect is that access points of untouched pins move, so that their old wires miss them
+     - B6, B8 (runs/b0_eco.rst); M3's and M4's finish stages, M4's B0 stage (runs/make_signoff.rst, runs/b0_eco.rst)

@@ -197,3 +197,46 @@ violations), where M3's top finish stage had stopped at a scan-enable pin;
 the second pass had reached 4,810 violations at 80% when the session ended
 with the run still going. Two earlier starts of B7 were stopped by the memory
 guard. B7 wrote no database.
+
+M4: the partition's B0 stage inside ``make signoff``
+-----------------------------------------------------
+
+In the clean run M4 (runs/make_signoff.rst) the B0 stage ran on M4's own A0
+partition, at four threads beside the top's build. Its lines before the
+route equal B6's and B8's, as they should on the same A0 database::
+
+    A0 under the B0 rules: setup 15.4 ps at SS, hold 9.3 ps at SS and -3.7 ps at FF; data-net slew 142.6 ps at SS, 113 nets over 110 ps
+    Slew pass 0: 375 data nets over 100 ps (85 ps if long), 356 drivers resized, 16 left; setup 13.2 ps at SS, hold 4.9 ps at SS and -3.6 ps at FF
+    13 buffers for slew; setup 13.2 ps at SS, hold 4.9 ps at SS and -3.5 ps at FF
+    Hold buffer round 0: 9 endpoints short, 9 buffers in all; setup 13.2 ps at SS, hold 4.9 ps at SS and 2.2 ps at FF
+    B0 edits: 22 cells added, 361 resized, 49 moved; wires of 1048 nets destroyed
+    Access points read again; 1048 nets without wires routed again globally
+
+The nine hold buffers all went in front of scan inputs (``SI``) fed from the
+previous register of their chain, each with over 820 ps of setup room.
+
+The detailed route ran four passes without a stop on ``DRT-1231``
+(16,168, 2,725 and 1,984 violations at the ends of passes 0 to 2, 538 at 90%
+of pass 3), at 27 to 32 minutes a pass, and was stopped by hand at 07:50 so
+that the session's A0 judgement could end (runs/make_signoff.rst, M4). It
+wrote no database, so no B0 figure after the route exists yet.
+
+What this shows: the fix of review R47 lets the incremental route run, but
+it does not make it cheap. Each pass worked over the whole partition, and
+the first left 16,168 violations, over twice the 7,218 after the first pass
+of B6's third session, although only 1,048 nets had lost their wires. The
+likely cause, not yet shown, is that reading the access points again moves
+the access points of untouched pins, so that their existing wires no longer
+meet them. The next trial compares the access points before and after on
+one untouched net.
+
+The 'tool:' rows tried again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With signoff 1.6d the four B0 rows of signoff/pending were tried again on a
+copy of the B0 configuration: a ``[timing]`` table with ``max_slew_ns =
+0.110`` is still refused (``signoff validate``: "timing.max_slew_ns is
+already set, to another value, by an included file"), the help still says
+that for each key the first matching clock entry binds (the locked ``clk``
+entry with 5 ps), and ``[frozen]`` still has only ``start``, ``keep``,
+``layers``, ``except`` and ``reason``. The rows stand as they were.

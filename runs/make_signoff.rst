@@ -338,3 +338,78 @@ Its figures equal M3's first run (setup +15.9 ps at SS, hold +8.0 ps at FF);
 runs/signoff.csv holds them. A0 thus signs off at both levels on M3's
 layouts, though not yet within one clean ``make signoff``: the next clean run
 starts from a commit without the row.
+
+M4: ``make signoff`` on 6e7bbf5, A0 and B0
+------------------------------------------
+
+A fresh clone of 6e7bbf5 on a new machine, with ``build/`` linked to an
+empty folder and the locked limits beside it, ran::
+
+    make signoff THREADS=10 SIDE_THREADS=4 SIGNOFF_FLAGS=--record
+
+This was the first run of the target that builds and judges B0 beside A0.
+Nothing else shared the machine but the hand-off of A0 (2 threads, after
+each level's ECO database stood) and the partition's release run (3
+threads, after its sign-off run).
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Partition, synthesis to views       2 h 57 min     02:30 to 05:27; the finish
+                                                   stage's route fell back to
+                                                   a full route
+Partition's B0 stage (4 threads)    2 h 23 min,    stopped at 07:50 in its
+                                    unfinished     fourth route pass
+Partition's A0 sign-off run         30 min         SIGNOFF PASS, 28 passed
+                                    (07:50-08:20)
+Top, synthesis to GDS               2 h 53 min     05:27 to 08:20; the finish
+                                                   stage's route fell back to
+                                                   a full route
+Top's A0 sign-off run               TOPTIME        TOPVERDICT
+Top's B0 stage and sign-off run     not run        the partition's B0 stage
+                                                   had failed
+=================================== ============== ==========================
+
+Both levels came out as in M3. The partition's sign-off figures equal M3's
+to the last digit (setup +15.4 ps at SS, hold +1.3 ps at FF, clock-pin slew
+40.727 ps at TT, IR drop 0.098%), and the top's final stage summary is M3's
+(setup +29.6 ps, hold +20.9 ps at SS and +8.0 ps at FF after the ECO stage).
+Each finish stage stopped on ``DRT-1231`` at the pin it stopped on in M3
+(the partition at ``u_beam_energy...chain[203]/SE``, the top at
+``u_beam_sorter.out_entry[48]/SE``) and routed every signal net again
+(review R47): about 30 minutes at the partition and 45 at the top.
+
+The partition's B0 stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The side job built the partition's B0 database first, since the top's B0
+stage waits for its views, and only then ran the partition's A0 sign-off.
+Its edits equal B6's and B8's (22 instances added, 361 resized, 49 moved),
+and its pin access was read again before the global route's end (R47), which
+took two sessions of 9 minutes. The detailed route then ran without a stop
+on ``DRT-1231`` but converged slowly at four threads:
+
+====== ============ =====================
+Pass   Wall time    Violations at its end
+====== ============ =====================
+0      32 min       16,168
+1      about 27 min 2,725
+2      about 27 min 1,984
+3      (stopped)    538 at 90%, 15 min in
+====== ============ =====================
+
+At 07:50, 5 h 20 min into the session, the route had not ended, its
+touch-up, GDS and views were still to come, and the top's B0 stage and both
+B0 sign-off runs after it could not end within the session; the partition's
+A0 sign-off still waited behind it. The B0 session was therefore stopped by
+hand (``kill``). The make rule took it as a failed B0 stage: the side job went
+on to the partition's A0 sign-off and checks, the top skipped its B0 stage
+("the partition's B0 stage failed: no top B0"), and both B0 sign-off runs and
+B0 checks failed for want of a B0 database. No B0 database was written. The
+run's status is therefore a failure, for B0 alone.
+
+Since then the side job judges A0 first and builds B0 after (the Makefile's
+sign-off target), so that A0's verdict never waits on the B0 route. The B0
+route's speed is open: the access points read again before the route leave
+16,168 violations after the first pass, where only 1,048 nets lost their
+wires, and each pass covers the whole partition (review R47).
