@@ -174,9 +174,9 @@ B0        ``build/flow/LEVEL/b0.odb`` of the B0 ECO, each mode's constraints, th
           ``HANDOFF_GDS.B0.LEVEL`` name others       data-net slew 110 ps)
 ========= ========================================== ====================================
 
-A0's views were last built from P10's partition and T15's top, read from
-copies of their databases, in 27 minutes at two threads. B0's have not been
-built, since the B0 ECO has written no database yet.
+A0's views were last built by ``make handoff REVISION=A0 THREADS=2`` from
+run M4's databases, in the clean clone of that run. B0's have not been
+built, since the B0 ECO has written no database yet (runs/b0_eco.rst, M4).
 
 Each view of A0 was checked as follows:
 

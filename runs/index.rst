@@ -775,3 +775,14 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - n/a
      - 17aa80e
      - b0_eco.rst
+   * - M4
+     - both
+     - ``make signoff`` (A0 and B0) from a clean checkout on a new machine: the partition as M3 (SIGNOFF PASS, 28 passed); the top's layout as M3's, its sign-off run at 26 groups passed and none failed when recorded, unfinished; the partition's B0 route stopped unfinished after 2 h 23 min (1,984 violations after three passes), so no B0 was built or judged; own checks pass, the design's idle figure 0.1349
+     - panel +15.4 (sign-off), top +29.6 (ECO stage)
+     - 0
+     - FF: panel +1.3 (sign-off), top +8.0 (ECO stage)
+     - 0
+     - 0
+     - panel 7962 (sign-off)
+     - 6e7bbf5
+     - make_signoff.rst, b0_eco.rst

@@ -365,7 +365,9 @@ Partition's A0 sign-off run         30 min         SIGNOFF PASS, 28 passed
 Top, synthesis to GDS               2 h 53 min     05:27 to 08:20; the finish
                                                    stage's route fell back to
                                                    a full route
-Top's A0 sign-off run               TOPTIME        TOPVERDICT
+Top's A0 sign-off run (6 threads)   over 1 h 31    26 groups passed, none
+                                    min, from      failed, still running
+                                    08:20          when this was written
 Top's B0 stage and sign-off run     not run        the partition's B0 stage
                                                    had failed
 =================================== ============== ==========================
@@ -413,3 +415,42 @@ sign-off target), so that A0's verdict never waits on the B0 route. The B0
 route's speed is open: the access points read again before the route leave
 16,168 violations after the first pass, where only 1,048 nets lost their
 wires, and each pass covers the whole partition (review R47).
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's run::
+
+    SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run had passed lock, placement, size, structure, design, grid,
+equiv, crossings, mutants, power, bench, coverage, rtl, gatesim, parasitics,
+electrical, slack, corners, lvs, constrained, clocks, exceptions, sdc, drc,
+ir and macros (26), with none failed, when this record was written at 09:51;
+its verdict is not part of this record.
+
+The own checks of A0 all pass with M3's figures: partition utilization
+0.527, SLVT 1.45% and 0.72%, hold buffers 6.60% and 3.46%, scan shift 0
+wrong at both levels, clock arrivals within their trees, partition against
+top 15.2 and 17.4 ps apart at SS and FF, four-state reset 0 unknown. The
+top's idle check failed once::
+
+    design_idle_power_ratio: no figures of the partition's run in build/checks/idle_power/a0/bse_panel
+    CHECK design_idle_power_ratio - 0.15 FAIL
+
+since it ran before the partition's power runs had ended (the partition's
+checks had been held back behind its B0 stage). The partition's check,
+ending later, read the top's figures and gave the design's::
+
+    CHECK design_idle_power_ratio 0.1349 0.15 PASS
+
+The sign-off target now starts the top's checks only after the partition's.
+The B0 sign-off runs and checks failed for want of a B0 database, as they
+must: ``SIGNOFF FAIL bse_panel_b0`` with 24 groups failed, and every B0 own
+check read ``-`` and FAIL. Flat timing had not run when this was written.
+
+The hand-off of A0 (``make handoff REVISION=A0 THREADS=2``, in the clone)
+was built from M4's databases beside the run; plain OpenSTA read its
+constraints at SS with setup +15.4 ps and hold +14.3 ps for the partition
+and +15.9 ps and +20.9 ps for the top in functional mode.
+
