@@ -454,3 +454,12 @@ was built from M4's databases beside the run; plain OpenSTA read its
 constraints at SS with setup +15.4 ps and hold +14.3 ps for the partition
 and +15.9 ps and +20.9 ps for the top in functional mode.
 
+The partition's release run, in the clone after its sign-off run, at three
+threads::
+
+    signoff run signoff/bse_panel.toml --release -j 3 --out build/signoff/bse_panel_release
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bse_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No release run of the top or of either B0 configuration was made.
