@@ -777,12 +777,12 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - b0_eco.rst
    * - M4
      - both
-     - ``make signoff`` (A0 and B0) from a clean checkout on a new machine: the partition as M3 (SIGNOFF PASS, 28 passed); the top's layout as M3's, its sign-off run at 26 groups passed and none failed when recorded, unfinished; the partition's B0 route stopped unfinished after 2 h 23 min (1,984 violations after three passes), so no B0 was built or judged; own checks pass, the design's idle figure 0.1349
-     - panel +15.4 (sign-off), top +29.6 (ECO stage)
+     - ``make signoff`` (A0 and B0) from a clean checkout on a new machine: the partition as M3 (SIGNOFF PASS, 28 passed); the top as M3 (SIGNOFF PASS, 29 passed); the partition's B0 route stopped unfinished after 2 h 23 min (1,984 violations after three passes), so no B0 was built or judged; own checks pass, the design's idle figure 0.1349
+     - panel +15.4, top +15.9 (sign-off)
      - 0
-     - FF: panel +1.3 (sign-off), top +8.0 (ECO stage)
+     - FF: panel +1.3, top +8.0 (sign-off)
      - 0
      - 0
-     - panel 7962 (sign-off)
+     - panel 7962, top 4636 (sign-off)
      - 6e7bbf5
      - make_signoff.rst, b0_eco.rst

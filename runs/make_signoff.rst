@@ -365,9 +365,7 @@ Partition's A0 sign-off run         30 min         SIGNOFF PASS, 28 passed
 Top, synthesis to GDS               2 h 53 min     05:27 to 08:20; the finish
                                                    stage's route fell back to
                                                    a full route
-Top's A0 sign-off run (6 threads)   over 1 h 31    26 groups passed, none
-                                    min, from      failed, still running
-                                    08:20          when this was written
+Top's A0 sign-off run (6 threads)   1 h 33 min     SIGNOFF PASS, 29 passed
 Top's B0 stage and sign-off run     not run        the partition's B0 stage
                                                    had failed
 =================================== ============== ==========================
@@ -423,11 +421,15 @@ The partition's run::
 
     SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The top's run had passed lock, placement, size, structure, design, grid,
-equiv, crossings, mutants, power, bench, coverage, rtl, gatesim, parasitics,
-electrical, slack, corners, lvs, constrained, clocks, exceptions, sdc, drc,
-ir and macros (26), with none failed, when this record was written at 09:51;
-its verdict is not part of this record.
+The top's run::
+
+    PASS  routing      6 of 6 items passed, 5743 s
+    SIGNOFF PASS bse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +15.9 ps at SS, hold +8.0 ps at FF (+20.9 ps at SS), clock-pin slew
+31.1 ps at TT, IR drop 1.06% against 2.0%, 164.5 mW: M3's figures. A0 thus
+signs off at both levels within one clean ``make signoff``; the command
+itself ended in failure for B0 and for the top's idle check below.
 
 The own checks of A0 all pass with M3's figures: partition utilization
 0.527, SLVT 1.45% and 0.72%, hold buffers 6.60% and 3.46%, scan shift 0
