@@ -449,7 +449,21 @@ ending later, read the top's figures and gave the design's::
 The sign-off target now starts the top's checks only after the partition's.
 The B0 sign-off runs and checks failed for want of a B0 database, as they
 must: ``SIGNOFF FAIL bse_panel_b0`` with 24 groups failed, and every B0 own
-check read ``-`` and FAIL. Flat timing had not run when this was written.
+check read ``-`` and FAIL. Flat timing across both levels, on the sign-off
+runs' netlists and parasitics, gave M3's figures for A0 and failed for B0::
+
+    CHECK flat_func_ss_setup 12.1 0 PASS
+    CHECK flat_func_ss_hold 13.5 0 PASS
+    CHECK flat_func_ff_setup 230.3 0 PASS
+    CHECK flat_func_ff_hold 1.3 0 PASS
+    CHECK flat_shift_ss_setup 254.1 0 PASS
+    CHECK flat_shift_ss_hold 13.5 0 PASS
+    CHECK flat_shift_ff_setup 656.3 0 PASS
+    CHECK flat_shift_ff_hold 1.3 0 PASS
+    CHECK flat_timing_b0 - - FAIL
+
+The whole command took 7 h 36 min (02:30 to 10:06) and ended with make's
+error, for B0 and the top's early idle check.
 
 The hand-off of A0 (``make handoff REVISION=A0 THREADS=2``, in the clone)
 was built from M4's databases beside the run; plain OpenSTA read its
