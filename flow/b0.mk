@@ -42,18 +42,21 @@ $(B0_OUT)/b0.sig: $(B0_FROM)/eco.odb $(B0_BLOCK) FORCE
 	  $(SCRIPTS)/b0_touchup.tcl $(SCRIPTS)/reroute.tcl $(CORNER_INPUTS) $(SDC_B0) \
 	  $(B0_FROM)/eco.spef $< $(B0_BLOCK)
 
-# A session that ends with status 3 has left its route to a fresh one (flow/scripts/b0.tcl, ROUTE)
+# The ECO session ends with status 3 once it has written the edited database without signal wires; a fresh
+# session routes it in full (flow/scripts/b0.tcl, ROUTE)
 $(B0_OUT)/b0.odb: $(B0_OUT)/b0.sig
 	@echo "[$(LEVEL)] b0"
 	@mkdir -p $(B0_OUT)/logs $(B0_OUT)/reports
-	@: > $(B0_OUT)/logs/b0.log; attempt=1; \
-	while :; do \
-	  $(B0_ENV) B0_ROUTE_ATTEMPT=$$attempt $$([ $$attempt -gt 1 ] && echo env ROUTE_RESUME=1) \
-	    openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0.tcl >> $(B0_OUT)/logs/b0.log 2>&1 \
-	    && status=0 || status=$$?; \
-	  if [ $$status -ne 3 ] || [ $$attempt -ge 4 ]; then break; fi; \
-	  attempt=$$((attempt + 1)); echo "[$(LEVEL)] b0 route, session $$attempt"; \
-	done; \
+	@: > $(B0_OUT)/logs/b0.log; \
+	$(B0_ENV) openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0.tcl >> $(B0_OUT)/logs/b0.log 2>&1 \
+	  && status=0 || status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	  echo "[$(LEVEL)] b0 route"; \
+	  $(B0_ENV) ROUTE_RESUME=1 openroad -exit -no_splash -threads $(THREADS) $(SCRIPTS)/b0.tcl \
+	    >> $(B0_OUT)/logs/b0.log 2>&1 && status=0 || status=$$?; \
+	elif [ $$status -eq 0 ]; then \
+	  echo "[$(LEVEL)] b0: the ECO session ended without its route"; status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then tail -40 $(B0_OUT)/logs/b0.log; echo "[$(LEVEL)] b0 failed, see $(B0_OUT)/logs/b0.log"; \
 	  exit 1; fi
 	@echo "[$(LEVEL)] b0_touchup"

@@ -560,35 +560,19 @@ if {![resuming_route]} {
       incr moved
     }
   }
-  set wired {}
+  # WIRES FOR THE ROUTE
+  # Every signal wire is destroyed and the global route's guides stay, so that the detailed route below is a
+  # full one. An incremental route of the edited nets alone stopped on DRT-1231 (a pin without an access
+  # point) on nets that no edit touched in every trial (B1, B3, B6, R47), and the routes that followed it,
+  # or that read the access points again first (M4), took as long as a full route and more sessions.
+  set rerouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend wired $net
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
-  set rerouted [destroy_wires_near $block $changed 0.01]
-  puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of $rerouted nets destroyed"
-  # ACCESS POINTS BEFORE THE GUIDES
-  # The router's pin access picks one access pattern for each class of like instances from a representative
-  # cell, so the edits can move the access points of pins far from any edit. On B6 each incremental session
-  # stopped on DRT-1231 at the scan-enable pin of an untouched SDFHx1 whose net had lost its wires: on M2's
-  # partition the pin's preferred access point (M1) lay in a gcell where A0's guides for the net held only
-  # M3, so the router found no access point inside them. Pin access is run on the edited database before the
-  # incremental global route ends, and every net that lost its wires is routed again by the global router
-  # (taking a pin off and back on marks it), so that its guides reach the access points of this session.
-  pin_access
-  set guided 0
-  foreach net $wired {
-    if {[$net getWire] eq "NULL"} {
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-        incr guided
-      }
-    }
-  }
-  puts "Access points read again; $guided nets without wires routed again globally"
+  puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of all $rerouted signal nets destroyed"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
   set keep [dict create before $before added $added resized $resized moved $moved \
     slew_resized [llength [lsort -unique $slew_resized]] slew_buffers [llength $slew_buffers] hold_resized [llength [lsort -unique $hold_resized]] \
@@ -601,12 +585,9 @@ if {![resuming_route]} {
 }
 
 # ROUTE
-# The router's incremental run stops on a pin that has no access point among the wires left standing
-# (DRT-1231): on B1 and B3 it was one scan-enable pin in the energy unit, on a net that no edit touched, and
-# the fall-back full route then moved the slew of untouched nets by up to 25 ps. Such a stop is followed by
-# a fresh session in which every net whose route guides pass within 2 um of a named pin loses its wires too,
-# up to twice; only then are all signal wires destroyed for a full route. The make rule runs the sessions.
-set attempt [expr {[info exists ::env(B0_ROUTE_ATTEMPT)] ? $::env(B0_ROUTE_ATTEMPT) : 1}]
+# The edited database, without signal wires, is written as a checkpoint and routed in full in a fresh
+# session (status 3; the make rule runs it with ROUTE_RESUME set), so that the router has the memory of the
+# ECO session too.
 proc checkpoint {block keep} {
   write_db $::env(OUT)/b0_unrouted.odb
   set saved [open $::env(OUT)/b0_unrouted.tcl w]
@@ -615,65 +596,13 @@ proc checkpoint {block keep} {
   }
   close $saved
 }
-if {$attempt >= 4} {
-  detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 24 -verbose 1
-} elseif {[resuming_route] || $rerouted} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    if {![regexp {DRT-1231} "$message $output"]} {
-      error $message
-    }
-    set keep [dict create]
-    foreach name {before added resized moved slew_resized slew_buffers hold_resized hold_buffers} {
-      dict set keep $name [set ::$name]
-    }
-    set destroyed 0
-    if {$attempt < 3} {
-      set margin [ord::microns_to_dbu 2.0]
-      set boxes {}
-      foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst ne "NULL"} {
-          set box [$inst getBBox]
-          lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-      }
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-          continue
-        }
-        set near 0
-        foreach guide [$net getGuides] {
-          set box [$guide getBox]
-          foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-              set near 1
-            }
-          }
-        }
-        if {$near} {
-          odb::dbWire_destroy [$net getWire]
-          incr destroyed
-        }
-      }
-      puts "Route attempt $attempt stopped on DRT-1231 at [llength $boxes] pins; wires of $destroyed nets near them destroyed"
-    } else {
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr destroyed
-        }
-      }
-      puts "Route attempt $attempt stopped on DRT-1231; wires of all $destroyed signal nets destroyed for a full route"
-    }
-    checkpoint $block $keep
-    exit 3
-  }
+if {![resuming_route]} {
+  checkpoint $block $keep
+  puts "B0 edits written to b0_unrouted.odb; the full route runs in a new session"
+  exit 3
 }
+detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 24 -verbose 1
+
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
