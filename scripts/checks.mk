@@ -89,9 +89,13 @@ check_idle_power_bad: $(SLOW_LIBS)
 	  scripts/expect_fail.sh design_idle_power_ratio scripts/check_idle_power.sh $(LEVEL) $(STAGE)
 
 # CLOCK TREE
-# At the top the check also reads the panel's database of the same stage
+# At the top the check also reads the panel's database of the same stage, and the partition's views of the
+# same revision
+CLOCK_PANEL_VIEWS = $(if $(filter b0,$(STAGE)),$(B0_PANEL)/b0_views/bse_panel_ss.lib $(B0_PANEL)/b0_views/bse_panel_ff.lib,\
+                    $(call setting,BLOCK_LIBS) $(call setting,BLOCK_FF_LIBS))
 check_clock_tree: $(SLOW_LIBS)
-	@$(CORNER_SETTINGS) PANEL_SLOW_LIB="$(call setting,BLOCK_LIBS)" PANEL_FAST_LIB="$(call setting,BLOCK_FF_LIBS)" \
+	@$(CORNER_SETTINGS) PANEL_SLOW_LIB="$(if $(call setting,BLOCK_LIBS),$(word 1,$(CLOCK_PANEL_VIEWS)))" \
+	  PANEL_FAST_LIB="$(if $(call setting,BLOCK_FF_LIBS),$(word 2,$(CLOCK_PANEL_VIEWS)))" \
 	  scripts/check_clock_tree.sh $(LEVEL) $(STAGE)
 
 # A flop whose clock pin floats
