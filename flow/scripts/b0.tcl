@@ -206,7 +206,7 @@ proc slew_candidates {master} {
     }
     lappend found [list [$other getWidth] [drive $other] [speed $other] $other]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -real -index 2 [lsort -real -index 1 $found]]] {lindex $entry 3}]
+  return [lmap entry [lsort -integer -index 2 [lsort -integer -index 0 [lsort -real -index 1 $found]]] {lindex $entry 3}]
 }
 
 proc hold_slack_at {pin} {
@@ -276,17 +276,19 @@ if {![resuming_route]} {
   global_route -start_incremental
 
   # DATA-NET SLEW BY SIZING
-  # Nets are repaired to 100 ps against the 110 ps limit. When the router falls back to a full route, nets
-  # that no edit touched come out up to 25 ps slower or faster (B1), and the touch-up after the route has
-  # only threshold voltages to mend them with. The driver of each net over the target takes, in this order,
-  # a faster flavour of the same footprint (so nothing moves), then a stronger cell of its own or a faster
-  # flavour, smallest first. A choice stands if the net comes under the target, no input net of the driver
+  # Nets are repaired to 95 ps against the 110 ps limit, since the full route after the edits moves the slew
+  # of nets that no edit touched: by up to 25 ps either way on B1, and on B9 by +30 ps on one net of 98.3 ps
+  # (45,572 nets with an unchanged driver: standard deviation 1.4 ps, 27 over +10 ps). The touch-up after it
+  # has only threshold voltages to mend them with. The driver of each net over the target therefore takes a stronger cell of its
+  # own flavour first, smallest first, and a faster flavour only where no size serves, so that the faster twin
+  # stays for the touch-up: on B9 two of the three nets left over 110 ps after the route had SLVT drivers
+  # that this sizing had chosen. A choice stands if the net comes under the target, no input net of the driver
   # ends over the limit or its own slew before, setup at SS stays at 5 ps or its value before, and hold
   # stays at 2 ps or its value before. An input net that ends over the target is taken in the next pass.
   # A long net needs more margin: on the top's trial B5 a 110 um repeater net sized to 99.9 ps on A0's wires
   # read 145.5 ps on its new wires, since its resized driver moved and the net was routed again. A net whose
   # pins span over 60 um (half perimeter) is repaired to 85 ps.
-  set slew_target 100.0
+  set slew_target 95.0
   set long_target 85.0
   proc net_target {net} {
     set xs {}
@@ -349,7 +351,7 @@ if {![resuming_route]} {
       }
       if {$chosen eq ""} {
         swap $driver $master
-        # A long net that no size takes under 85 ps stays as it is where it is under 100 ps already
+        # A long net that no size takes under 85 ps stays as it is where it is under the short-net target already
         if {$slew > $slew_target} {
           lappend unsized $name
         }
@@ -369,9 +371,9 @@ if {![resuming_route]} {
   # DATA-NET SLEW BY BUFFERS
   # A net that no size of its driver brings under the target is split. Its loads are halved along the
   # longer side of the net, and the half farther from the driver gets a buffer at its centre: the driver's
-  # own cell in LVT where the driver is a buffer, else an LVT BUFx4. The
-  # extracted parasitics still hold the net as it was and the new net has none, so the split nets are judged
-  # on their routed wires, in the reports.
+  # own cell in LVT where the driver is a buffer, else an LVT BUFx4. The extracted parasitics still hold the
+  # net as it was and the new net has none, so the split nets are judged on their routed wires, in the
+  # reports.
   proc centre {loads} {
     set x 0.0
     set y 0.0
