@@ -240,3 +240,130 @@ already set, to another value, by an included file"), the help still says
 that for each key the first matching clock entry binds (the locked ``clk``
 entry with 5 ps), and ``[frozen]`` still has only ``start``, ``keep``,
 ``layers``, ``except`` and ``reason``. The rows stand as they were.
+
+B9: the partition on M4, routed in full
+---------------------------------------
+
+Since every incremental route either stopped on ``DRT-1231`` or, with the
+access points read again, cost as much as a full route, the stage now
+destroys every signal wire once its edits stand, keeps the guides, writes the
+edited database and routes it in full in a second session (1043d16). B9 ran
+``make LEVEL=bse_panel THREADS=10 b0 b0_gds b0_views`` on M4's A0 partition,
+alone on the machine but for a four-thread probe. The edits equal M4's::
+
+    B0 edits: 22 cells added, 361 resized, 49 moved; wires of all 46847 signal nets destroyed
+
+The ECO session took 10 minutes and the route 54 minutes, with the passes of
+the finish stage's full route (16,002, 2,716, 2,015, 97, 19 and 14
+violations, then none). Touch-up, GDS and the three timing views took 15
+minutes more, so the partition's B0 stood 1 h 26 min after the start::
+
+    Routed: setup 9.5 ps at SS, hold 4.4 ps at SS and 1.3 ps at FF; data-net slew 144.1 ps at SS, 11 nets over 110 ps
+    Touched up: setup 9.5 ps at SS, hold 4.4 ps at SS and 1.3 ps at FF; data-net slew 115.3 ps at SS, 3 nets over 110 ps; 17 swaps
+
+The full route again moved the slew of nets that the edits had left under
+100 ps. The touch-up brought eight of the eleven nets over 110 ps back under
+it by faster flavours. Three stay over, since each driver is already SLVT and
+a stronger cell would need a new route:
+
+=========== ========== ===================================================
+Net         Slew, SS   Driver and loads
+=========== ========== ===================================================
+``_14629_`` 115.3 ps   INVx1 (SLVT), two loads 28 um away
+``_00931_`` 112.9 ps   SDFHx1 QN (SLVT), the next scan input and two loads
+                       35 um away
+``net4195`` 112.1 ps   a placement buffer's net of over 50 loads
+=========== ========== ===================================================
+
+Sign-off of B9 (S16, ``signoff run signoff/bse_panel_b0.toml -j 4``, without
+``--record``)::
+
+    SIGNOFF FAIL bse_panel_b0 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Record failed only because the run was made without ``--record`` and
+runs/signoff.csv has no B0 row of the partition. Frozen, equiv, rtl, slack,
+electrical, drc, lvs, ir and goals passed. The project's B0 rule check read
+10 ps of hold uncertainty in both modes and failed on the three nets above::
+
+    CHECK bse_panel_func_data_slew 115.3 110.0 FAIL
+    CHECK bse_panel_shift_data_slew 115.3 110.0 FAIL
+
+Every other own check of the partition's B0 passed: four-state reset 0
+unknown, utilization 0.527, SLVT 2.03%, hold buffers 6.61% of cell area,
+scan shift 0 wrong, clock arrivals within the tree, power grid unchanged from
+A0 (every supply shape compared), and an idle figure of 0.1062 for the
+partition (1.6277 of 15.3251 mW). The first run of the clock check read the
+routed B0 database with placement estimates, since the check took its
+extraction only for A0's stages; it now reads ``b0.spef`` (0c7340f). Read so,
+the partition's mean register arrival is 314.3 ps at SS, against 313.9 ps in
+A0, as a frozen tree should give.
+
+B10: the top on M4, on B9's views
+---------------------------------
+
+B10 ran ``make LEVEL=bse_top THREADS=10 b0 b0_gds`` on M4's A0 top with
+B9's partition views. With them, A0's top reads +6.1 ps of setup at SS,
+against +15.9 ps at its A0 sign-off with A0's views::
+
+    A0 under the B0 rules: setup 6.1 ps at SS, hold 13.9 ps at SS and 3.0 ps at FF; data-net slew 145.5 ps at SS, 105 nets over 110 ps
+    Slew pass 0: 360 data nets over 100 ps (85 ps if long), 357 drivers resized, 2 left; setup 12.5 ps at SS, hold 10.5 ps at SS and 3.0 ps at FF
+    B0 edits: 2 cells added, 362 resized, 42 moved; wires of all 28524 signal nets destroyed
+    Routed: setup 7.1 ps at SS, hold 9.7 ps at SS and 2.8 ps at FF; data-net slew 113.6 ps at SS, 1 nets over 110 ps
+    Touched up: setup 7.1 ps at SS, hold 9.7 ps at SS and 2.8 ps at FF; data-net slew 113.6 ps at SS, 1 nets over 110 ps; 3 swaps
+
+No hold cell was needed. The full route took 42 minutes at ten threads and
+ended clean (14,585, 2,427 and 1,795 violations after the first three
+passes). The net left over 110 ps is ``net8082``, a scan-enable buffer
+(``place8082``, sized to BUFx10 SLVT before the route) that drives 47
+scan-enable pins of the sorter's join FIFO.
+
+The own checks of the top's B0 (after the clock check's fix) pass but the
+slew rule: four-state reset 0 unknown, SLVT 1.70%, hold buffers 3.45%, scan
+shift 0 wrong, the design's idle figure 0.1328 (four partitions at 1.6277 of
+15.3251 mW, the top at 1.9686 of 2.5417 mW), clock arrivals, partition
+against top 16.0 ps at SS and 16.6 ps at FF (51 ps allowed), power grid
+unchanged, 10 ps of hold uncertainty in both modes::
+
+    CHECK bse_top_func_data_slew 113.6 110.0 FAIL
+    CHECK bse_top_shift_data_slew 113.6 110.0 FAIL
+
+B11: sizes before flavours, 95 ps
+---------------------------------
+
+Two of B9's three nets had SLVT drivers that the sizing had chosen before the
+route, so the touch-up had nothing left to give them, and the third
+(``_14629_``) had read 98.3 ps on A0's wires and 128.7 ps on its new ones.
+Against the B9 wires, the slew of the 45,572 nets whose driver had not
+changed moved by 1.4 ps (standard deviation), 27 of them by over +10 ps. B11
+therefore sizes a driver within its own flavour first and takes a faster
+flavour only where no size serves, and repairs to 95 ps (85 ps for long
+nets). It ran on M4's A0 partition at eight threads, in a scratch folder::
+
+    Slew pass 0: 720 data nets over 95 ps (85 ps if long), 688 drivers resized, 25 left; setup 12.5 ps at SS, hold 5.6 ps at SS and -0.8 ps at FF
+    21 buffers for slew; setup 12.5 ps at SS, hold 5.6 ps at SS and -0.8 ps at FF
+    Hold buffer round 0: 2 endpoints short, 2 buffers in all; setup 12.5 ps at SS, hold 9.3 ps at SS and 2.2 ps at FF
+    B0 edits: 23 cells added, 710 resized, 396 moved; wires of all 46847 signal nets destroyed
+    Routed: setup -0.2 ps at SS, hold 6.8 ps at SS and 1.8 ps at FF; data-net slew 135.5 ps at SS, 5 nets over 110 ps
+    Touched up: setup 6.8 ps at SS, hold 6.8 ps at SS and 1.8 ps at FF; data-net slew 122.7 ps at SS, 1 nets over 110 ps; 9 swaps
+
+The touch-up's faster flavours brought four of the five nets under 110 ps
+and setup back to +6.8 ps. The one left is ``net4195`` again, the 55-load net
+of the placement buffer ``place4196``: sized to BUFx16f before the route and
+SLVT after it, it read 122.7 ps, worse than B9's 112.1 ps with a BUFx10.
+More drive does not serve a net of this many loads once it is routed again.
+The edits stay within the B0 bounds (1,393 added, 2,321 moved).
+
+Attempts on the slew rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ =============================================== ==================
+Attempt          Change                                          Left over 110 ps
+================ =============================================== ==================
+B9 (partition)   repair to 100 ps, faster flavour first           3 nets, 115.3 ps
+B10 (top)        as B9                                           1 net, 113.6 ps
+B11 (partition)  repair to 95 ps, sizes before flavours           1 net, 122.7 ps
+B13 (partition)  as B11, and a net of 32 loads or more is split  running
+================ =============================================== ==================
+
+Every net left over in B10 and B11 has over 45 loads, so the third attempt
+splits such nets behind a buffer instead of sizing their driver.

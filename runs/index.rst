@@ -786,3 +786,36 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - panel 7962, top 4636 (sign-off)
      - 6e7bbf5
      - make_signoff.rst, b0_eco.rst
+   * - B9
+     - bse_panel
+     - B0 stage on M4's partition, routed in full (1043d16): 22 added, 361 resized, 49 moved; route 54 min at ten threads, clean; three data nets over 110 ps at SS (115.3 ps)
+     - +9.5 (sign-off, S16)
+     - 0
+     - FF +1.3 (sign-off, S16)
+     - n/a
+     - 0
+     - 7968 (sign-off)
+     - 1043d16
+     - b0_eco.rst
+   * - B10
+     - bse_top
+     - B0 stage on M4's top with B9's views: 2 added, 362 resized, 42 moved; route 42 min, clean; one scan-enable net over 110 ps at SS (113.6 ps)
+     - +7.1 (sign-off, S17)
+     - 0
+     - FF +2.8 (sign-off, S17)
+     - n/a
+     - 0
+     - 4639 (sign-off)
+     - 1043d16
+     - b0_eco.rst
+   * - B11
+     - bse_panel
+     - B0 stage trial: sizes before flavours, 95 ps target; 23 added, 710 resized, 396 moved; one 55-load net over 110 ps at SS (122.7 ps)
+     - +6.8 (stage)
+     - 0
+     - FF +1.8 (stage)
+     - n/a
+     - 0
+     - n/a
+     - 0c7340f and the stage's trial change
+     - b0_eco.rst

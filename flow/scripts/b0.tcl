@@ -307,6 +307,10 @@ if {![resuming_route]} {
       - [tcl::mathfunc::min {*}$ys]}]
     return [expr {$span > [ord::microns_to_dbu 60.0] ? $::long_target : $::slew_target}]
   }
+  set split_loads 32
+  proc load_count {net} {
+    return [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
+  }
   set slew_resized {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set slow [lmap entry [slow_nets $long_target] {
@@ -326,7 +330,10 @@ if {![resuming_route]} {
       if {$slew <= $target} {
         continue
       }
-      if {$driver eq "" || ![may_change $driver]} {
+      # A net of many loads is split rather than sized: on B9 and B11 a placement buffer's net of 55 loads,
+      # sized to its target on A0's wires, read 112 and 123 ps after the route, and on B10 the top's
+      # scan-enable net of 47 loads read 114 ps
+      if {$driver eq "" || ![may_change $driver] || [load_count $net] >= $split_loads} {
         lappend unsized $name
         continue
       }
@@ -369,11 +376,11 @@ if {![resuming_route]} {
   }
 
   # DATA-NET SLEW BY BUFFERS
-  # A net that no size of its driver brings under the target is split. Its loads are halved along the
-  # longer side of the net, and the half farther from the driver gets a buffer at its centre: the driver's
-  # own cell in LVT where the driver is a buffer, else an LVT BUFx4. The extracted parasitics still hold the
-  # net as it was and the new net has none, so the split nets are judged on their routed wires, in the
-  # reports.
+  # A net that no size of its driver brings under the target, or one of 32 loads or more, is split. Its
+  # loads are halved along the longer side of the net, and the half farther from the driver gets a buffer at
+  # its centre: the driver's own cell in LVT where the driver is a buffer, else an LVT BUFx4. The extracted
+  # parasitics still hold the net as it was and the new net has none, so the split nets are judged on their
+  # routed wires, in the reports.
   proc centre {loads} {
     set x 0.0
     set y 0.0
