@@ -175,8 +175,16 @@ B0        ``build/flow/LEVEL/b0.odb`` of the B0 ECO, each mode's constraints, th
 ========= ========================================== ====================================
 
 A0's views were last built by ``make handoff REVISION=A0 THREADS=2`` from
-run M4's databases, in the clean clone of that run. B0's have not been
-built, since the B0 ECO has written no database yet (runs/b0_eco.rst, M4).
+run M4's databases, in the clean clone of that run. B0's were built by
+``make handoff REVISION=B0 THREADS=2`` from the B0 databases of runs B9 and
+B10, which the B0 stage made on M4's A0 databases (runs/handoff.rst). That B0
+misses the B0 data-net slew rule by one to three nets a level and is not
+signed off. In plain OpenSTA at SS its constraints read setup +9.5 ps and
+hold +4.4 ps for the partition and +7.1 ps and +9.7 ps for the top in
+functional mode, with the B0 rules' 10 ps of hold uncertainty. B0's views
+were checked by the B0 sign-off runs S18 (partition, SIGNOFF PASS) and S19
+(top) in the same way as A0's below, except the pin-by-pin comparison of the
+views with flat timing.
 
 Each view of A0 was checked as follows:
 

@@ -362,8 +362,22 @@ Attempt          Change                                          Left over 110 p
 B9 (partition)   repair to 100 ps, faster flavour first           3 nets, 115.3 ps
 B10 (top)        as B9                                           1 net, 113.6 ps
 B11 (partition)  repair to 95 ps, sizes before flavours           1 net, 122.7 ps
-B13 (partition)  as B11, and a net of 32 loads or more is split  running
+B13 (partition)  as B11, and a net of 32 loads or more is split  stopped before the
+                                                                 route (setup)
+B14 (partition)  as B13, the most critical half of such a net    running
+                 stays on its driver
 ================ =============================================== ==================
 
 Every net left over in B10 and B11 has over 45 loads, so the third attempt
-splits such nets behind a buffer instead of sizing their driver.
+splits such nets behind a buffer instead of sizing their driver. B13 split
+82 nets by the place of their loads, as the stage splits any net, and took
+setup at SS from +12.5 to -2.4 ps before the route::
+
+    82 buffers for slew; setup -2.4 ps at SS, hold 5.6 ps at SS and -0.8 ps at FF
+    B0 edits: 84 cells added, 650 resized, 356 moved; wires of all 46847 signal nets destroyed
+
+Since B11's route alone had cost 12.7 ps of setup, B13 was stopped before its
+route. On A0's wires the loads of ``net4195`` have 82 to 707 ps of setup
+slack, so a split that leaves the most critical loads on the driver, which
+then drives half the load, need not cost setup. B14 moves the half of a
+32-load net with the most setup slack behind the new buffer.

@@ -76,10 +76,36 @@ to ``sel_data[21]``, a port path whose budget counts from the reference
 register. T15's own ECO report, from a session with SS and FF loaded, read
 +9.7 ps. We did not find which reference register that session took.
 
+B0 from B9 and B10
+------------------
+
+``make handoff REVISION=B0 THREADS=2`` ran in M4's clone on the B0
+databases of runs B9 and B10 (1043d16's B0 stage), beside other runs. It
+wrote the same fourteen files a level as A0's, and the constraints of each
+mode end with the B0 rules. Plain OpenSTA read them back at SS:
+
+=========================== ================
+Level, mode, check          Hand-off
+=========================== ================
+``bse_panel`` func setup    +9.5 ps
+``bse_panel`` func hold     +4.4 ps
+``bse_panel`` shift setup   +3920.8 ps
+``bse_panel`` shift hold    +4.4 ps
+``bse_top`` func setup      +7.1 ps
+``bse_top`` func hold       +9.7 ps
+``bse_top`` shift setup     +332.3 ps
+``bse_top`` shift hold      +9.7 ps
+=========================== ================
+
+These equal the B0 stage's own figures at SS (runs/b0_eco.rst). The B0
+databases miss the B0 rule of 110 ps data-net slew by one to three nets a
+level, so these views are of a B0 that is not signed off.
+
 Not done
 --------
 
-* B0 was not built: the B0 ECO has written no database yet.
+* The B0 views were not read with the committed constraints beside them,
+  as A0's were.
 * The hand-off parasitics are the flow's extraction. Sign-off extracts again,
   and the two were not compared.
 * The top's own views were written and read by OpenSTA and Yosys, but no

@@ -19,6 +19,26 @@ bse_panel,setup_slack_ns,0.015418
 bse_panel,synth_cells,39217
 bse_panel,timed_endpoints,55188
 bse_panel,wire_length_um,260789
+bse_panel_b0,bench_cycles,211577
+bse_panel_b0,bench_estimate_gap_cycles,0
+bse_panel_b0,bench_full_end_ns,99149
+bse_panel_b0,bench_full_start_ns,72497
+bse_panel_b0,bench_idle_end_ns,170486
+bse_panel_b0,bench_idle_start_ns,143833
+bse_panel_b0,bench_ingress_cycles,26208
+bse_panel_b0,bench_select_latency_cycles,122
+bse_panel_b0,cell_area_um2,7967.74
+bse_panel_b0,core_area_um2,18407
+bse_panel_b0,die_area_um2,19004.9
+bse_panel_b0,excepted_endpoints,0
+bse_panel_b0,exceptions,3
+bse_panel_b0,hold_slack_ns,0.001288
+bse_panel_b0,period_ns,1.017
+bse_panel_b0,power_mw,38.9136
+bse_panel_b0,setup_slack_ns,0.009478
+bse_panel_b0,synth_cells,39217
+bse_panel_b0,timed_endpoints,55188
+bse_panel_b0,wire_length_um,260932
 bse_top,bench_cycles,211577
 bse_top,bench_estimate_gap_cycles,0
 bse_top,bench_full_end_ns,99149

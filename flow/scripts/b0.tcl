@@ -420,6 +420,17 @@ if {![resuming_route]} {
         set far $near
       }
     }
+    # A net of many loads keeps its most critical half on its driver: on B13 halves taken by place alone
+    # took setup at SS from +12.5 to -2.4 ps before the route
+    if {[llength $loads] >= $split_loads} {
+      set ranked {}
+      foreach load $loads {
+        set slack [get_property [get_pins [lindex $load 2]] slack_max]
+        lappend ranked [list {*}$load [expr {[string is double -strict $slack] ? $slack : 1e9}]]
+      }
+      set ranked [lsort -real -decreasing -index 3 $ranked]
+      set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+    }
     lassign [centre $far] x y
     set pins {}
     foreach load $far {
