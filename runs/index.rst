@@ -819,3 +819,14 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - n/a
      - 0c7340f and the stage's trial change
      - b0_eco.rst
+   * - B13
+     - bse_panel
+     - B0 stage trial: as B11, and 82 nets of 32 loads or more split by the place of their loads; setup at SS fell to -2.4 ps before the route, so the run was stopped there
+     - -2.4 (stage, before the route)
+     - n/a
+     - FF +2.2 (stage, before the route)
+     - n/a
+     - n/a
+     - n/a
+     - 903b760
+     - b0_eco.rst
