@@ -479,3 +479,24 @@ threads::
     SIGNOFF PASS bse_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 No release run of the top or of either B0 configuration was made.
+
+Time of a clean run with B0
+---------------------------
+
+With the B0 stage routing in full, the steps on the top's path take, as
+measured in M4, B9, B10 and S17:
+
+======================================= ============ ===========================
+Step                                    Wall time    Run (threads)
+======================================= ============ ===========================
+Partition, synthesis to views           2 h 57 min   M4 (10)
+Top, synthesis to GDS                   2 h 53 min   M4 (10)
+Top's B0 stage, ECO to GDS              1 h 7 min    B10 (10)
+Top's B0 sign-off run                   1 h 42 min   S17 (10)
+======================================= ============ ===========================
+
+The partition's B0 stage (1 h 26 min at ten threads in B9) and every other
+sign-off run fit beside these, but the path itself is 8 h 39 min, longer
+than a working session. Each level spends about 50 minutes of it on the
+finish stage's full route (review R47) and about 55 on the route stage's.
+No clean run of A0 and B0 has been made since M4.
