@@ -376,8 +376,12 @@ setup at SS from +12.5 to -2.4 ps before the route::
     82 buffers for slew; setup -2.4 ps at SS, hold 5.6 ps at SS and -0.8 ps at FF
     B0 edits: 84 cells added, 650 resized, 356 moved; wires of all 46847 signal nets destroyed
 
-Since B11's route alone had cost 12.7 ps of setup, B13 was stopped before its
-route. On A0's wires the loads of ``net4195`` have 82 to 707 ps of setup
+Since B11's route alone had cost 12.7 ps of setup, B13 was to be stopped
+before its route. The stop missed: ``pkill -f`` on the scratch folder's name
+matched none of its processes, whose command lines name the folder only
+relatively, so B13's route ran from 14:48 beside B14 until it was found and
+stopped at 15:47. It wrote no file that B14 reads (its folder had been
+removed for B14, and its route had not ended), and it decided nothing. On A0's wires the loads of ``net4195`` have 82 to 707 ps of setup
 slack, so a split that leaves the most critical loads on the driver, which
 then drives half the load, need not cost setup. B14 moves the half of a
 32-load net with the most setup slack behind the new buffer.

@@ -821,7 +821,7 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - b0_eco.rst
    * - B13
      - bse_panel
-     - B0 stage trial: as B11, and 82 nets of 32 loads or more split by the place of their loads; setup at SS fell to -2.4 ps before the route, so the run was stopped there
+     - B0 stage trial: as B11, and 82 nets of 32 loads or more split by the place of their loads; setup at SS fell to -2.4 ps before the route; a stop there missed and its route was stopped an hour in
      - -2.4 (stage, before the route)
      - n/a
      - FF +2.2 (stage, before the route)
