@@ -385,3 +385,20 @@ removed for B14, and its route had not ended), and it decided nothing. On A0's w
 slack, so a split that leaves the most critical loads on the driver, which
 then drives half the load, need not cost setup. B14 moves the half of a
 32-load net with the most setup slack behind the new buffer.
+
+Sign-off runs of B9 and B10
+---------------------------
+
+=========== =========== ================================================================
+Run         Level       Result
+=========== =========== ================================================================
+S16         bse_panel   29 passed, record failed (run without ``--record``)
+S17         bse_top     29 passed, record and levels failed (without ``--record``; levels
+                        reads S16's verdict); setup +7.1 ps at SS, hold +2.8 ps at FF,
+                        164.6 mW, 1 h 42 min at ten threads
+S18         bse_panel   SIGNOFF PASS, 29 passed, with ``--record``
+S19         bse_top     killed by the kernel's out-of-memory killer 31 minutes in
+                        (its Python process at 17.6 GB), beside B13's stray route and
+                        B14's ECO; no verdict
+S20         bse_top     S19 again, with ``--record``; running at this record
+=========== =========== ================================================================
