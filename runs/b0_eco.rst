@@ -364,7 +364,7 @@ B10 (top)        as B9                                           1 net, 113.6 ps
 B11 (partition)  repair to 95 ps, sizes before flavours           1 net, 122.7 ps
 B13 (partition)  as B11, and a net of 32 loads or more is split  stopped before the
                                                                  route (setup)
-B14 (partition)  as B13, the most critical half of such a net    running
+B14 (partition)  as B13, the most critical half of such a net    1 net, 111.1 ps
                  stays on its driver
 ================ =============================================== ==================
 
@@ -385,6 +385,38 @@ removed for B14, and its route had not ended), and it decided nothing. On A0's w
 slack, so a split that leaves the most critical loads on the driver, which
 then drives half the load, need not cost setup. B14 moves the half of a
 32-load net with the most setup slack behind the new buffer.
+
+B14: the critical half stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B14 ran on M4's A0 partition at five threads, beside other runs::
+
+    82 buffers for slew; setup 12.5 ps at SS, hold 5.6 ps at SS and -0.8 ps at FF
+    B0 edits: 84 cells added, 650 resized, 355 moved; wires of all 46847 signal nets destroyed
+    Routed: setup 11.2 ps at SS, hold 7.7 ps at SS and 1.1 ps at FF; data-net slew 135.9 ps at SS, 7 nets over 110 ps
+    Touched up: setup 11.2 ps at SS, hold 7.7 ps at SS and 1.1 ps at FF; data-net slew 113.9 ps at SS, 1 nets over 110 ps; 8 swaps
+
+The splits kept setup at +12.5 ps before the route, and the route (1 h 8 min
+at five threads, clean) left +11.2 ps, the best of the B0 trials.
+``net4195``, now split (30 of its 61 loads behind a new BUFx10), is no longer
+over. One net stays over 110 ps: ``net3727`` of the placement buffer
+``place3728``, which read under 95 ps on A0's wires, so the stage left it, and
+115.0 ps on its new ones; its SLVT twin gave only 1.1 ps. Such a net is
+wire-bound, and the touch-up has nothing that shortens a wire.
+
+The project's check reads the same net at 111.1 ps on B14's database (the
+stage's figure comes from its own extraction before the touch-up's
+database was written)::
+
+    CHECK bse_panel_func_data_slew 111.1 110.0 FAIL
+
+After three attempts at the partition the rule is missed by one net, by
+1.1 ps, on B14. The cause is the full route after the edits, which moves the
+slew of nets that no edit touched, while the touch-up can only swap
+flavours. Closing it needs a repair after the route that may add a buffer and
+route the few nets it touched, which the incremental route does not yet
+allow at an acceptable cost (review R47). B14 was not judged by ``signoff
+run``; its views exist, but the top was not built on them.
 
 Sign-off runs of B9 and B10
 ---------------------------

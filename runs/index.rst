@@ -830,3 +830,14 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - n/a
      - 903b760
      - b0_eco.rst
+   * - B14
+     - bse_panel
+     - B0 stage trial: as B13 with the most critical half of a split net left on its driver; 84 added, 650 resized, 355 moved; route 1 h 8 min at five threads, clean; one data net over 110 ps at SS (111.1 ps by the project's check)
+     - +11.2 (stage)
+     - 0
+     - FF +1.1 (stage)
+     - n/a
+     - 0
+     - n/a
+     - 14c0600
+     - b0_eco.rst
