@@ -432,5 +432,11 @@ S18         bse_panel   SIGNOFF PASS, 29 passed, with ``--record``
 S19         bse_top     killed by the kernel's out-of-memory killer 31 minutes in
                         (its Python process at 17.6 GB), beside B13's stray route and
                         B14's ECO; no verdict
-S20         bse_top     S19 again, with ``--record``; running at this record
+S20         bse_top     SIGNOFF PASS, 30 passed, with ``--record`` (59 minutes at ten
+                        threads, alone on the machine but for B14's last steps): setup
+                        +7.1 ps at SS, hold +2.8 ps at FF and +9.7 ps at SS, IR drop
+                        1.06%, 164.6 mW, 2 instances added and 42 moved
 =========== =========== ================================================================
+
+Both levels of B0 (B9 and B10) thus end in SIGNOFF PASS, and miss only the
+project's own check of the B0 slew rule.
