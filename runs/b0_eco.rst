@@ -439,4 +439,15 @@ S20         bse_top     SIGNOFF PASS, 30 passed, with ``--record`` (59 minutes a
 =========== =========== ================================================================
 
 Both levels of B0 (B9 and B10) thus end in SIGNOFF PASS, and miss only the
-project's own check of the B0 slew rule.
+project's own check of the B0 slew rule. Flat timing across both levels
+(``make check_flat_timing REVISION=B0``, on S18's and S20's netlists and
+parasitics, with the B0 rules) passes in both modes::
+
+    CHECK flat_b0_func_ss_setup 3.8 0 PASS
+    CHECK flat_b0_func_ss_hold 4.4 0 PASS
+    CHECK flat_b0_func_ff_hold 1.3 0 PASS
+    CHECK flat_b0_shift_ss_setup 332.3 0 PASS
+    CHECK flat_b0_shift_ff_hold 1.3 0 PASS
+
+Setup across the hierarchy (+3.8 ps) is 3.3 ps under the top's own figure
+on the partition's views.
