@@ -247,8 +247,11 @@ tests/cases/floorplan/bad_panel.def: tests/cases/floorplan/bad_panel.tcl tests/c
 
 # The check must fail on the small hand-written case, whose faults are listed in its generator
 check_floorplan_bad: tests/cases/floorplan/bad_panel.def
+	@mkdir -p build/checks
 	! env $(call settings,$(CHECK_SETTINGS)) CHECK_DESIGN=tests/cases/floorplan/bad_panel.def \
-	  openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+	  openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl | tee build/checks/floorplan_bad.txt
+	grep -q '^FAIL chain 0: ends on the synchronizer first stage u_apb_regs.u_config_ack_sync.stage1' \
+	  build/checks/floorplan_bad.txt
 
 clean_level:
 	rm -rf $(OUT)

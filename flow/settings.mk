@@ -65,7 +65,8 @@ bse_top.CLOCK_PS   := 1017
 bse_panel.FREE_TEST_PORTS := scan_en
 bse_top.FREE_TEST_PORTS   := scan_en
 SCAN_FLOP_MAP     := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
-SYNC_FIRST_STAGE  := *u_sync*.stage1*
+# Every bse_sync instance, reset or handshake, has a name that ends in _sync
+SYNC_FIRST_STAGE  := *_sync.stage1*
 bse_panel.SCAN_CHAINS := clk:0-7
 bse_top.SCAN_CHAINS   := clk:32-35 pclk:36-36
 

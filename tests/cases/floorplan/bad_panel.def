@@ -257,8 +257,8 @@ COMPONENTS 5 ;
     - error BUFx2_ASAP7_75t_L + PLACED ( 10800 8640 ) N ;
     - first SDFHx1_ASAP7_75t_L + PLACED ( 30240 30240 ) N ;
     - last BUFx2_ASAP7_75t_L + PLACED ( 34560 30240 ) N ;
-    - second SDFHx1_ASAP7_75t_L + PLACED ( 32400 30240 ) N ;
     - store fakeram_256x64 + FIXED ( 10800 10080 ) W ;
+    - u_apb_regs.u_config_ack_sync.stage1$_SDFF_PN0_ SDFHx1_ASAP7_75t_L + PLACED ( 32400 30240 ) N ;
 END COMPONENTS
 PINS 21 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -347,9 +347,9 @@ PINS 21 ;
         + PLACED ( 2028 42 ) N ;
 END PINS
 NETS 88 ;
-    - clk ( PIN clk ) ( store clk ) ( second CLK ) ( first CLK ) + USE SIGNAL ;
+    - clk ( PIN clk ) ( u_apb_regs.u_config_ack_sync.stage1$_SDFF_PN0_ CLK ) ( store clk ) ( first CLK ) + USE SIGNAL ;
     - err_framing ( PIN err_framing ) ( error Y ) + USE SIGNAL ;
-    - first_qn ( second SI ) ( second D ) ( first QN ) + USE SIGNAL ;
+    - first_qn ( u_apb_regs.u_config_ack_sync.stage1$_SDFF_PN0_ SI ) ( u_apb_regs.u_config_ack_sync.stage1$_SDFF_PN0_ D ) ( first QN ) + USE SIGNAL ;
     - ing_valid ( PIN ing_valid ) ( first D ) + USE SIGNAL ;
     - read_data[0] ( store rd_out[0] ) ( error A ) + USE SIGNAL ;
     - read_data[10] ( store rd_out[10] ) + USE SIGNAL ;
@@ -416,7 +416,7 @@ NETS 88 ;
     - read_data[8] ( store rd_out[8] ) + USE SIGNAL ;
     - read_data[9] ( store rd_out[9] ) + USE SIGNAL ;
     - rst_n ( PIN rst_n ) ( store ce_in ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( second SE ) ( first SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_apb_regs.u_config_ack_sync.stage1$_SDFF_PN0_ SE ) ( first SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( first SI ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) + USE SIGNAL ;
@@ -433,7 +433,7 @@ NETS 88 ;
     - scan_out[5] ( PIN scan_out[5] ) + USE SIGNAL ;
     - scan_out[6] ( PIN scan_out[6] ) + USE SIGNAL ;
     - scan_out[7] ( PIN scan_out[7] ) + USE SIGNAL ;
-    - second_qn ( second QN ) ( last A ) + USE SIGNAL ;
+    - second_qn ( u_apb_regs.u_config_ack_sync.stage1$_SDFF_PN0_ QN ) ( last A ) + USE SIGNAL ;
     - zero_ ( store we_in ) ( store wd_in[9] ) ( store wd_in[8] ) ( store wd_in[7] ) ( store wd_in[6] ) ( store wd_in[63] ) ( store wd_in[62] )
       ( store wd_in[61] ) ( store wd_in[60] ) ( store wd_in[5] ) ( store wd_in[59] ) ( store wd_in[58] ) ( store wd_in[57] ) ( store wd_in[56] ) ( store wd_in[55] )
       ( store wd_in[54] ) ( store wd_in[53] ) ( store wd_in[52] ) ( store wd_in[51] ) ( store wd_in[50] ) ( store wd_in[4] ) ( store wd_in[49] ) ( store wd_in[48] )
