@@ -25,8 +25,10 @@ Clock       Frequency    SDC period   Notes
 ``pclk``    100 MHz      10 ns        APB; enters at the west edge; asynchronous to clk
 =========== ============ ============ ==================================================
 
-Both clocks must run whenever either reset is asserted. In scan shift both run
-at 10 ns. Setup uncertainty is 30 ps and hold uncertainty 5 ps in every mode.
+Both clocks must run whenever either reset is asserted. ``pclk`` may stop
+while neither reset is asserted and no APB access is in progress. Events
+raised meanwhile reach ``IRQ_STATUS`` when it runs again, and ``ERR_COUNT``
+counts at most 1023 of them. In scan shift both run at 10 ns. Setup uncertainty is 30 ps and hold uncertainty 5 ps in every mode.
 The core clock's timing corner is SS at 0.63 V and 100 C for setup and hold,
 and FF for hold.
 

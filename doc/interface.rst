@@ -245,7 +245,7 @@ Registers
 The registers are in the ``pclk`` domain. An access takes two cycles with no
 wait state, except a read of ``TABLE_DATA0``, which waits for the core.
 An access to an address that is not listed ends with ``apb_pslverr`` high and
-reads zero. A write to a read-only register is ignored.
+reads zero. A write to a read-only register is ignored. Reserved bits read 0.
 
 ============ =============== ====== ============================================================
 Offset       Name            Access Fields
@@ -264,7 +264,7 @@ Offset       Name            Access Fields
                                     ``[3]`` tag mismatch, ``[4]`` subband lost
 ``0x02C``    ``IRQ_ENABLE``  RW     same bits as ``IRQ_STATUS`` (reset 0)
 ``0x030``    ``ERR_COUNT``   RO     ``[15:0]`` error events, saturating
-``0x040``    ``TABLE_INDEX`` RW     ``[7:0]`` word address, ``[8]`` table
+``0x040``    ``TABLE_INDEX`` RW     ``[7:0]`` word address, ``[8]`` table (reset 0)
 ``0x044``    ``TABLE_DATA0`` RO     word bits ``[31:0]``; the read fetches the word
 ``0x048``    ``TABLE_DATA1`` RO     word bits ``[63:32]`` of the last fetched word
 ``0x04C``    ``TABLE_DATA2`` RO     word bits ``[95:64]``
@@ -272,9 +272,10 @@ Offset       Name            Access Fields
 ============ =============== ====== ============================================================
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. Each error line that is high in a ``clk`` cycle counts one
-event in ``ERR_COUNT`` (the four panels' lines of one kind count once), and
-events that occur while the APB side is in reset are not recorded. A PRB count of 0 is taken as 1 and one above 273 as 273; a
+``IRQ_ENABLE``. Each of the five ``IRQ_STATUS`` events counts one in
+``ERR_COUNT`` in each ``clk`` cycle in which it is raised (the four panels'
+lines of one kind count once), and events that occur while the APB side is in
+reset are not recorded. A PRB count of 0 is taken as 1 and one above 273 as 273; a
 port count of 0 is taken as 1 and one above 4 as 4.
 
 Configuration commit
@@ -284,8 +285,8 @@ Configuration commit
 staging registers. A write of 1 to ``COMMIT[0]`` copies them into the
 committed copy in the ``pclk`` domain and moves that copy to the core by a
 handshake, while ``COMMIT`` reads busy. Writes to the staging registers during
-the transfer are allowed and do not join it. A commit written while busy is
-taken when the transfer ends. The core takes a new configuration at the first
+the transfer are allowed and do not join it. A commit written while busy
+copies the staging registers as they stand when the running transfer ends. The core takes a new configuration at the first
 symbol record of the next slot, so a slot is processed with one configuration.
 
 ``COMMIT[1]`` (with or without ``COMMIT[0]``) makes the next symbol record
@@ -318,7 +319,10 @@ Commit transfer ending at a slot's first strobe  Whether that slot or the next o
                                                  configuration is free; it never changes inside a
                                                  slot
 Two commits closer than a transfer              The second is taken when the first ends
-``COMMIT`` or ``TABLE_DATA0`` during core reset  Ends with ``apb_pslverr``; nothing is changed
+``COMMIT`` or ``TABLE_DATA0`` during core reset  A ``COMMIT`` write or a ``TABLE_DATA0`` read ends
+                                                 with ``apb_pslverr`` and changes nothing; a
+                                                 ``COMMIT`` read returns busy and a ``TABLE_DATA0``
+                                                 write is ignored, without ``apb_pslverr``
 Core reset during a commit transfer              The transfer is dropped; after the reset the whole
                                                  committed copy is transferred again
 APB reset during a commit transfer               The core keeps its configuration until the
@@ -352,5 +356,7 @@ Both resets are taken synchronously in their own domain on assertion and on
 release, so the logic enters and leaves reset on one clock edge. Each is also
 synchronized into the other domain and clears both ends of every handshake.
 ``test_mode`` high passes the reset ports straight through, for scan.
-The first access after a reset may come in the first cycle after the release
-is seen by the domain (two cycles of its clock after the port rises).
+The first strobe, first beat or APB setup phase after a reset may be sampled
+at the third rising edge of its clock after the reset port rises, and no
+earlier. An APB access whose setup phase is sampled earlier is never
+completed.

@@ -258,7 +258,12 @@ changes at the slot's first DMRS record, so slots that follow each other use
 the two tables in turn whatever their numbers. The top keeps a written flag
 for each subband of each table, clears the new table's 18 flags when it
 switches to it, and sets a flag when all P lists of that subband are written.
-The flags reach the panels as ``sym_written``.
+The flag is set after the last list's ``sel_*`` transfer and once the gather
+has accepted the subband, and reaches the panels through registers as
+``sym_written``. A subband that the slot's next DMRS symbol starts less than 4
+cycles after the last ``sel_*`` beat of its lists, or while the gather's queue
+of four subbands is full, may select again. It is then filtered a second time
+in that slot.
 
 A slot starts at the first record after a core reset and at every record
 whose slot number differs from the previous record's. The table bit resets to
@@ -325,12 +330,13 @@ Gather and statistics
 The top handles subbands in order. For a good subband it reads each port's
 list from the table, and for each rank reads the n estimate words of that
 beam from the panel that holds it, keeps the port's half and sends one
-estimate per cycle. With ``est_ready`` high a subband's burst has no idle
-cycle. After a beam's n estimates it sends a ``stat_*`` beat with the beam's
+estimate per cycle. With ``est_ready`` and ``stat_ready`` high, a subband's
+burst has no idle cycle. After a beam's n estimates it sends a ``stat_*`` beat with the beam's
 energy code from the table and the exponent ``x``, the smallest value for
 which every I and Q of the beam's n estimates lies in ``-2^x`` to ``2^x - 1``
-(0 to 15). For a subband that did not select, the gather also sends each
-port's list on ``sel_*`` ahead of that port's estimates.
+(0 to 15). For a subband that did not select, the gather also offers each
+port's list on ``sel_*`` first. The three output streams are independent, so
+with ``sel_ready`` low its estimates may be transferred first.
 
 After the last read of a subband the top pulses ``buf_release`` to each panel
 that held a buffer for it. A bad subband is not gathered, its good panels'
@@ -389,7 +395,8 @@ Latency
 -------
 
 A subband's selected list leaves at most 150 cycles after its last subcarrier
-enters, with no contention. The budget, which the RTL must meet and the
+enters, with no contention (``sel_ready``, ``est_ready`` and ``stat_ready``
+high from the subband's first beat). The budget, which the RTL must meet and the
 testbench measures:
 
 ============================================================ =======
@@ -461,11 +468,11 @@ partition has 37 gates.
 
 The tree builder would give the SRAMs a tree of their own, balanced apart from
 the registers. Their clock pins are therefore taken off the net before the
-tree is built. Once the tree stands, each SRAM is clocked through a buffer of
-its own, of the same cell as its nearest leaf buffer, placed beside that leaf
-and fed from the leaf's input net. The SRAM is then as deep in the tree as the
-registers around it, and the long wire to its pin loads its own buffer, not
-the tree. The partition's five SRAMs hang on the free-running clock in this
+tree is built. Once the tree stands, each SRAM takes its clock from the input
+net of its nearest leaf buffer, through an LVT ``BUFx16f`` placed beside that
+leaf and an LVT ``BUFx8`` at the SRAM's clock pin. The SRAM is then as deep in
+the tree as the registers around it, and the long wire to its pin loads its
+own buffers, not the tree. The partition's five SRAMs hang on the free-running clock in this
 way.
 
 The builder balances the gated subtrees against the rest of the tree only
@@ -509,15 +516,17 @@ Run C1 added 110 delay buffers in the balancing step.
 In the top, the ``clk`` and ``pclk`` trees are built, balanced and repaired as
 in the partition. Each table SRAM stays below its own clock gate in
 ``bse_selection_table``. It is taken off the gate's net before the tree is
-built and then hung, through a separate buffer, beside the nearest leaf buffer
-of that gate's subtree, or straight on the gate's output when the subtree has
-no leaf buffer.
+built and then hung on the input net of the nearest leaf buffer of that
+gate's subtree, through a buffer of that leaf's cell placed at the SRAM's
+clock pin. When the subtree has no leaf buffer, the SRAM hangs straight on the
+gate's output.
 
 The four partition clock pins are also taken off the tree and fed by a
 separate branch. A root buffer stands 20 um south of the ``clk`` port, one
 buffer midway between it and the pins serves each pair of partitions (the two
-western and the two eastern), and one buffer stands 6 um north of each
-partition's clock pin. All of them are LVT ``BUFx16f``. The partition's
+western and the two eastern), a trunk buffer halfway between the root and each
+pair buffer feeds it, and one buffer stands 6 um north of each partition's
+clock pin. All of them are LVT ``BUFx16f``. The partition's
 registers sit a whole internal tree below that pin, so the branch is kept
 short and the top's own registers are delayed instead.
 
