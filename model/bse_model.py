@@ -171,7 +171,7 @@ class BeamSpaceEstimator:
             if record.clear:
                 panel.valid[:] = False
             if len(panel.queue) == QUEUE_DEPTH:
-                panel.queue.popleft()
+                self.drop_record(panel, panel.queue.popleft())
                 log.irq |= IRQ_OVERFLOW
             panel.queue.append(record)
         return record
@@ -179,10 +179,20 @@ class BeamSpaceEstimator:
     def take_record(self, panel, slot, symbol):
         for position, record in enumerate(panel.queue):
             if record.slot == slot and record.symbol == symbol:
-                for _ in range(position + 1):
-                    panel.queue.popleft()
+                for _ in range(position):
+                    self.drop_record(panel, panel.queue.popleft())
+                panel.queue.popleft()
                 return record
         return None
+
+    def drop_record(self, panel, record):
+        # A DMRS record whose data never came sends its subbands' headers as bad, as for a cut
+        if not record.dmrs:
+            return
+        prbs = record.config["nprb"]
+        for subband in range((prbs + 15) // 16):
+            count = min(16, prbs - 16 * subband)
+            self.fifos[panel.index].append(SubbandRecord(record, subband, count, True, False))
 
     def source_beats(self, slot, symbol):
         beats = []
@@ -390,7 +400,7 @@ class BeamSpaceEstimator:
                     self.reset_apb()
                 if domain in ("core", "both"):
                     self.reset_core()
-            elif kind == "idle":
+            elif kind in ("idle", "timing"):
                 pass
         if any(self.fifos):
             raise ScenarioError("the run ends with subband records waiting at the join, so panels would stall")

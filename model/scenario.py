@@ -29,6 +29,15 @@ CONFIG_RESET = {
 
 SOURCE_FIELDS = {"seed": 32, "noise": 5, "tone": 15}
 
+# Bench timing fields and their ranges
+TIMING_RANGES = {
+    "lag": (0, 1),
+    "lead": (16, 100_000),
+    "spacing": (16, 100_000),
+    "ahead": (1, 4),
+    "est_hold": (0, 100_000),
+}
+
 
 class ScenarioError(Exception):
     pass
@@ -94,6 +103,31 @@ def parse_symbol_flags(words, line):
     return flags
 
 
+def parse_timing(words, line):
+    # Bench timing only; the outputs do not depend on it
+    if not words or len(words) % 2:
+        raise ScenarioError(f"line {line}: timing takes FIELD VALUE pairs")
+    values = {}
+    for name, text in zip(words[0::2], words[1::2]):
+        if name in ("hold", "gaps"):
+            panel_text, colon, count_text = text.partition(":")
+            if not colon:
+                raise ScenarioError(f"line {line}: {name} takes PANEL:COUNT")
+            panel, count = parse_integer(panel_text, line), parse_integer(count_text, line)
+            if not 0 <= panel <= 3 or count < 0 or (name == "gaps" and count > 99):
+                raise ScenarioError(f"line {line}: bad {name} '{text}'")
+            values[name] = (panel, count)
+            continue
+        if name not in TIMING_RANGES:
+            raise ScenarioError(f"line {line}: unknown timing field '{name}'")
+        value = parse_integer(text, line)
+        low, high = TIMING_RANGES[name]
+        if not low <= value <= high:
+            raise ScenarioError(f"line {line}: timing {name} must be {low} to {high}")
+        values[name] = value
+    return values
+
+
 def parse_scenario(text):
     directives = []
     for line_number, raw in enumerate(text.splitlines(), start=1):
@@ -145,6 +179,9 @@ def parse_scenario(text):
                     raise ScenarioError(f"line {line_number}: unknown reset flag '{word}'")
                 flags["during"] = word.partition("=")[2]
             directives.append(Directive(line_number, kind, {"domain": arguments[0]}, flags))
+
+        elif kind == "timing":
+            directives.append(Directive(line_number, kind, parse_timing(arguments, line_number)))
 
         elif kind == "idle":
             if len(arguments) != 1:

@@ -10,6 +10,7 @@ module bse_tb;
   localparam int SUBBANDS = 18;
   localparam int SHORT_BEATS = 16;             // a symbol that the panels drop is sent this long
   localparam int QUIET_CYCLES = 300;           // after a nocheck symbol, whose beats are not counted
+  localparam int MISSING_CYCLES = 30_000;      // no output once every beat is in and no ready is held: beats lost
   localparam int CORE_RESET_MIN = 64;          // clk cycles
   localparam int APB_RESET_MIN = 8;            // pclk cycles
   localparam int SYNC_STAGES = 2;              // flops of each reset synchronizer
@@ -205,6 +206,9 @@ module bse_tb;
   bit          stall_sel = 1'b0;
   bit          stall_est = 1'b0;
   int          lead_cycles = 64;
+  int          strobe_spacing = 8;             // least clk cycles between two strobes
+  int          strobes_back = 2;               // a strobe waits for the first beat of the symbol this many strobes back
+  int          est_hold_cycles = -1;           // est_ready low until this long after the next strobe
   int          period_cycles = 0;
   int          hold_panel = -1;
   int          hold_cycles = 0;
@@ -292,6 +296,7 @@ module bse_tb;
   // OUTPUT READIES
   longint sel_stall_until = 0;
   longint est_stall_until = 0;
+  longint est_hold_until = 0;
   int     sel_stalls = 0;
   int     est_stalls = 0;
   logic [13:0] est_stall_tag = '1;
@@ -483,8 +488,8 @@ module bse_tb;
         fail($sformatf("the run needs BEAMS_PER_PORT %s, and the bench instantiates the default %0d", tokens[1],
                        BEAMS));
       if (tokens[0] == "symbol" && has_flag("nocheck")) nocheck_tag[to_int(tokens[1]) * 16 + to_int(tokens[2])] = 1;
-      if (!(tokens[0] inside {"beams", "source", "stage", "config", "clear", "symbol", "reset", "idle", "repeat",
-                              "end"}))
+      if (!(tokens[0] inside {"beams", "source", "stage", "config", "clear", "symbol", "reset", "idle", "timing",
+                              "repeat", "end"}))
         fail({"unknown directive ", tokens[0]});
     end
     in_scenario = 1'b0;
@@ -908,7 +913,7 @@ module bse_tb;
 
     // Output readies
     sel_ready <= cycle >= sel_stall_until && random_percent(ready_percent[SEL]);
-    est_ready <= cycle >= est_stall_until && random_percent(ready_percent[EST]);
+    est_ready <= cycle >= est_stall_until && cycle >= est_hold_until && random_percent(ready_percent[EST]);
     stat_ready <= random_percent(ready_percent[STAT]);
 
     // Antenna sources
@@ -985,6 +990,8 @@ module bse_tb;
       strobe_request = 1'b0;
       last_strobe = cycle;
       last_activity = cycle;
+      if (est_hold_cycles >= 0) est_hold_until = cycle + est_hold_cycles;
+      est_hold_cycles = -1;
     end else begin
       tmr_strobe <= 1'b0;
       if (junk) begin
@@ -1243,8 +1250,15 @@ module bse_tb;
   // Every panel has taken its last beat and every output beat has been transferred
   task automatic drain();
     while (!(all_jobs_done() && outputs_of_earlier_symbols_in()
-             && cycle - last_output >= (unsettled_nocheck ? QUIET_CYCLES : 20)))
+             && cycle - last_output >= (unsettled_nocheck ? QUIET_CYCLES : 20))) begin
+      if (all_jobs_done() && cycle - last_output > MISSING_CYCLES && cycle - est_hold_until > MISSING_CYCLES
+          && cycle - est_stall_until > MISSING_CYCLES && cycle - sel_stall_until > MISSING_CYCLES) begin
+        fail($sformatf("outputs missing: sel %0d, est %0d, stat %0d of %0d, %0d, %0d beats came", next_beat[SEL],
+                       next_beat[EST], next_beat[STAT], beats_before[SEL], beats_before[EST], beats_before[STAT]));
+        break;
+      end
       @(posedge clk);
+    end
     unsettled_nocheck = 1'b0;
   endtask
 
@@ -1332,17 +1346,18 @@ module bse_tb;
     if (has_flag("nocheck")) unsettled_nocheck = 1'b1;
 
     if (preissued_step != pc) begin
-      // A strobe waits for the first beat of the symbol one strobe (with lag) or two strobes earlier
+      // A strobe waits for the first beat of the symbol one strobe (with lag) or two strobes earlier, or as many
+      // as a timing directive says
       if (summary_strobe[summary] != 0) begin
         int back;
-        back = lag ? 1 : 2;
+        back = lag ? 1 : strobes_back;
         if (strobed_jobs.size() >= back) begin
           int earlier;
           earlier = strobed_jobs[strobed_jobs.size() - back];
           for (int p = 0; p < PANELS; p++)
             while (!job_started[earlier][p] && earlier >= abort_below) @(posedge clk);
         end
-        while (cycle < last_strobe + 8) @(posedge clk);
+        while (cycle < last_strobe + strobe_spacing) @(posedge clk);
         // Two tables serve two slots in flight: a slot start waits for every beat of the slots before the
         // previous one, whose table it takes over
         if (!core_has_record || slot_number != last_record_slot) begin
@@ -1794,6 +1809,28 @@ module bse_tb;
   // ---------------------------------------------------------------------------------------------
   // SCENARIO
 
+  // Bench timing from the next symbol on, in place of the run's options
+  task automatic set_timing();
+    for (int t = 1; t + 1 < tokens.size(); t += 2) begin
+      string value;
+      value = tokens[t + 1];
+      case (tokens[t])
+        "lag": lag = to_int(value) != 0;
+        "lead": lead_cycles = to_int(value);
+        "spacing": strobe_spacing = to_int(value);
+        "ahead": strobes_back = to_int(value);
+        "hold": void'(split_flag({"hold=", value}, hold_panel, hold_cycles));
+        "gaps": void'(split_flag({"gaps=", value}, gap_panel, gap_percent));
+        "est_hold": begin
+          est_hold_cycles = to_int(value);
+          est_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+        end
+        default: fail({"unknown timing field ", tokens[t]});
+      endcase
+    end
+    if (tokens.size() % 2 == 0) fail("timing field without a value");
+  endtask
+
   task automatic run_steps();
     pc = 0;
     while (pc < step_text.size() && !finished) begin
@@ -1818,6 +1855,7 @@ module bse_tb;
           while (!all_jobs_done()) @(posedge clk);
           repeat (to_int(tokens[1])) @(posedge clk);
         end
+        "timing": set_timing();
         "repeat": begin
           repeat_start.push_back(pc);
           repeat_left.push_back(to_int(tokens[1]));

@@ -152,6 +152,29 @@ class HistoryTest(unittest.TestCase):
         self.assertTrue((model.panels[2].history == single.panels[2].history).all())
         self.assertFalse((model.panels[0].history == single.panels[0].history).all())
 
+    def test_drop_is_settled_by_the_next_first_beat(self):
+        model = run("symbol 0 2 drop=1\nsymbol 0 3\n")
+        self.assertEqual(model.logs[0].irq, bse_model.IRQ_TAG_MISMATCH)
+        self.assertFalse(any(model.fifos))
+        self.assertFalse(model.panels[1].valid.any())
+        self.assertTrue(model.panels[0].valid[:2].all())
+
+    def test_lost_symbol_loses_its_subbands(self):
+        model = run("symbol 0 2 lost\nsymbol 0 3\nsymbol 0 11\n")
+        self.assertEqual(model.logs[0].irq, bse_model.IRQ_SUBBAND_LOST)
+        self.assertEqual(model.logs[2].selecting, 2)
+
+    def test_drop_of_a_symbol_that_does_not_select_loses_it(self):
+        model = run("symbol 0 2\nsymbol 0 11 drop=3\nsymbol 0 12\n")
+        self.assertEqual(model.logs[1].irq, bse_model.IRQ_SUBBAND_LOST)
+        self.assertEqual(tagged(model.sel, decode_sel, 0, 11), [])
+
+    def test_overflow_sends_a_dropped_record_as_bad(self):
+        model = run("symbol 0 2 drop=0\nsymbol 0 4 lost\nsymbol 0 5 lost\nsymbol 0 6 lost\nsymbol 0 7 lost\n")
+        self.assertEqual(model.logs[0].irq, bse_model.IRQ_TAG_MISMATCH)
+        self.assertEqual(model.logs[4].irq, bse_model.IRQ_OVERFLOW)
+        self.assertFalse(any(model.fifos))
+
 
 class ConfigurationTest(unittest.TestCase):
     def test_commit_waits_for_the_next_slot(self):
@@ -176,6 +199,11 @@ class ConfigurationTest(unittest.TestCase):
         self.assertEqual([(log.record.config["nprb"], log.record.config["ports"]) for log in model.logs],
                          [(1, 1), (273, 4)])
 
+    def test_timing_leaves_the_outputs(self):
+        model = run("timing lag 0 lead 32 spacing 16 hold 3:4000 gaps 0:50 ahead 4 est_hold 100\nsymbol 0 2\n")
+        plain = run("symbol 0 2\n")
+        self.assertEqual((model.sel, model.est, model.stat), (plain.sel, plain.est, plain.stat))
+
     def test_disabled_symbols_give_nothing(self):
         model = run("config enable 0\nsymbol 0 2\n")
         self.assertFalse(model.logs[0].record.dmrs)
@@ -197,6 +225,11 @@ class ScenarioErrorTest(unittest.TestCase):
             "config ports 8\n",
             "frobnicate\n",
             "symbol 0 2 drop=4\n",
+            "symbol 0 2 drop=1\nsymbol 0 3 drop=1\n",
+            "timing ahead 5\n",
+            "timing lead 8\n",
+            "timing hold 4:10\n",
+            "timing lag\n",
         ]
         for text in bad:
             with self.subTest(text=text), self.assertRaises(scenario.ScenarioError):
