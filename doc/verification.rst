@@ -50,6 +50,8 @@ Directive                                 Bench action
 ``reset core|apb|both [during=...]``      ``rst_n``, ``presetn`` or both for at least the minimum length,
                                           then waits for the configuration transfer that follows
 ``idle CYCLES``                           No strobe and no data for that many cycles
+``timing FIELD VALUE ...``                Sets the bench's timing from the next directive on, in place of the
+                                          run's options (table below); the model ignores it
 ========================================= ==================================================================
 
 The fields of ``stage`` and ``config`` are the staging registers, written by
@@ -72,6 +74,23 @@ Field      Register bits          Reset
 
 A value must fit its register field. PRB and port counts out of range are
 written as they are, so that the run checks the clamping.
+
+The fields of ``timing`` stay within the limits of "Timing that the bench
+keeps":
+
+============ ==================================================================
+Field        Bench timing
+============ ==================================================================
+``lag``      1 as ``+lag``, 0 to leave it
+``lead``     cycles from a strobe to its symbol's first beat, 16 or more
+``spacing``  least cycles between two strobes, 16 or more
+``ahead``    a strobe waits for the first beat of the symbol this many strobes
+             back, 1 to 4 (2 unless set)
+``hold``     ``P:N``, panel P starts each symbol N cycles late, as ``+hold``
+``gaps``     ``P:PCT``, as ``+gaps``
+``est_hold`` ``est_ready`` low from now until that many cycles after the next
+             strobe
+============ ==================================================================
 
 ================ ==============================================================================
 Symbol flag      Meaning
@@ -121,7 +140,8 @@ on it as follows.
   drops the oldest (``IRQ_STATUS[0]``). A panel that receives a symbol's first
   beat takes the oldest queued record with that slot and symbol and drops the
   older ones. With no such record the data is dropped (``IRQ_STATUS[1]``). A
-  taken record without the DMRS flag ends there.
+  taken record without the DMRS flag ends there. A DMRS record that is dropped
+  either way sends one bad header for each of its subbands, as for a cut.
 * For a DMRS symbol a panel sends one header for every subband. A subband is
   complete when all its subcarriers arrived before an early first beat; the
   subband in progress and the rest are bad. A subband selects when its
@@ -154,7 +174,8 @@ on it as follows.
   a symbol needs that symbol ``nocheck``.
 
 A run must end with no header waiting at the join, since the other panels
-would stall for good; so ``drop`` needs a later DMRS symbol. A list is never
+would stall for good; so ``drop`` needs a later symbol with data on that
+panel, or enough strobes to push the record out of its queue. A list is never
 read back from an unknown table word. The model refuses a scenario that
 breaks one of these rules or one in the next section.
 
@@ -169,7 +190,8 @@ The expected outputs hold for any timing within these limits:
   when every panel has received the first beat of the symbol two strobes
   earlier (a panel that sends nothing for it counts as having received it).
   With at most one record of a lost or dropped symbol waiting, no queue then
-  holds more than four records.
+  holds more than four records. While no such record waits, the symbol may
+  be up to four strobes back (``timing ahead``).
 * Every subband's lists are written before any panel starts the same subband
   of the slot's next DMRS symbol. Backpressure on ``sel_ready`` shorter than
   a symbol keeps this.
@@ -179,9 +201,9 @@ The expected outputs hold for any timing within these limits:
   and every output beat has been transferred. A reset ``during=symbol`` comes
   after that symbol's first beat and after the last output beat of earlier
   symbols, and the bench sends no more of that symbol's beats.
-* With ``drop``, the other panels stall inside the symbol until the dropped
-  panel's next DMRS symbol reaches the join, so each panel's driver must run
-  on its own ready.
+* With ``drop``, the other panels may stall inside the symbol until the
+  dropped panel's next first beat, or the strobe that pushes the record out
+  of its queue, so each panel's driver must run on its own ready.
 
 Reference model
 ---------------
@@ -288,7 +310,9 @@ hold the reset too, so the release is the usual one.
   two strobes earlier, or, with ``+lag``, of the symbol just before. A strobe
   that starts a slot also waits for every output beat of the symbols before
   the previous slot start, since two tables serve at most two slots in
-  flight. A symbol's first beat follows its strobe by at least 64 cycles.
+  flight. A symbol's first beat follows its strobe by at least 64 cycles, or
+  as many as ``+lead`` or ``timing lead`` set, and strobes are at least 8
+  cycles apart, or as many as ``timing spacing`` sets.
 * Configuration is written over APB, reading first any register whose fields
   are not all named and checking it against the bench's copy of the staging
   registers. Then ``COMMIT`` is written and ``STATUS`` polled until the
@@ -326,6 +350,8 @@ Other options set random readies (``+sel_ready``, ``+est_ready`` and
 first beat of subband 0 (``+stall_sel``) or ``est_ready`` for 4000 cycles from
 the first beat of a symbol's last subband (``+stall_est``), start one panel's
 symbols late (``+hold=P:N``) or leave gaps in its beats (``+gaps=P:PCT``).
+A ``timing`` line changes the timing for the rest of the scenario, so that one
+run holds parts with different timing.
 
 With ``+flood`` the run ends with error events that the bench counts itself.
 Panel 0 sends first beats with slot 31, which no strobe names, so that each is
@@ -360,7 +386,9 @@ Check                Fails when
 Output streams       a ``sel_*``, ``est_*`` or ``stat_*`` beat differs from the next
                      expected one (beats of ``nocheck`` symbols are skipped), or a
                      stream ends, or a pass of the scenario ends, with more or fewer
-                     beats than expected
+                     beats than expected, or no beat comes for 30,000 cycles while
+                     beats are due, every panel has sent its last beat and no ready
+                     is held low
 Valid/ready rule     an output beat that was offered and not taken changes or is
                      withdrawn
 Ports in reset       ``ing<n>_ready`` or an output valid is high from the fifth
@@ -462,8 +490,14 @@ Run                 Bench timing                      What it shows             
                     ``+stat_ready=60``                slot, slots 3, 7, 11 and 15, a history clear      R25
 ``framing``                                           Early first beat and extra beats on one panel, a  R7, R26
                                                       lost subband, the history of a bad subband kept
-``missing``                                           A lost first DMRS symbol, a symbol dropped on     R1, R21, R23
-                                                      one panel, data without a strobe, an extra strobe
+``missing``         then ``timing spacing 16``        A lost first DMRS symbol, a symbol dropped on     R1, R21, R23
+                                                      one panel, data without a strobe, an extra
+                                                      strobe; then a DMRS symbol dropped on one panel
+                                                      and settled by its next first beat, with the
+                                                      next slot enabled and disabled, one that does
+                                                      not select, one pushed out of the queue by four
+                                                      lost strobes, and the symbols after each
+                                                      processed
 ``reset_core``                                        Half-written staging through a core reset, a      R5, R14, R24
                                                       reset inside a commit, a table read cut off by a
                                                       reset, a beat and an APB access in the first
@@ -477,10 +511,18 @@ Run                 Bench timing                      What it shows             
 ``reset_traffic``   ``+seed=3``                       A core reset and an APB reset inside DMRS         R5, R14, R21
                                                       symbols, with traffic at every port
 ``backpressure``    ``+stall_sel +stall_est``         ``sel_ready`` low inside the energy stream,       R2, R4
-                    ``+stat_ready=50``                ``est_ready`` low across symbol boundaries,
-                                                      every beat exactly once
-``skew``            ``+lag +hold=2:400 +gaps=0:50``   Panel 2 400 cycles behind the others, panel 0     R1, R4, R22
-                                                      with its valid low in half of its cycles
+                    ``+stat_ready=50``; then          ``est_ready`` low across symbol boundaries,
+                    ``timing lead 32 spacing 16``     every beat exactly once; then ``est_ready`` low
+                    ``ahead 4 est_hold 20000``        for 20,000 cycles, so that a first beat waits in
+                                                      the port for a buffer while four more strobes
+                                                      come, and its record is kept
+``skew``            ``+lag +hold=2:400 +gaps=0:50``;  Panel 2 400 cycles behind the others, panel 0     R1, R4, R22
+                    then ``timing lag 0 lead 32``     with its valid low in half of its cycles; then
+                    ``spacing 16 hold 3:4000``        panel 3 4000 cycles behind and strobes 16 cycles
+                    ``gaps 0:0``                      apart, so that the panels ahead take the next
+                                                      slot's subband while this slot's record waits
+                                                      at the join, with one and two subbands, the
+                                                      second cut; each slot's lists from its own codes
 ``commit``          ``+est_ready=90``                 Commits meeting strobes at four points of the     R17, R19
                                                       transfer, a commit behind a busy transfer, PRB
                                                       and port counts clamped, shifts at their ends,
