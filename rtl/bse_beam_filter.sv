@@ -24,11 +24,13 @@ module bse_beam_filter (
   output logic [33:0] nrg_data
 );
 
-  // The filter runs as soon as a subband's energies are summed, whatever the
-  // stream does, and writes the filtered codes back to the history. The
-  // stream sends each record when its estimates are written and reads the
-  // filtered codes back from the history, so the energy sums are free for the
-  // next subband even while the top holds nrg_ready low.
+  // The filter runs as soon as a subband's energies are summed and writes the
+  // filtered codes back to the history. The stream sends each record when its
+  // estimates are written and reads the filtered codes back from the history,
+  // so the energy sums are free for the next subband even while the top holds
+  // nrg_ready low. A job waits only while an earlier record of its subband
+  // has words to fetch; both buffers are then held, so no later subband can
+  // reach the sums.
 
   // ENERGY CODE
   function automatic logic [35:0] decode (logic [15:0] code);
@@ -93,6 +95,8 @@ module bse_beam_filter (
   logic [1:0][10:0] jobs;
   logic [1:0]       job_count;
   logic             job_done;
+  logic             job_start;
+  logic             job_held;          // an earlier record of the subband still reads its words
   logic [4:0]       job_subband;
   logic [2:0]       job_shift;
   logic [2:0]       job_ports;
@@ -148,6 +152,7 @@ module bse_beam_filter (
   assign filter_writes = filter_state == FILTER_RUN && step[2:0] == 3'd4 && step >= 7'd12
                          && {1'b0, write_word[2:1]} < job_ports;
   assign job_done      = filter_state == FILTER_RUN && step == 7'd68;
+  assign job_start     = filter_state == FILTER_IDLE && job_count != 2'd0 && !job_held;
   assign readout_start = filter_state == FILTER_WAIT && (summed_pending || subband_summed);
 
   always_ff @(posedge unit_clk) begin
@@ -164,7 +169,7 @@ module bse_beam_filter (
       end
       unique case (filter_state)
         FILTER_IDLE: begin
-          if (job_count != 2'd0) begin
+          if (job_count != 2'd0 && !job_held) begin
             filter_state <= FILTER_FETCH;
             fetch_delay  <= 2'd0;
           end
@@ -266,6 +271,8 @@ module bse_beam_filter (
   // {selecting, bad, buffer, last subband, first subband, PRB count, port
   // count, table, symbol, slot, sequence} from bit 42 down to bit 0
   logic [3:0][42:0] records;
+  logic [3:0]       started;           // the record's filter job has started
+  logic [3:0]       start_mark;
   logic [2:0]       record_count;
   logic             record_pop;
   logic [42:0]      head;
@@ -344,6 +351,46 @@ module bse_beam_filter (
   assign head_prbs_left = 5'(head_prbs - {header_subband, 4'd0} > 9'd16 ? 9'd16 : head_prbs - {header_subband, 4'd0});
   assign subband_prbs   = head_prbs_left;
   assign header_ready   = head_bad || written_count != 2'd0;
+
+  // JOB HOLD
+  // The history words of a subband are the same in every slot, so a job must
+  // not rewrite them while an earlier record of its subband has words left to
+  // fetch. Jobs start in record order, so a job's own record is the oldest
+  // selecting one not yet marked.
+  always_comb begin
+    logic found;
+    found      = 1'b0;
+    start_mark = '0;
+    job_held   = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < record_count && records[i][42] && !records[i][41]) begin
+        if (!started[i] && !found) begin
+          start_mark[i] = job_start;
+          found         = 1'b1;
+        end
+        if (started[i] && records[i][34:30] == job_subband
+            && !(i == 0 && stream_state == STREAM_ENERGIES && fetched == record_words)) begin
+          job_held = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    logic [3:0] marked;
+    if (!rst_n) begin
+      started <= '0;
+    end else begin
+      marked = started | start_mark;
+      if (record_pop) begin
+        marked = {1'b0, marked[3:1]};
+      end
+      if (record_push) begin
+        marked[2'(record_count - 3'(record_pop))] = 1'b0;
+      end
+      started <= marked;
+    end
+  end
 
   // A fetch needs a credit, a free memory cycle and room for the word
   assign stream_read = stream_state == STREAM_ENERGIES && credits != 5'd0 && fetched != record_words
