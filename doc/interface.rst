@@ -216,7 +216,7 @@ Bits           Header field
 ``[12:8]``     subband
 ``[13]``       selection table
 ``[14]``       estimate buffer that holds the subband (0 when bad)
-``[15]``       bad (the subband was cut short; no buffer is held)
+``[15]``       bad (the subband was cut short or its record dropped; no buffer is held)
 ``[16]``       energies follow (selecting and not bad)
 ``[21:17]``    PRB count of the subband (1 to 16)
 ``[24:22]``    port count
@@ -325,8 +325,10 @@ APB reset during a commit transfer               The core keeps its configuratio
                                                  transfer of the reset values after the APB reset
 ``buf_release`` and a new subband in one cycle   Both take effect; the released buffer is free from
                                                  the next cycle
-Record arrives while the queue is full           The oldest record is dropped, ``err_overflow``
+Record arrives while the queue is full           The oldest record is dropped, ``err_overflow``;
+                                                 a dropped DMRS record sends bad headers
 Record arrives in the cycle a record is taken    The take frees its entry first, so no overflow
+First beat accepted while the panel waits        Its record is taken at once and leaves the queue
 Event in the cycle of a clearing write to        The event stays set in ``IRQ_STATUS``
 ``IRQ_STATUS``
 =============================================== ====================================================

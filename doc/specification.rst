@@ -94,8 +94,10 @@ Each ``tmr_strobe`` makes the top build a symbol record (slot, symbol,
 sequence number, DMRS flag, selection table, configuration snapshot and the
 two Gold x2 states) and send it to all four panels, which keep up to four
 records in a queue. A panel takes the record whose slot and symbol match the
-``ing_first`` beat, so the FFT's latency and any stall never mix one symbol's
-settings with another's.
+``ing_first`` beat as soon as its port accepts that beat, so the FFT's latency
+and any stall never mix one symbol's settings with another's. A first beat
+that waits for a buffer or for room in the filter's record queue holds its
+record outside the queue.
 
 Partition units, in flow order:
 
@@ -243,7 +245,9 @@ flag. With ``a`` the filter shift, the filtered code is:
 * otherwise ``encode(D + ((E_now - D) >>> a))`` with ``D = decode(H)``.
 
 The filtered code replaces H and sets the valid flag, and the energy beats of
-the subband record are read back from the history. The history is not written
+the subband record are read back from the history. A subband's filter waits
+while an earlier record of the same subband still has history words to read,
+so a record's beats are always its own filtered codes. The history is not written
 when the subband is bad: a bad subband leaves its history words and valid flags unchanged. Reset
 clears every valid flag, and so does a record with the clear bit, on receipt.
 
@@ -364,9 +368,14 @@ Framing errors are raised for DMRS symbols only; the beats of other symbols
 and of symbols without a record are dropped whatever their count. A first beat
 that finds the queue empty is a symbol without a record.
 
-Because records match by slot and symbol, a lost record or a symbol that the
-FFT dropped costs that symbol alone, and the next symbol is processed
-normally.
+A DMRS record that a panel drops, behind a matching record or at an overflow,
+is sent as for a cut: a bad header for each of its subbands, in its place
+among the panel's records. The join then settles those subbands under its
+rules, and the other panels' buffers are released. A non-DMRS record sends
+nothing. Because records match by slot and symbol, a lost record or a symbol
+that the FFT dropped costs that symbol alone, and the next symbol is processed
+normally. The other panels can be held inside that symbol until the dropping
+panel's next first beat, or until the record arrival that overflows its queue.
 
 Flow control
 ------------
@@ -374,13 +383,17 @@ Flow control
 A panel holds ``ing_ready`` low:
 
 * in reset;
-* at the first beat of a subband while both estimate buffers are held.
+* at the first beat of a subband while both estimate buffers are held;
+* at a first beat for one cycle for each older record dropped ahead of it,
+  and while a dropped DMRS record waits for room in the filter's record queue.
 
 The filter runs as soon as a subband's energy sums are complete, within 90
 cycles of its last estimate write, and writes the filtered codes back to the
-history, from which the record stream reads them. The sums are then free for
-the next subband whatever ``nrg_ready`` does, so the energy stream needs no
-stall of its own. Non-DMRS symbols are taken at full rate and dropped. The join
+history, from which the record stream reads them. It waits only while an
+earlier record of the same subband still has history words to read, and that
+record and the waiting one then hold both estimate buffers, so no later
+subband can start. The sums are therefore free for the next subband whatever
+``nrg_ready`` does, and the energy stream needs no stall of its own. Non-DMRS symbols are taken at full rate and dropped. The join
 FIFOs absorb 32 cycles of skew between the panels' streams; a panel further
 ahead is held by its estimate buffers, which the top releases only after it has
 gathered the subband on all four panels.
@@ -420,8 +433,9 @@ Synchronizers (``bse_sync``) are two flops.
 The ingress receives beats in every symbol, but only the beats of a DMRS
 symbol go on to the DFT, and such a symbol can start only on a DMRS record in
 the queue. The ingress gate is therefore open while a DMRS symbol is in
-progress, while a DMRS record is queued, and in the cycle in which one stands
-in the record register. The antenna data and written-flag registers, the skid
+progress, while a DMRS record is queued, taken or dropped and not yet sent,
+in the cycle in which one stands in the record register, and while a first
+beat waits for its record. The antenna data and written-flag registers, the skid
 entry, the beat counters and the subband record fields are behind it. The
 port's valid, first, slot and symbol registers, the record register and the
 queue stay on the free clock, because every symbol's first beat is matched

@@ -154,7 +154,7 @@ on it as follows.
   a symbol needs that symbol ``nocheck``.
 
 A run must end with no header waiting at the join, since the other panels
-would stall for good; so ``drop`` needs a later DMRS symbol. A list is never
+would stall for good; so ``drop`` needs a later symbol on the same panel. A list is never
 read back from an unknown table word. The model refuses a scenario that
 breaks one of these rules or one in the next section.
 
@@ -179,9 +179,8 @@ The expected outputs hold for any timing within these limits:
   and every output beat has been transferred. A reset ``during=symbol`` comes
   after that symbol's first beat and after the last output beat of earlier
   symbols, and the bench sends no more of that symbol's beats.
-* With ``drop``, the other panels stall inside the symbol until the dropped
-  panel's next DMRS symbol reaches the join, so each panel's driver must run
-  on its own ready.
+* With ``drop``, the other panels stall inside the symbol until the dropping
+  panel's next first beat, so each panel's driver must run on its own ready.
 
 Reference model
 ---------------

@@ -87,6 +87,27 @@ module bse_ingress #(
 
   assign clear_history = record_valid & record_data[19];
 
+  // RECORD TAKE
+  // A first beat takes its record as soon as the port register holds it, so
+  // that records arriving while the beat waits never push it out of the
+  // queue. The beat is pending until then; it moves to the skid entry still
+  // pending only while older records are dropped ahead of it.
+  logic port_pending;
+  logic skid_pending;
+  logic take_pending;
+  logic take_record;              // the oldest record is taken, or none matches
+  logic take_drop;                // a record older than the match is dropped
+  logic queue_pop;
+  logic overflow;
+  logic hand_valid;               // a taken record waits for its first beat
+  logic hand_matched;
+  logic [99:0] hand;
+  logic        lost_valid;
+  logic        lost_first;        // the lost record is older than the taken one
+  logic        lost_load;
+  logic        lost_push;
+  logic [29:0] lost;              // {PRBs, ports, table, symbol, slot, sequence}
+
   // SKID ENTRY
   logic        skid_valid;
   logic        skid_first;
@@ -128,6 +149,24 @@ module bse_ingress #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_pending <= 1'b0;
+      skid_pending <= 1'b0;
+    end else begin
+      if (ing_ready) begin
+        port_pending <= ing_valid & ing_first;
+      end else if (take_record && !skid_pending) begin
+        port_pending <= 1'b0;
+      end
+      if (skid_valid) begin
+        skid_pending <= skid_pending & ~accept & ~take_record;
+      end else begin
+        skid_pending <= port_valid & ~accept & port_pending & ~take_record;
+      end
+    end
+  end
+
   // RECORD QUEUE
   // Entry fields are the record without its clear bit: {x2 of group 1, x2 of
   // group 0, filter shift, estimate shift, ports, PRBs, table, DMRS, sequence,
@@ -136,11 +175,13 @@ module bse_ingress #(
   logic [1:0]       queue_head;
   logic [2:0]       queue_count;
   logic [3:0]       age_match;          // by age, 0 = oldest
-  logic [1:0]       match_age;
   logic             matched;
-  logic [99:0]      taken;
-  logic             take_record;
+  logic [99:0]      oldest;
+  logic [99:0]      taken;              // record of the first beat offered
+  logic             taken_matched;
   logic             dmrs_queued;        // a DMRS record waits for its symbol
+  logic [4:0]       pending_slot;
+  logic [3:0]       pending_symbol;
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic entry_clk;
@@ -165,15 +206,17 @@ module bse_ingress #(
     assign entries[e] = ~entry_n;
   end
 
+  assign pending_slot   = skid_pending ? skid_slot : port_slot;
+  assign pending_symbol = skid_pending ? skid_symbol : port_symbol;
+
   always_comb begin
     for (int age = 0; age < 4; age++) begin
       logic [8:0] key;              // {symbol, slot}
       key            = entries[2'(queue_head + 2'(age))][8:0];
-      age_match[age] = 3'(age) < queue_count && key == {offered_symbol, offered_slot};
+      age_match[age] = 3'(age) < queue_count && key == {pending_symbol, pending_slot};
     end
-    matched   = |age_match;
-    match_age = age_match[0] ? 2'd0 : age_match[1] ? 2'd1 : age_match[2] ? 2'd2 : 2'd3;
-    taken     = entries[2'(queue_head + match_age)];
+    matched = |age_match;
+    oldest  = entries[queue_head];
   end
 
   always_comb begin
@@ -185,6 +228,37 @@ module bse_ingress #(
     end
   end
 
+  // Older records leave one a cycle, and a DMRS one waits for the lost entry
+  assign take_pending  = (port_pending | skid_pending) & ~hand_valid;
+  assign take_record   = take_pending && (age_match[0] || !matched);
+  assign take_drop     = take_pending && matched && !age_match[0] && !(oldest[17] && lost_valid);
+  assign queue_pop     = take_drop || (take_record && matched);
+  assign overflow      = record_valid && queue_count == 3'd4 && !queue_pop;
+  assign taken         = hand_valid ? hand : oldest;
+  assign taken_matched = hand_valid ? hand_matched : age_match[0];
+
+  logic hand_clk;
+
+  bse_clock_gate u_hand_gate (
+    .clk         (clk),
+    .enable      (take_record),
+    .test_enable (scan_en),
+    .gated_clk   (hand_clk)
+  );
+
+  always_ff @(posedge hand_clk) begin
+    hand         <= oldest;
+    hand_matched <= age_match[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hand_valid <= 1'b0;
+    end else begin
+      hand_valid <= (hand_valid | take_record) & ~(offered && offered_first && accept);
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [1:0] head_after;
     logic [2:0] count_after;
@@ -192,9 +266,9 @@ module bse_ingress #(
       queue_head  <= '0;
       queue_count <= '0;
     end else begin
-      head_after  = take_record ? 2'(queue_head + match_age + 2'd1) : queue_head;
-      count_after = take_record ? queue_count - 3'(match_age) - 3'd1 : queue_count;
-      if (record_valid && count_after == 3'd4) begin
+      head_after  = queue_pop ? 2'(queue_head + 2'd1) : queue_head;
+      count_after = queue_pop ? queue_count - 3'd1 : queue_count;
+      if (overflow) begin
         head_after  = head_after + 2'd1;
         count_after = 3'd3;
       end
@@ -228,7 +302,8 @@ module bse_ingress #(
   // outside a DMRS symbol, every beat is dropped and the unit clock stops.
   bse_clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (mode == MODE_DMRS || dmrs_queued || (record_valid && record_data[17])),
+    .enable      (mode == MODE_DMRS || dmrs_queued || (record_valid && record_data[17])
+                  || port_pending || hand_valid || lost_valid),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -245,7 +320,9 @@ module bse_ingress #(
   logic [4:0] start_subband;
   logic [4:0] last_subband;
   logic       start_table;
+  logic       taken_ready;
 
+  assign taken_ready     = hand_valid | take_record;
   assign symbol_prb_last = {subband, prb} == symbol_prbs - 9'd1;
   assign prb_last        = prb == 4'd15 || symbol_prb_last;
   assign last_subband    = 5'((symbol_prbs - 9'd1) >> 4);
@@ -255,7 +332,6 @@ module bse_ingress #(
 
   always_comb begin
     accept        = 1'b0;
-    take_record   = 1'b0;
     symbol_start  = 1'b0;
     cut           = 1'b0;
     subband_start = 1'b0;
@@ -266,10 +342,10 @@ module bse_ingress #(
         // End the symbol this cycle and take the first beat in the next
         cut = record_room;
       end else if (offered_first) begin
-        symbol_start  = matched && taken[17];
+        // A lost record older than this symbol's goes to the filter first
+        symbol_start  = taken_ready && taken_matched && taken[17];
         subband_start = symbol_start;
-        accept        = !symbol_start || allocate_free;
-        take_record   = accept && matched;
+        accept        = taken_ready && (!symbol_start || (allocate_free && !(lost_valid && lost_first)));
         dmrs_beat     = symbol_start && accept;
       end else if (mode == MODE_DMRS) begin
         subband_start = beat == 3'd0 && subcarrier == 4'd0 && prb == 4'd0;
@@ -305,6 +381,44 @@ module bse_ingress #(
         subband_open <= 1'b1;
       end else if (dmrs_beat && subband_end) begin
         subband_open <= 1'b0;
+      end
+    end
+  end
+
+  // LOST RECORDS
+  // A dropped DMRS record goes to the filter as a cut record, all bad, in
+  // its place among the panel's records: after the symbol in progress, and
+  // after the taken record when it was dropped while that record waited.
+  logic        lost_clk;
+  logic [4:0]  lost_last_subband;
+
+  assign lost_load = oldest[17] && (take_drop || (overflow && !lost_valid));
+  assign lost_push = lost_valid && record_room && mode != MODE_DMRS && (!hand_valid || lost_first);
+  assign lost_last_subband = 5'((lost[29:21] - 9'd1) >> 4);
+
+  bse_clock_gate u_lost_gate (
+    .clk         (clk),
+    .enable      (lost_load),
+    .test_enable (scan_en),
+    .gated_clk   (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk) begin
+    lost <= {oldest[27:19], oldest[30:28], oldest[18], oldest[8:5], oldest[4:0], oldest[16:9]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_valid <= 1'b0;
+      lost_first <= 1'b0;
+    end else begin
+      if (lost_load) begin
+        lost_valid <= 1'b1;
+        lost_first <= ~hand_valid;
+      end else if (lost_push) begin
+        lost_valid <= 1'b0;
+      end else if (take_record) begin
+        lost_first <= 1'b1;
       end
     end
   end
@@ -390,22 +504,26 @@ module bse_ingress #(
   // A closed subband gives one record; a cut gives one record for the subband
   // in progress and the rest of the symbol, all bad. Records and filter jobs
   // leave through a register, so the filter's queue keeps one entry for a
-  // record still on its way. Pushes happen only in a DMRS symbol, while the
-  // unit clock runs, and the fields hold between them.
+  // record still on its way. Pushes happen only while the unit clock runs,
+  // and the fields hold between them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_push <= 1'b0;
       job_push    <= 1'b0;
     end else begin
-      record_push <= (dmrs_beat && subband_end) || cut;
+      record_push <= (dmrs_beat && subband_end) || cut || lost_push;
       job_push    <= dmrs_beat && subband_end && subband_selecting;
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    record_fields <= {subband_selecting && !cut, cut, subband_buffer && !cut,
-                      cut ? last_subband : subband, subband,
-                      symbol_prbs, symbol_ports, symbol_table, symbol_number, symbol_slot, symbol_sequence};
+    if (lost_push) begin
+      record_fields <= {3'b010, lost_last_subband, 5'd0, lost};
+    end else begin
+      record_fields <= {subband_selecting && !cut, cut, subband_buffer && !cut,
+                        cut ? last_subband : subband, subband,
+                        symbol_prbs, symbol_ports, symbol_table, symbol_number, symbol_slot, symbol_sequence};
+    end
     job_fields    <= {symbol_ports, symbol_filter_shift, subband};
   end
 
@@ -416,8 +534,8 @@ module bse_ingress #(
       err_norecord <= 1'b0;
       err_framing  <= 1'b0;
     end else begin
-      err_overflow <= record_valid && queue_count == 3'd4 && !take_record;
-      err_norecord <= offered && accept && offered_first && !matched;
+      err_overflow <= overflow;
+      err_norecord <= offered && accept && offered_first && !taken_matched;
       err_framing  <= cut || (offered && accept && !offered_first && mode == MODE_DONE);
     end
   end
