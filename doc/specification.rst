@@ -247,8 +247,9 @@ flag. With ``a`` the filter shift, the filtered code is:
 The filtered code replaces H and sets the valid flag, and the energy beats of
 the subband record are read back from the history. A subband's filter waits
 while an earlier record of the same subband still has history words to read,
-so a record's beats are always its own filtered codes. The history is not written
-when the subband is bad: a bad subband leaves its history words and valid flags unchanged. Reset
+so a record's beats are always its own filtered codes. The history is not
+written when the subband is bad: a bad subband leaves its history words and
+valid flags unchanged. Reset
 clears every valid flag, and so does a record with the clear bit, on receipt.
 
 Beam selection
@@ -367,8 +368,11 @@ Bad subband                                    No list, no history update, no es
 ============================================== ==================================================
 
 ``err_framing`` pulses once for a cut, and once for the first extra beat after
-a DMRS symbol's last beat; later extra beats are dropped without a pulse. A cut
-costs one cycle of ``ing_ready`` while the bad headers are queued, and the cut
+a DMRS symbol's last beat; later extra beats are dropped without a pulse.
+``err_framing`` pulses when the cut takes effect, which waits while the panel
+holds three subband records not yet sent to the top, so cuts on panels out of
+step may count as one event. A cut costs one cycle of ``ing_ready``, and more
+while the panel holds three subband records not yet sent to the top. The cut
 subband's buffer is given back at once, so the next good subband takes it.
 Framing errors are raised for DMRS symbols only; the beats of other symbols
 and of symbols without a record are dropped whatever their count. A first beat
@@ -390,8 +394,13 @@ A panel holds ``ing_ready`` low:
 
 * in reset;
 * at the first beat of a subband while both estimate buffers are held;
+* at a cut while the panel holds three subband records not yet sent to the
+  top;
 * at a first beat for one cycle for each older record dropped ahead of it,
   and while a dropped DMRS record waits for room in the filter's record queue.
+
+``ing_ready`` is registered, so the panel takes up to two beats of such a
+subband before the stall shows.
 
 The filter runs as soon as a subband's energy sums are complete, within 90
 cycles of its last estimate write, and writes the filtered codes back to the
@@ -399,8 +408,8 @@ history, from which the record stream reads them. It waits only while an
 earlier record of the same subband still has history words to read, and that
 record and the waiting one then hold both estimate buffers, so no later
 subband can start. The sums are therefore free for the next subband whatever
-``nrg_ready`` does, and the energy stream needs no stall of its own. Non-DMRS symbols are taken at full rate and dropped. The join
-FIFOs absorb 32 cycles of skew between the panels' streams; a panel further
+``nrg_ready`` does, and the energy stream needs no stall of its own. Non-DMRS
+symbols are taken at full rate and dropped. The join FIFOs absorb 32 cycles of skew between the panels' streams; a panel further
 ahead is held by its estimate buffers, which the top releases only after it has
 gathered the subband on all four panels.
 
@@ -442,8 +451,8 @@ symbol go on to the DFT, and such a symbol can start only on a DMRS record in
 the queue. The ingress gate is therefore open while a DMRS symbol is in
 progress, while a DMRS record is queued, taken or dropped and not yet sent,
 in the cycle in which one stands in the record register, and while a first
-beat waits for its record. The antenna data and written-flag registers, the skid
-entry, the beat counters and the subband record fields are behind it. The
+beat waits for its record. The antenna data and written-flag registers, the
+skid entry, the beat counters and the subband record fields are behind it. The
 port's valid, first, slot and symbol registers, the record register and the
 queue stay on the free clock, because every symbol's first beat is matched
 against the queue and a gate for the port registers would need its enable

@@ -56,11 +56,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after floorplan and stitched after placement"
 
-[[coverage.exclude]]
-module = "bse_beam_filter"
-text = ["end else if (subband_summed) begin"]
-reason = "a subband's energies are summed at least one PRB (96 cycles) after the previous subband's and a filter run takes 68, so every sum finds the filter waiting; only a power-up state, before the panel's reset register acts, takes this arm"
-
 # Partition budgets: each port is registered on both sides of the edge, so each side has half the period
 [[timing.port]]
 name = "*"

@@ -106,8 +106,3 @@ reason = "flops are swapped to scan flops after floorplan and stitched after pla
 module = "bse_apb_regs"
 text = ["event_count <= event_count_sum[EVENT_COUNT_WIDTH] ? '1"]
 reason = "the core-side count holds the events of one handshake round trip, under 70 clk cycles at 100 MHz pclk and at most five events a cycle, so its ten bits never reach the clamp; ERR_COUNT's own clamp is tested"
-
-[[coverage.exclude]]
-module = "bse_beam_filter"
-text = ["end else if (subband_summed) begin"]
-reason = "a subband's energies are summed at least one PRB (96 cycles) after the previous subband's and a filter run takes 68, so every sum finds the filter waiting; only a power-up state, before the panel's reset register acts, takes this arm"
