@@ -9,11 +9,12 @@ interface note.
 Outline
 -------
 
-The outline is fixed at the RTL freeze (b4e69d2). The die of ``bse_top`` is
-692.928 x 218.700 um (151,543 um2, aspect 3.17), and each ``bse_panel`` is
-160.704 x 118.260 um, whose standard cells take 53% of the core less its
-macros and halos (run P7). The top's figure follows from its floorplan script
-with that partition.
+The outline is fixed. The die of ``bse_top`` is 692.928 x 218.700 um
+(151,543 um2, aspect 3.17), and each ``bse_panel`` is 160.704 x 118.260 um.
+The partition's outline is the one at which the standard cells of the first
+frozen RTL took 53% of the core less its macros and halos (run P7), and those
+of the present RTL take 53.7% (run M5). The top's figure follows from its
+floorplan script with that partition.
 
 Clocks
 ------
