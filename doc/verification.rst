@@ -490,14 +490,17 @@ Run                 Bench timing                      What it shows             
                     ``+stat_ready=60``                slot, slots 3, 7, 11 and 15, a history clear      R25
 ``framing``                                           Early first beat and extra beats on one panel, a  R7, R26
                                                       lost subband, the history of a bad subband kept
-``missing``         then ``timing spacing 16``        A lost first DMRS symbol, a symbol dropped on     R1, R21, R23
-                                                      one panel, data without a strobe, an extra
+``missing``         then ``timing spacing 16``;       A lost first DMRS symbol, a symbol dropped on     R1, R21, R23
+                    then ``timing hold 0:400``        one panel, data without a strobe, an extra
                                                       strobe; then a DMRS symbol dropped on one panel
                                                       and settled by its next first beat, with the
                                                       next slot enabled and disabled, one that does
                                                       not select, one pushed out of the queue by four
                                                       lost strobes, and the symbols after each
-                                                      processed
+                                                      processed; then one pushed out while panel 0,
+                                                      400 cycles behind, is still inside the slot's
+                                                      first DMRS symbol, so its bad headers wait for
+                                                      that symbol's last subband
 ``reset_core``                                        Half-written staging through a core reset, a      R5, R14, R24
                                                       reset inside a commit, a table read cut off by a
                                                       reset, a beat and an APB access in the first
@@ -550,85 +553,113 @@ or shown below to change nothing that a port can show within the
 specification. The draw is left as the command makes it.
 
 We ran ``signoff run signoff/NAME.toml --only mutants`` at ``-j 2`` on the
-bench before the two checks below (runs H1) and ``--only
-design,bench,mutants`` on the bench of 4ac7875 (runs H2). Both H2 runs pass
-the design and all twelve bench runs. The RTL is the same in all four runs. In
-each run one control mutant was proved equivalent and replaced. The record
-race adds 10,836 cycles to ``faults`` (128,833 cycles in the top's H1 run
-without mutants, 139,669 in H2), and the mutant checks took 1163 s and 1159 s for the top and
-335 s and 359 s for the partition in H1 and H2.
+bench before the checks for top H1 mutant 22 and partition H1 mutant 0 (runs
+H1) and ``--only design,bench,mutants`` on the bench of 4ac7875 (runs H2),
+both on the RTL before 3719e14. Runs H3 are ``--only
+lock,design,bench,coverage,mutants`` on the present RTL (e890516) and the
+bench of 314a30a, at ``-j 5`` for the top (660 s for the mutants) and ``-j 4``
+for the partition (250 s). The H2 and H3 runs pass the design and all twelve
+bench runs. In each run one control mutant was proved equivalent and replaced,
+and in H3 one more of the top's 30. The record race adds 10,836 cycles to
+``faults`` (128,833 cycles in the top's H1 run without mutants, 139,669 in
+H2), and the mutant checks took 1163 s and 1159 s for the top and 335 s and
+359 s for the partition in H1 and H2.
 
 ========= ===== ================== ================ =================
 Level     Run   Bench              All modules      Control logic
 ========= ===== ================== ================ =================
 bse_top   H1    before deeee59     27 of 30         16 of 20
 bse_top   H2    4ac7875            28 of 30         16 of 20
+bse_top   H3    314a30a            28 of 30         15 of 20
 bse_panel H1    before deeee59     28 of 30         18 of 20
 bse_panel H2    4ac7875            29 of 30         18 of 20
+bse_panel H3    314a30a            29 of 30         18 of 20
 ========= ===== ================== ================ =================
 
 Survivors
 ~~~~~~~~~
 
-Numbers are those of the check's ``mutants/mutants.csv``, which the draw keeps
-from run to run.
+Numbers are those of the check's ``mutants/mutants.csv``. The draw keeps
+them from run to run while the RTL stands, but the RTL of H3 moved them.
+The last column names the H1 mutant that made the same change, where there
+was one.
 
-=============== ========================================================= ============================
-Mutant          Change                                                    Outcome
-=============== ========================================================= ============================
-top H1, 1       ``bse_apb_regs``: the request term of ``table_start``     not visible (table read)
-                inverted
-top H1, 12      ``bse_top``: reset term of the written-flag copy's gate   not visible (flag gates)
+=============== ========================================================= ============================ ==========
+Mutant          Change                                                    Outcome                      In H1
+=============== ========================================================= ============================ ==========
+top H3, 2       ``bse_apb_regs``: the request, acknowledge and valid      not visible (table read)     top 1
+                terms of ``table_start`` inverted together
+top H3, 12      ``bse_top``: reset term of the written-flag copy's gate   not visible (flag gates)     top 12
                 enable inverted
-top H1, 22      ``bse_apb_regs``: the APB side takes the core reset       caught in H2 by
-                without its own ``pclk`` synchronizer                     ``reset_core``
-top H1, 90      ``bse_estimate_store`` of panel 2: memory 2 reads         not visible (extra reads)
+top H3, 90      ``bse_estimate_store`` of panel 2: memory 2 reads         not visible (extra reads)    top 90
                 without a request
-top H1, 95      ``bse_despread`` of panel 2: group 0's selecting flag     not visible (energy sums)
+top H3, 93      ``bse_ingress`` of panel 3: the unit clock gate always    not visible (ingress gate)
+                open
+top H3, 96      ``bse_despread`` of panel 2: group 0's selecting flag     not visible (energy sums)    top 95
                 stuck at 1
-top H1, 96      ``bse_selection_table``: reset term of the flags' gate    not visible (flag gates)
+top H3, 97      ``bse_selection_table``: reset term of the flags' gate    not visible (flag gates)     top 96
                 enable inverted
-top H1, 106     ``bse_beam_energy`` of panel 3: ports 0 and 1 always      not visible (timing)
+top H3, 108     ``bse_beam_energy`` of panel 3: ports 0 and 1 always      not visible (timing)         top 106
                 taken as summed
-panel H1, 0     ``bse_ingress``: ``err_overflow`` also when a record      caught in H2 by ``faults``
-                arrives in the cycle of a take
-panel H1, 2     ``bse_beam_filter``: the unit clock gate always open      not visible (filter gate)
-panel H1, 96    ``bse_despread``: group 0's write-out register without    not visible (write-out)
+panel H3, 1     ``bse_beam_filter``: ``stream_busy`` stuck at 1, so the   not visible (filter gate)    panel 2
+                unit clock gate is always open
+panel H3, 98    ``bse_despread``: group 0's write-out register without    not visible (write-out)      panel 96
                 reset
-panel H1, 110   ``bse_beam_filter``: fetch delay not restarted for a      not visible (timing)
-                new job
-=============== ========================================================= ============================
+panel H3, 106   ``bse_ingress``: a lost record goes to the filter also    caught by ``missing``
+                inside a DMRS symbol
+=============== ========================================================= ============================ ==========
 
-The two caught mutants broke rules that the interface note states (Resets,
-and Requests that can meet) and that the bench did not yet time exactly:
+Three mutants were caught by checks added for them:
 
-* Top mutant 22 takes the test-mode path of the synchronizer that brings the
-  core's reset, already synchronized to ``clk``, to the APB side. The APB
-  side then sees the release about two ``clk`` cycles after ``rst_n`` rises
-  instead of two ``pclk`` cycles. In H2 the ``STATUS`` read after the core reset inside the
-  commit transfer of ``reset_core`` read 0x6 where 0x7 is expected. The
-  check needs two ``clk`` edges between the rise and the next ``pclk`` edge;
-  ``reset_both`` moves its core reset by one cycle in each of its 100
-  passes, so it meets every phase.
-* Partition mutant 0 raises ``err_overflow`` when a record arrives in the
+* Top H1 mutant 22 takes the test-mode path of the synchronizer that brings
+  the core's reset, already synchronized to ``clk``, to the APB side. The
+  APB side then sees the release about two ``clk`` cycles after ``rst_n``
+  rises instead of two ``pclk`` cycles. In H2 the ``STATUS`` read after the
+  core reset inside the commit transfer of ``reset_core`` read 0x6 where 0x7
+  is expected. The check needs two ``clk`` edges between the rise and the
+  next ``pclk`` edge; ``reset_both`` moves its core reset by one cycle in
+  each of its 100 passes, so it meets every phase.
+* Partition H1 mutant 0 raises ``err_overflow`` when a record arrives in the
   cycle of a take, which frees an entry first. In H2 the round with a delay
   of 6 cycles, the last one before X is lost, read 0x01 in ``faults``.
+* Partition H3 mutant 106 lets a record that a queue overflow drops go to
+  the filter while the panel is inside a DMRS symbol, so its bad headers
+  come between that symbol's subbands. The specification (Errors and
+  recovery) sends them in the record's place among the panel's records,
+  after the symbol in progress. The last part of ``missing``
+  holds panel 0 400 cycles behind the others, so that the slot's second DMRS
+  symbol, which panel 0 drops, is pushed out of its queue by four lost
+  strobes while panel 0 is still in the last subband of the first. With the
+  mutant applied by hand to ``u_panel0`` the run fails at its end with
+  ``beat 696: expected sel 0da202d3c62 (slot 13 symbol 3 subband 2 port 0
+  rank 0 beam 45 code 15458), got sel 0dc00033f93 (slot 14 symbol 3 subband
+  0 ...)`` and 20 more, since the join drops that subband as older than the
+  lost record's. The same run passes on the RTL.
+
+Partition H1 mutant 110 (the filter's fetch delay not restarted, argued
+under "Timing" before) is not in the H3 draw.
 
 Survivors that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Table read. The core side now starts a read of the word that
-  ``TABLE_INDEX`` names whenever it is not waiting for one, whether or not a
-  ``TABLE_DATA0`` read is pending, and acknowledges every word returned. The
-  reads keep the lowest priority, so the sorter and the gather never wait. A
+* Table read. With top mutant 2 the core side starts a read of the word
+  that ``TABLE_INDEX`` names in every cycle in which it is not waiting for
+  one, except when a ``TABLE_DATA0`` request is pending, not yet
+  acknowledged and no read is offered. That state never comes: the request
+  synchronizer is held with the core side, so the first cycle after either
+  reset has no request and a read starts at once, and after that the core
+  side is idle only in the cycle after a word is loaded, when the
+  acknowledge is set. Every word loaded is acknowledged. The reads keep the
+  lowest priority, so the sorter and the gather never wait. A
   ``TABLE_DATA0`` read then returns a copy made a few cycles before its
-  capture instead of one made just after its request. ``TABLE_INDEX`` changes
-  only by an earlier write, and the core holds a table for a few cycles at a
-  time (two words per port list), so the copy is of the same word and is made
-  during the access. The two differ only when the sorter writes that word
-  during the access, and the interface note (Selection table access) leaves
-  that outcome free.
-* Flag gates. Top mutants 12 and 96 invert the reset term of a clock gate's
+  capture instead of one made just after its request. ``TABLE_INDEX``
+  changes only by an earlier write, a read waiting for the table takes the
+  index again in every cycle, and the core holds a table for a few cycles at
+  a time (two words per port list), so the copy is of the same word and is
+  made during the access. The two differ only when the sorter writes that
+  word during the access, and the interface note (Selection table access)
+  leaves that outcome free.
+* Flag gates. Top mutants 12 and 97 invert the reset term of a clock gate's
   enable, so the gate opens in every cycle out of reset and, in reset, only
   for a flag change. Out of reset the extra edges load what the registers
   hold already: the flags change only on a set or a switch, and the panels'
@@ -648,37 +679,65 @@ Survivors that no port shows
   gather takes ``rd_data`` only in that cycle. These are reads that no output
   uses, which the check sets aside for a kit memory when its analysis ends in
   time; on the whole top it did not.
+* Ingress gate. Panel 3's ingress keeps its unit clock running in every
+  cycle. The antenna data and the skid entry on that clock load only with a
+  beat, the counters and the subband's buffer and flag only at a symbol
+  start, a DMRS beat or an allocation, and the written flags and the record
+  and job fields in every cycle. A skid load needs a first beat that waits,
+  or a DMRS symbol, and either opens the gate. The filter takes the record
+  and job fields only with their push, which leaves through a register with
+  them, and each push (a closed subband, a cut or a lost record) is decided
+  in a cycle with the gate open. A DMRS symbol starts only on a DMRS record
+  that is queued, arriving or taken in the cycle before, and its later beats
+  come in DMRS mode, so the gate was open in the cycle before every read of
+  the antenna data or the written flags, and both hold the same values. A
+  first beat that enters the port while the gate is closed finds no DMRS
+  record queued, and the records that arrive later queue behind its match,
+  so it never starts a DMRS symbol. The mutant costs power only.
 * Energy sums. Panel 2's despreader marks every estimate word of ports 0
   and 1 as selecting, so the energy unit also sums ports 0 and 1 of subbands
   that do not select. Those sums are never read out. A read-out needs ports
   2 and 3 of a selecting subband to be complete, and their flag is unchanged.
-  A selecting subband starts its sums again with its first PRB, and its
-  read-out starts as soon as its sums are complete (the filter is always
-  waiting then, as the coverage exclusion of ``bse_beam_filter`` in the
-  sign-off configurations says) and ends 64 cycles later, before the next
-  subband's first estimate words, which follow the last subcarrier by at
-  least 88 cycles. The words of a subband that does not select also set the
-  done flag of ports 0 and 1, but the next selecting subband's first word
-  clears it before its ports 2 and 3 complete.
-* Timing. Two mutants move only the cycle in which a subband's energies leave
-  the panel. With ports 0 and 1 always taken as summed (top mutant 106), the
+  A selecting subband starts its sums again with its first PRB. When its
+  filter job is free to run, the read-out starts as soon as its sums are
+  complete and ends 64 cycles later, before the next subband's first
+  estimate words, which follow the last subcarrier by at least 88 cycles. A
+  job can instead wait while an earlier record of the same subband still
+  has history words to fetch. That record and this subband then hold both
+  estimate buffers, so the ingress starts no later subband until the join
+  has decided the earlier record and the gather has released its buffer.
+  The earlier record's filter run ended before this subband started, so
+  only the join holds back its fetch. After the decision the join drains
+  the rest of its energy beats at one a cycle, and at most 33 of its 64 are
+  still outside the join FIFO (32 entries), so its last word is fetched
+  within about 30 cycles, and this subband's ports 0 and 1 are read out
+  within about 40 cycles of that. The next subband's first estimate words
+  need its first PRB, at least 96 cycles after the release, which comes
+  after the decision. The words of a subband that does
+  not select also set the done flag of ports 0 and 1, but the next selecting
+  subband's first word clears it before its ports 2 and 3 complete.
+* Timing. Top mutant 108 moves only the cycle in which a subband's energies
+  leave the panel. With ports 0 and 1 always taken as summed, the
   read-out starts when ports 2 and 3 are complete. When the last subcarrier
   follows at full rate, group 0's last word reaches the sums up to two cycles
   after that, which is still before the read-out reaches port 0's odd beams,
-  so the read-out starts up to two cycles early and reads the same sums. With
-  the fetch delay not restarted (partition mutant 110), every filter fetch
-  after the first takes one cycle more, and a read-out starts at most one
-  cycle later. Every beat keeps its value and its order. The specification
-  fixes no cycle for these beats, only the select latency's bound of 150
-  cycles, so a check that pinned the cycle would test this RTL and not the
-  specification.
-* Filter gate. The filter's clock gate stays open in every cycle. The
-  registers on that clock that load without a condition are the filter
-  pipeline's stages, which every filter run fills before their use (word k is
-  written in step 8k+12 from the energies of steps 8k+1 to 8k+8). Every other
-  register on it changes only on a push, a job, a completion, a sum or a
-  stream step, each of which opens the gate anyway. The mutant costs power
-  only.
+  so the read-out starts up to two cycles early and reads the same sums. A
+  job that waits for an earlier record's fetch starts its read-out after at
+  least three fetch cycles, when both events are past. Every subband that
+  reaches that point of ports 2 and 3 has closed and pushed its job. Every
+  beat keeps its value and its order.
+  The specification fixes no cycle for these beats, only the select
+  latency's bound of 150 cycles, so a check that pinned the cycle would test
+  this RTL and not the specification.
+* Filter gate. With ``stream_busy`` stuck at 1 (partition mutant 1) the
+  filter's clock gate stays open in every cycle. The registers on that clock
+  that load without a condition are the filter pipeline's stages, which
+  every filter run fills before their use (word k is written in step 8k+12
+  from the energies of steps 8k+1 to 8k+8), and the two copy delays, which
+  are empty again while the filter or the stream is still busy. Every other
+  register on it, the job marks of the record FIFO included, changes only on
+  a push, a job, a completion, a sum or a stream step, each of which opens
+  the gate anyway. The mutant costs power only.
 * Write-out. Group 0's write-out register in the partition's despreader
   loses its reset. In reset the despreader's clock gate stays open and the
   pilot stage, reset itself, sends nothing, so the one-hot register shifts
