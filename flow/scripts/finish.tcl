@@ -244,9 +244,7 @@ if {![resuming_route]} {
   # The scan enable goes back to the flow's false path for the rest of the stage
   set_false_path -from [get_ports scan_en]
 
-  # New cells stand one site clear of their neighbours: the router's incremental run keeps the pin access of
-  # the cells it does not reroute, and on P8d it found none left for the scan-enable pins of two flops that
-  # no repair had touched (DRT-1231), the kind of stop that follows new cells abutting an unchanged one
+  # New cells stand one site clear of their neighbours, which eases the pin access of the cells around them
   set changed {}
   set kept {}
   set new_cells {}
@@ -273,11 +271,10 @@ if {![resuming_route]} {
     lassign $entry inst status
     $inst setPlacementStatus $status
   }
-  set rerouted [destroy_wires_near $block $changed 0.1]
-  puts "Repair: [llength $changed] new or resized cells, wires of $rerouted nets at or beside them destroyed"
+  puts "Repair: [llength $changed] new or resized cells"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 }
-route_or_restart $block ${prefix}_drc.rpt final_unrouted \
+route_in_full $block ${prefix}_drc.rpt final_unrouted \
   [dict create scan_holds $scan_holds enable_holds $enable_holds scan_repeaters $scan_repeaters]
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
