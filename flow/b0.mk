@@ -42,8 +42,8 @@ $(B0_OUT)/b0.sig: $(B0_FROM)/eco.odb $(B0_BLOCK) FORCE
 	  $(SCRIPTS)/b0_touchup.tcl $(SCRIPTS)/reroute.tcl $(CORNER_INPUTS) $(SDC_B0) \
 	  $(B0_FROM)/eco.spef $< $(B0_BLOCK)
 
-# The ECO session ends with status 3 once it has written the edited database without signal wires; a fresh
-# session routes it in full (flow/scripts/b0.tcl, ROUTE)
+# The ECO session ends with status 3 once it has written the edited database, whose only wires are A0's clock
+# wires; a fresh session routes every signal net in full around them (flow/scripts/b0.tcl, ROUTE)
 $(B0_OUT)/b0.odb: $(B0_OUT)/b0.sig
 	@echo "[$(LEVEL)] b0"
 	@mkdir -p $(B0_OUT)/logs $(B0_OUT)/reports

@@ -75,9 +75,11 @@ proc slacks {} {
 }
 
 # CELLS THAT MAY CHANGE
-# Clock-tree cells, clock gates and macros are frozen. A register may change its threshold voltage or
-# size, but no cell changes its function: a cell gives way only to one of the same stem and pins.
+# Clock-tree cells, clock gates and macros are frozen. No cell changes its function: a cell gives way only
+# to one of the same stem and pins. A register keeps its footprint and place, since the route keeps A0's
+# clock wires and they end on its clock pin, so it may change only its threshold voltage.
 set frozen [dict create]
+set clock_sinks [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -85,6 +87,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set frozen [[$iterm getInst] getName] 1
+    } else {
+      dict set clock_sinks [[$iterm getInst] getName] 1
     }
   }
 }
@@ -198,10 +202,17 @@ proc slow_nets {target} {
   return [lsort -real -decreasing -index 0 $found]
 }
 
-proc slew_candidates {master} {
+# A cell on a clock net takes only a twin of its own footprint
+proc keeps_clock_pins {inst other} {
+  return [expr {![dict exists $::clock_sinks [$inst getName]] || [footprint $other] eq [footprint [$inst getMaster]]}]
+}
+
+proc slew_candidates {inst} {
+  set master [$inst getMaster]
   set found {}
   foreach other [variants $master] {
-    if {[speed $other] < [speed $master] || [drive $other] < [drive $master] || ![usable $other $master]} {
+    if {[speed $other] < [speed $master] || [drive $other] < [drive $master] || ![usable $other $master]
+        || ![keeps_clock_pins $inst $other]} {
       continue
     }
     lappend found [list [$other getWidth] [drive $other] [speed $other] $other]
@@ -245,6 +256,9 @@ proc hold_candidates {inst} {
   set master [$inst getMaster]
   set found {}
   foreach other [variants $master] {
+    if {![keeps_clock_pins $inst $other]} {
+      continue
+    }
     if {[drive $other] == [drive $master] && [$other getWidth] == [$master getWidth] && [speed $other] < [speed $master]} {
       lappend found [list 0 [expr {-[speed $other]}] $other]
     } elseif {[drive $other] < [drive $master] && [speed $other] == [speed $master] && [usable $other $master]} {
@@ -342,7 +356,7 @@ if {![resuming_route]} {
       set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
       set hold_floor [expr {min(2.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
       set chosen ""
-      foreach other [slew_candidates $master] {
+      foreach other [slew_candidates $driver] {
         swap $driver $other
         set fits [expr {[net_slew $net] <= $target && [timing_holds $setup_floor $hold_floor]}]
         foreach input $inputs {
@@ -524,11 +538,9 @@ if {![resuming_route]} {
   }
 
   # PLACEMENT OF NEW AND RESIZED CELLS
-  # A flavour twin has the footprint and pins of the cell it replaces, so it stays where it is with its wires.
-  # Only new cells and cells of another size move and are routed again. They stand one site clear of their
-  # neighbours, as new cells do in the finish stage, and only their own nets lose their wires: on B1, the
-  # wires destroyed beside them took a neighbour's scan-enable net along, and the incremental route then
-  # found no access point for one of its pins (DRT-1231) and fell back to a full route.
+  # A flavour twin has the footprint and pins of the cell it replaces, so it stays where it is. Only new cells
+  # and cells of another size move. They stand one site clear of their neighbours, as new cells do in the
+  # finish stage.
   set changed {}
   set kept {}
   set new_cells {}
@@ -579,20 +591,32 @@ if {![resuming_route]} {
     if {$old_location ne [list [$inst getLocation] [$inst getOrient]]} {
       incr moved
     }
+    if {[dict exists $clock_sinks $name] && ([footprint $old_master] ne [footprint $master]
+                                             || $old_location ne [list [$inst getLocation] [$inst getOrient]])} {
+      error "B0 edits moved the clock pin of $name, where a kept clock wire ends"
+    }
   }
   # WIRES FOR THE ROUTE
   # Every signal wire is destroyed and the global route's guides stay, so that the detailed route below is a
   # full one. An incremental route of the edited nets alone stopped on DRT-1231 (a pin without an access
   # point) on nets that no edit touched in every trial (B1, B3, B6, R47), and the routes that followed it,
-  # or that read the access points again first (M4), took as long as a full route and more sessions.
+  # or that read the access points again first (M4), took as long as a full route and more sessions. The
+  # clock nets keep A0's wires, which the route holds in place (ROUTE below).
   set rerouted 0
+  set clock_wires 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_wires
+    } else {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
   }
-  puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of all $rerouted signal nets destroyed"
+  puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of all $rerouted signal nets destroyed,\
+    $clock_wires clock nets keep theirs"
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
   set keep [dict create before $before added $added resized $resized moved $moved \
     slew_resized [llength [lsort -unique $slew_resized]] slew_buffers [llength $slew_buffers] hold_resized [llength [lsort -unique $hold_resized]] \
@@ -605,9 +629,9 @@ if {![resuming_route]} {
 }
 
 # ROUTE
-# The edited database, without signal wires, is written as a checkpoint and routed in full in a fresh
-# session (status 3; the make rule runs it with ROUTE_RESUME set), so that the router has the memory of the
-# ECO session too.
+# The edited database, with clock wires only, is written as a checkpoint and its signal nets are routed in
+# full in a fresh session (status 3; the make rule runs it with ROUTE_RESUME set), so that the router has the
+# memory of the ECO session too.
 proc checkpoint {block keep} {
   write_db $::env(OUT)/b0_unrouted.odb
   set saved [open $::env(OUT)/b0_unrouted.tcl w]
@@ -621,7 +645,113 @@ if {![resuming_route]} {
   puts "B0 edits written to b0_unrouted.odb; the full route runs in a new session"
   exit 3
 }
+
+# CLOCK WIRES HELD
+# The router rips up and reroutes any ordinary net's wire, even of type FIXED, but routes around the shapes
+# of special nets. Each clock net is therefore special during the route, with its wire's segments and vias
+# as special shapes, and its own wire set aside. Its guides are cleared, since the router checks the guides
+# of special nets too (DRT-0218), and so are the access points of its pins, without which the router's
+# write-back crashed in dbITerm::setAccessPoint. A non-default rule's wider spacing holds only between the
+# router's own wires, so each segment of such a net on the clock layers is widened by the extra spacing as
+# an obstruction of the layer's own width for spacing. After the route the shapes and obstructions go, and
+# the set-aside wires are attached again, so each clock net ends with A0's wire.
+set tech [ord::get_db_tech]
+lassign [split $::env(CLOCK_ROUTING) -] clock_bottom clock_top
+set clock_levels [list [[$tech findLayer $clock_bottom] getRoutingLevel] [[$tech findLayer $clock_top] getRoutingLevel]]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+set held {}
+set bands {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  # No band beside a macro, whose pins on the clock layers it would cover
+  set rule [$net getNonDefaultRule]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set rule NULL
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] COREWIRE
+        continue
+      }
+      set layer [$shape getTechLayer]
+      odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
+      if {$rule eq "NULL" || [$layer getRoutingLevel] < [lindex $clock_levels 0]
+          || [$layer getRoutingLevel] > [lindex $clock_levels 1]} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL" || [$layer_rule getSpacing] <= [$layer getSpacing]} {
+        continue
+      }
+      set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+      set band [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+        [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]]
+      $band setEffectiveWidth [$layer getWidth]
+      lappend bands $band
+    }
+  }
+  # Patches, which the path iterator leaves out, are read from the raw encoding (an opcode of 14 and three
+  # operands, offsets from the point before)
+  set wire [$net getWire]
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend patches [lmap next {0 1 2 3} {$wire getData [expr {$index + $next}]}]
+    }
+  }
+  if {[llength $patches]} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 12} {
+      if {$opcode == 4} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == 5} {
+        lassign [$decoder getPoint_ext] x y
+      } elseif {$opcode == 8} {
+        lassign [lindex $patches 0] x1 y1 x2 y2
+        set patches [lrange $patches 1 end]
+        odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+          [expr {$y + $y2}] COREWIRE
+      }
+    }
+  }
+  $net clearGuides
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire]
+}
+puts "[llength $held] clock nets held in place, [llength $bands] segments with spacing bands"
+
 detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 24 -verbose 1
+
+foreach band $bands {
+  odb::dbObstruction_destroy $band
+}
+foreach entry $held {
+  lassign $entry net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -674,7 +804,7 @@ foreach entry [slow_nets 105.0] {
   set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
   set hold_floor [expr {min(1.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
   set trial_slew $slew
-  foreach other [slew_candidates $master] {
+  foreach other [slew_candidates $driver] {
     if {[footprint $other] ne [footprint $master]} {
       continue
     }
