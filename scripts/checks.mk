@@ -2,7 +2,7 @@
         check_reset_unknown check_reset_unknown_rtl check_reset_unknown_panel check_reset_unknown_netlist \
         check_reset_unknown_bad check_cells check_cells_bad check_scan_shift check_scan_shift_bad \
         check_clock_tree check_clock_tree_bad check_flat_timing check_flat_timing_placed check_flat_timing_bad \
-        check_idle_power check_idle_power_bad report_b0_margins report_hold_buffers
+        check_idle_power check_idle_power_bad check_clock_wires check_clock_wires_bad report_b0_margins report_hold_buffers
 
 CHECKS_OUT   := build/checks
 CHECK_CASES  := tests/cases/checks
@@ -23,9 +23,10 @@ CORNER_SETTINGS   = SLOW_CORNER_LIBS="$(SLOW_CORNER_LIBS)" FAST_CORNER_LIBS="$(F
 
 # The netlist reset check reads both levels' netlists, so it runs with the top's checks
 RESET_CHECKS = $(if $(filter bse_top,$(LEVEL)),check_reset_unknown_netlist,check_reset_unknown_rtl check_reset_unknown_panel)
-checks: $(RESET_CHECKS) check_cells check_scan_shift check_idle_power check_clock_tree
+checks: $(RESET_CHECKS) check_cells check_scan_shift check_idle_power check_clock_tree \
+        $(if $(filter b0,$(STAGE)),check_clock_wires)
 checks_bad: check_reset_unknown_bad check_cells_bad check_scan_shift_bad check_clock_tree_bad check_flat_timing_bad \
-            check_idle_power_bad
+            check_idle_power_bad check_clock_wires_bad
 
 # FOUR-STATE RESET
 # The netlist views read the synthesized netlists unless STAGE is given on the command line
@@ -105,6 +106,27 @@ check_clock_tree_bad: $(SLOW_LIBS)
 	@$(CORNER_SETTINGS) SDC_DIR=$(CHECK_CASES)/clock_tree CLOCK_TREE_DATABASES=$(CHECKS_OUT)/clock_tree_bad \
 	  scripts/expect_fail.sh bse_panel_clock_arrivals_ss,bse_panel_clock_arrivals_ff \
 	  scripts/check_clock_tree.sh bse_panel 6_cts
+
+# CLOCK WIRES
+# The B0 route keeps A0's clock wires: every path of every clock net's wire in the B0 database is compared
+# with the A0 database's
+CLOCK_WIRE_DUMPS := $(CHECKS_OUT)/clock_wires
+
+check_clock_wires:
+	@env LEVEL=$(LEVEL) CHECK_DB=$(B0_FROM)/eco.odb CLOCK_WIRE_DUMP=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_a0.txt \
+	  $(OPENROAD_RUN) scripts/check_clock_wires.tcl
+	@env LEVEL=$(LEVEL) CHECK_DB=$(B0_OUT)/b0.odb CLOCK_WIRE_DUMP=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_b0.txt \
+	  CLOCK_WIRE_START=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_a0.txt $(OPENROAD_RUN) scripts/check_clock_wires.tcl
+
+# A copy of one clock segment of the A0 database, one track over
+check_clock_wires_bad:
+	env SOURCE_DB=$(B0_FROM)/eco.odb CHECK_DB=$(CHECKS_OUT)/clock_wires_bad/$(LEVEL).odb \
+	  $(OPENROAD_RUN) $(CHECK_CASES)/clock_wires/moved_wire.tcl
+	@env LEVEL=$(LEVEL) CHECK_DB=$(B0_FROM)/eco.odb CLOCK_WIRE_DUMP=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_a0.txt \
+	  $(OPENROAD_RUN) scripts/check_clock_wires.tcl
+	scripts/expect_fail.sh $(LEVEL)_clock_wires env LEVEL=$(LEVEL) CHECK_DB=$(CHECKS_OUT)/clock_wires_bad/$(LEVEL).odb \
+	  CLOCK_WIRE_DUMP=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_bad.txt CLOCK_WIRE_START=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_a0.txt \
+	  $(OPENROAD_RUN) scripts/check_clock_wires.tcl
 
 # FLAT TIMING
 # Reads the final netlists and parasitics that sign-off writes for each level; REVISION=B0 reads the B0 runs'
