@@ -652,12 +652,12 @@ if {![resuming_route]} {
 # as special shapes, and its own wire set aside. Its guides are cleared, since the router checks the guides
 # of special nets too (DRT-0218), and so are the access points of its pins, without which the router's
 # write-back crashed in dbITerm::setAccessPoint. A non-default rule's wider spacing holds only between the
-# router's own wires, so each segment of such a net on the clock layers is widened by the extra spacing as
-# an obstruction of the layer's own width for spacing. After the route the shapes and obstructions go, and
+# router's own wires, so each segment of such a net from M3 to the top clock layer is widened by the extra
+# spacing as an obstruction of the layer's own width for spacing. Below M3 the cells' pins are reached, and
+# A0's route left rule nets at the plain spacing there too. After the route the shapes and obstructions go, and
 # the set-aside wires are attached again, so each clock net ends with A0's wire.
 set tech [ord::get_db_tech]
-lassign [split $::env(CLOCK_ROUTING) -] clock_bottom clock_top
-set clock_levels [list [[$tech findLayer $clock_bottom] getRoutingLevel] [[$tech findLayer $clock_top] getRoutingLevel]]
+set band_levels [list 3 [[$tech findLayer [lindex [split $::env(CLOCK_ROUTING) -] end]] getRoutingLevel]]
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -690,8 +690,8 @@ foreach net [$block getNets] {
       }
       set layer [$shape getTechLayer]
       odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
-      if {$rule eq "NULL" || [$layer getRoutingLevel] < [lindex $clock_levels 0]
-          || [$layer getRoutingLevel] > [lindex $clock_levels 1]} {
+      if {$rule eq "NULL" || [$layer getRoutingLevel] < [lindex $band_levels 0]
+          || [$layer getRoutingLevel] > [lindex $band_levels 1]} {
         continue
       }
       set layer_rule [$rule getLayerRule $layer]
