@@ -177,49 +177,52 @@ B0        ``build/flow/LEVEL/b0.odb`` of the B0 ECO, each mode's constraints, th
           ``HANDOFF_GDS.B0.LEVEL`` name others       data-net slew 110 ps)
 ========= ========================================== ====================================
 
-A0's views were last built by ``make handoff REVISION=A0 THREADS=2`` from
-run M4's databases, in the clean clone of that run. B0's were built by
-``make handoff REVISION=B0 THREADS=2`` from the B0 databases of runs B9 and
-B10, which the B0 stage made on M4's A0 databases (runs/handoff.rst). That B0
-misses the B0 data-net slew rule by one to three nets a level and is not
-signed off. In plain OpenSTA at SS its constraints read setup +9.5 ps and
-hold +4.4 ps for the partition and +7.1 ps and +9.7 ps for the top in
-functional mode, with the B0 rules' 10 ps of hold uncertainty. B0's views
-were checked by the B0 sign-off runs S18 (partition, SIGNOFF PASS) and S19
-(top) in the same way as A0's below, except the pin-by-pin comparison of the
-views with flat timing.
+The views now in the hand-off are of the RTL before e890516, which the
+present RTL replaces. A0's were built by ``make handoff REVISION=A0
+THREADS=2`` from run M4's databases, in the clean clone of that run, and B0's
+by ``make handoff REVISION=B0 THREADS=2`` from the B0 databases of runs B9
+and B10, which the B0 stage made on M4's (runs/handoff.rst). That B0 misses
+the B0 data-net slew rule by one to three nets a level and is not signed off.
+In plain OpenSTA at SS its constraints read setup +9.5 ps and hold +4.4 ps for
+the partition and +7.1 ps and +9.7 ps for the top in functional mode, with
+the B0 rules' 10 ps of hold uncertainty. Views of the present RTL have not
+been built, since its layout (run M5) has not reached sign-off at both
+levels.
 
-Each view of A0 was checked as follows:
+Each view was checked on the runs it was built from:
 
 =========== ============================================ ====================================
-View        Checked with                                 A0
+View        Checked with                                 Runs
 =========== ============================================ ====================================
-GDS         sign-off's drc and lvs                       partition: run S14, SIGNOFF PASS;
-                                                         top: T15 has had no sign-off run
-LEF         the top's routing over the partition's       T15 routed to zero violations; the
-            abstract                                     top's own abstract is not used yet
-Liberty     the top on the partition's views against     partition: agrees within 4.1 ps
+GDS         sign-off's drc and lvs                       A0: M4's sign-off runs, SIGNOFF PASS
+                                                         at both levels; B0: S18 and S20,
+                                                         SIGNOFF PASS
+LEF         the top's routing over the partition's       M4's and B10's tops routed to zero
+            abstract                                     violations; the top's own abstract
+                                                         has no parent to be used in
+Liberty     the top on the partition's views against     T15 and P10: agrees within 4.1 ps
             flat timing, pin by pin at SS and FF in      into it and 10.4 ps out of it at
             both modes; OpenSTA on the early and late    SS; the pair reads as the single
             pair against the single file; yosys          file within 0.1 ps; yosys finds the
             ``read_liberty``                             same cell and pins in both files of
-                                                         a corner. The top's views have no
-                                                         parent to be compared in, and TT
-                                                         was not compared
-Netlist     sign-off's equivalence and gate-level        partition: S14; top: none on T15
-            simulation
+                                                         a corner. M4's and B9's views were
+                                                         judged only by the flat timing
+                                                         check and the top's sign-off runs,
+                                                         and TT was not compared
+Netlist     sign-off's equivalence and gate-level        A0: M4's sign-off runs; B0: S18 and
+            simulation                                   S20
 SPEF        the flow's extraction (OpenRCX with the      sign-off extracts again; the two
             kit's rules)                                 were not compared here
 SDC         plain OpenSTA at SS, without the sign-off    worst slack as with the committed
             helper: ``check_setup`` and the worst path   constraints in the same session,
-            of each mode                                 within 0.5 ps
+            of each mode                                 within 0.5 ps on P10 and T15; not
+                                                         compared on M4, B9 and B10
 =========== ============================================ ====================================
 
 The run record "Partition views against flat timing" gives the comparison of
-views and flat timing. In plain OpenSTA at SS, the hand-off constraints read
-setup +19.5 ps and hold +14.5 ps for the partition in functional mode
-(+19.0 ps and +14.5 ps with the committed constraints), and +3.7 ps and
-+15.4 ps for the top (+3.5 ps and +15.4 ps), with no unconstrained endpoint.
+views and flat timing. In plain OpenSTA at SS, M4's hand-off constraints read
+setup +15.4 ps and hold +14.3 ps for the partition in functional mode and
++15.9 ps and +20.9 ps for the top, with no unconstrained endpoint.
 
 Liberty form
 ~~~~~~~~~~~~
