@@ -250,7 +250,7 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
    * - R47
      - Every incremental detailed route after an edit of a routed database stops on DRT-1231 (a pin without an access point) at the scan-enable pin of an SDFHx1 that no edit touched: the partition's finish stage on M1 and M2, the top's finish stage on M3 (``u_beam_sorter.out_entry[48]``), and each of B6's three B0 sessions at a new pin. The stages then route every signal net again: 38 minutes at ten threads for the partition, about two hours at four, and the full route moves the slew of untouched nets by up to 25 ps
      - serious
-     - On M2's partition, a fresh pin access gives ``chain[203]/SE`` its preferred access point on M1 in a gcell where A0's guides for its net hold only M3. The router's pin access picks one pattern for each class of like cells from a representative, so an edit anywhere can move access points of untouched pins, while a net whose wires are destroyed keeps its old guides. The B0 stage now runs pin access on the edited database before its incremental global route ends and routes every net that lost its wires again globally (b0.tcl): on B8 the first pass ran through without the stop. The finish stages of A0 keep their full-route fall-back. On M4 that route ran without the stop but left 16,168 violations after its first pass and 1,984 after its third, at 27 to 32 minutes a pass over the whole partition at four threads, as many as a full route, and was stopped unfinished after 2 h 23 min. The B0 stage therefore now routes in full from the start (1043d16): on B9 the partition's route took 54 minutes at ten threads and ended clean, and on B10 the top's took 42. A probe on M4's partition (the finish stage cut before its route, four threads) found the cause of the stop: the route stage had split net729's M2 wire at a router worker's edge (x = 19.95 um) and left a stub ending on the scan-enable pin's bar, away from its only preferred access point (M1, x = 20.925 um). In the incremental passes a worker that holds such a stub but none of the pin's access points takes the pin in and stops. A scan for stubs of this kind finds 7 nets in the route stage's database and 29 in M4's A0 partition; with their wires destroyed too, the finish stage's first incremental pass ran through without the stop but left 5,955 violations after 27 minutes, against 32 for a full route's first pass at that thread count, so the incremental route would save little and is not used. Open: the A0 finish stages still spend about 50 minutes a level on their full routes, which keeps a clean ``make signoff`` of A0 and B0 longer than a session
+     - On M2's partition, a fresh pin access gives ``chain[203]/SE`` its preferred access point on M1 in a gcell where A0's guides for its net hold only M3. The router's pin access picks one pattern for each class of like cells from a representative, so an edit anywhere can move access points of untouched pins, while a net whose wires are destroyed keeps its old guides. The B0 stage now runs pin access on the edited database before its incremental global route ends and routes every net that lost its wires again globally (b0.tcl): on B8 the first pass ran through without the stop. The finish stages of A0 keep their full-route fall-back. On M4 that route ran without the stop but left 16,168 violations after its first pass and 1,984 after its third, at 27 to 32 minutes a pass over the whole partition at four threads, as many as a full route, and was stopped unfinished after 2 h 23 min. The B0 stage therefore now routes in full from the start (1043d16): on B9 the partition's route took 54 minutes at ten threads and ended clean, and on B10 the top's took 42. A probe on M4's partition (the finish stage cut before its route, four threads) found the cause of the stop: the route stage had split net729's M2 wire at a router worker's edge (x = 19.95 um) and left a stub ending on the scan-enable pin's bar, away from its only preferred access point (M1, x = 20.925 um). In the incremental passes a worker that holds such a stub but none of the pin's access points takes the pin in and stops. A scan for stubs of this kind finds 7 nets in the route stage's database and 29 in M4's A0 partition; with their wires destroyed too, the finish stage's first incremental pass ran through without the stop but left 5,955 violations after 27 minutes, against 32 for a full route's first pass at that thread count, so the incremental route would save little and is not used. On M5's partition the finish stage's incremental route stopped again after two passes and 30 minutes (``chain[218]/SE`` and ``queue_count[2]/SI``), so the finish stage now routes in full at once (41f5fed). Open: a full route still takes about an hour a level in the finish stage, which keeps a clean ``make signoff`` of A0 and B0 longer than a session
      - B6, B8, B9, B10 (runs/b0_eco.rst); M3's and M4's finish stages, M4's B0 stage (runs/make_signoff.rst, runs/b0_eco.rst)
    * - R48
      - A held subband record streamed history words that the next filter job of the same subband had already rewritten: with panel 3 about 4,000 cycles behind and strobes 16 cycles apart, slot s's lists carried slot s+1's codes. The history address does not depend on the slot, and the record stream's fetch counted filter writes as credits without knowing whose they were

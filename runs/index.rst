@@ -658,57 +658,6 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - b8e993a with one line changed
      - make_signoff.rst
-
-Function runs
--------------
-
-Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Level
-     - Checks
-     - Result
-     - Figures
-     - Commit
-   * - F1
-     - bse_top
-     - lock, design, bench
-     - pass, 12 runs
-     - ingress 26,208 cycles, select latency 122 cycles, estimate gap 0
-     - 0a01099
-   * - F2
-     - bse_top
-     - coverage, mutants
-     - pass
-     - lines 100%, branches 100%, mutants 26 of 30 and 16 of 20 caught
-     - 0a01099
-   * - F3
-     - bse_panel
-     - coverage, mutants
-     - pass
-     - lines 100%, branches 100%, mutants 28 of 30 and 18 of 20 caught
-     - 0a01099
-   * - F4
-     - bse_panel
-     - lock, design, bench
-     - pass (F3's bench failed only on the instance name, fixed in 851216f)
-     - as F1
-     - 851216f
-   * - F5
-     - bse_panel
-     - lock, design, bench, coverage, mutants
-     - pass, 12 runs
-     - lines 100%, branches 100%, mutants 28 of 30 and 18 of 20 caught
-     - b4e69d2
-   * - F6
-     - bse_top
-     - lock, design, bench, coverage, mutants
-     - pass, 12 runs
-     - lines 100%, branches 100%, mutants 27 of 30 and 16 of 20 caught
-     - b4e69d2
    * - T20
      - bse_top
      - tree stage on M2's placement and views with clock gates hung on a near leaf (a scratch trial for review R46): 7 gates re-hung, the sel output stage's from a leaf 133.8 um away to one 3.8 um away; every top port register within -11 to +14 ps of the mean at SS on the placement estimate (M2's tree: +69 ps at the sel stage); 666 delay buffers in place of 558, as the ninth-decile target rose 8.6 ps
@@ -841,3 +790,105 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - n/a
      - 14c0600
      - b0_eco.rst
+   * - M5
+     - bse_panel
+     - ``make signoff`` on the mended RTL (e890516), outline held at the goal's: synthesis to views, route clean, the finish stage's incremental route stopped on DRT-1231 after 30 min and the stage was restarted with a full route at once (41f5fed); own checks pass, idle figure 0.1083
+     - +5.8 (sign-off, S21)
+     - 0
+     - FF +3.3 (sign-off, S21)
+     - 0
+     - 0
+     - 8105 (sign-off)
+     - 41f5fed
+     - make_signoff.rst, own_checks.rst
+   * - M5
+     - bse_top
+     - the same run's top on M5's partition views: routed clean (41 min); the finish stage was stopped by hand as it began, since it could not end within the session; no sign-off run
+     - -11.9 (route stage, before the finish and ECO repairs)
+     - -0.0119
+     - FF +0.1 (route stage)
+     - 0
+     - 0
+     - 4911 (route stage)
+     - 41f5fed
+     - make_signoff.rst
+   * - S21
+     - bse_panel
+     - M5's sign-off run of the partition with ``--record``, four threads: SIGNOFF PASS, 28 passed
+     - +5.8
+     - 0
+     - FF +3.3
+     - n/a
+     - 0
+     - 8105
+     - 41f5fed
+     - make_signoff.rst
+
+Function runs
+-------------
+
+Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Checks
+     - Result
+     - Figures
+     - Commit
+   * - F1
+     - bse_top
+     - lock, design, bench
+     - pass, 12 runs
+     - ingress 26,208 cycles, select latency 122 cycles, estimate gap 0
+     - 0a01099
+   * - F2
+     - bse_top
+     - coverage, mutants
+     - pass
+     - lines 100%, branches 100%, mutants 26 of 30 and 16 of 20 caught
+     - 0a01099
+   * - F3
+     - bse_panel
+     - coverage, mutants
+     - pass
+     - lines 100%, branches 100%, mutants 28 of 30 and 18 of 20 caught
+     - 0a01099
+   * - F4
+     - bse_panel
+     - lock, design, bench
+     - pass (F3's bench failed only on the instance name, fixed in 851216f)
+     - as F1
+     - 851216f
+   * - F5
+     - bse_panel
+     - lock, design, bench, coverage, mutants
+     - pass, 12 runs
+     - lines 100%, branches 100%, mutants 28 of 30 and 18 of 20 caught
+     - b4e69d2
+   * - F6
+     - bse_top
+     - lock, design, bench, coverage, mutants
+     - pass, 12 runs
+     - lines 100%, branches 100%, mutants 27 of 30 and 16 of 20 caught
+     - b4e69d2
+   * - H3
+     - bse_top
+     - lock, design, bench, coverage, mutants
+     - pass, 12 runs
+     - lines 99.87%, branches 99.71%, mutants 28 of 30 and 15 of 20 caught
+     - 880b42e
+   * - H3
+     - bse_panel
+     - lock, design, bench, coverage, mutants
+     - pass, 12 runs
+     - lines 100%, branches 100%, mutants 29 of 30 and 18 of 20 caught
+     - 880b42e
+   * - H4
+     - bse_panel
+     - lock, design, bench, mutants
+     - pass, 12 runs
+     - mutants 29 of 30 and 19 of 20 caught
+     - d16d512

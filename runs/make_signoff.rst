@@ -500,3 +500,131 @@ sign-off run fit beside these, but the path itself is 8 h 39 min, longer
 than a working session. Each level spends about 50 minutes of it on the
 finish stage's full route (review R47) and about 55 on the route stage's.
 No clean run of A0 and B0 has been made since M4.
+
+M5: ``make signoff`` on the mended RTL, started
+-----------------------------------------------
+
+M5 lays the design out again on the RTL of e890516, which mends the three
+function faults of review rows R48 to R50. A clone of the working state, with
+``build/`` linked to an empty folder on a new machine and the locked limits
+beside it, ran::
+
+    make signoff THREADS=10 SIDE_THREADS=4 SIGNOFF_FLAGS=--record
+
+It was started three times, each time from the stages that the previous start
+had left, since make reruns a stage only when its inputs' content changes:
+
+=========== ======== ============================================================
+Start       Commit   Why it stopped
+=========== ======== ============================================================
+23:20       5a582e3  stopped in placement: the mended RTL's 40,047 cells had
+                     grown the partition's outline to 162.000 x 118.800 um
+                     (19,246 um2), over the sign-off goal of 19,005 um2
+23:27       7e3f33f  stopped in the finish stage's full route: its incremental
+                     route had stopped on ``DRT-1231`` after 30 minutes
+01:02       41f5fed  (running at the end of the session)
+=========== ======== ============================================================
+
+The first start's synthesis was kept, since its inputs did not change. The
+partition's outline is now held at the one that 53% gave the first frozen RTL
+(160.704 x 118.260 um), at which the mended RTL starts at 53.7% (floorplan
+report) and 0.536 by the own check. The finish stage now routes in full at
+once (41f5fed), since every incremental route of that stage had stopped on
+``DRT-1231`` at an untouched pin (review R47); on M5's partition the stop
+came at ``u_beam_energy.g_port[2].g_chain[0].chain[218]/SE`` and
+``u_ingress.queue_count[2]/SI`` after two passes (5,311 and 611 violations).
+The B0 stage changed while the run went on (48daaad, f1a2f49, the clock
+wires held through its route, review R52) before the partition's B0 stage
+started.
+
+The partition
+~~~~~~~~~~~~~
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Synthesis                           about 5 min    40,047 cells (M4: 39,217)
+Floorplan to clock tree             5 min          setup +38.7 ps at SS
+Route                               57 min         50 min of detailed route,
+                                                   clean; peak 27 GB
+Finish, repair and full route       66 min         229 cells repaired; clean
+ECO, GDS, views                     20 min         setup +5.8 ps at SS
+Sign-off run S21 (4 threads)        35 min         SIGNOFF PASS, 28 passed
+=================================== ============== ==========================
+
+The finish stage's repair put 229 new or resized cells in, the same number in
+both starts. Its full route then ran five passes at ten threads beside the
+B0 trial at six (16,351, 2,819 and 2,140 violations after the first three,
+then down to 0). The stage summaries:
+
+================================= ================= =================
+Figure                            Finish            ECO
+================================= ================= =================
+Setup at SS                       +5.1 ps           +5.8 ps
+Hold at SS and FF                 +16.6 and +3.3 ps +17.8 and +3.3 ps
+Worst register clock-pin slew, SS 95.7 ps           82.6 ps
+Cells, cell area                  49,797, 8,172.8   49,797, 8,172.8
+                                  um2               um2
+SLVT share of cells               4.6%              0.8%
+Hold buffers                      5,284, 6.60%      5,284, 6.60%
+================================= ================= =================
+
+The ECO stage swapped 27,226 logic cells with over 40 ps of setup slack one
+flavour slower and 8 clock drivers to SLVT. The worst setup path at the
+finish stage runs inside the ingress, from
+``queue_head[1]`` to ``skid_data[13]``, through the record match that the
+mended RTL added. M4's partition had read +15.4 ps at sign-off.
+
+Sign-off of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S21, the side job's run at four threads, 35 minutes::
+
+    SIGNOFF PASS bse_panel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +5.8 ps at SS, hold +3.3 ps at FF (+17.8 ps at SS), clock-pin slew
+58.5 ps at TT against 60 (``u_ingress.record_data[83]``, a bit of the new
+holding register), port skew 23.6 ps at SS, data-net slew 129.3 ps at SS,
+IR drop 0.098%, 38.98 mW, mutants 29 of 30 and 19 of 20, lines and
+branches 100%. runs/signoff.csv holds its figures.
+
+The top
+~~~~~~~
+
+The top started at 02:28 on M5's partition views. Synthesis gave 20,144
+cells (M4: 20,138). The stages to the clock tree took 15 minutes, and the
+tree stage's summary read setup +10.3 ps and hold +25.3 ps at SS, +7.6 ps
+at FF. The global route read setup -27.7 ps at SS, and its repair took it to
++1.5 ps. The detailed route ended clean after 41 minutes at ten threads
+(peak 19.2 GB), and the extracted route stage then read:
+
+    u_panel3/sym_data[56] (bse_panel)    1076.24 1088.18  -11.94 (VIOLATED)
+
+The path runs from the top's record register ``record_data_q[56]`` through
+ten buffers along the die to panel 3's pin, whose setup arc in the
+partition's view is 78.9 ps. The finish stage repairs slew and hold only;
+the ECO stage swaps the cells of each failing path at SS to SLVT, which
+these LVT buffers have, so the path is left to that stage. The finish stage
+was stopped by hand at 03:36, a minute after it began: it and the ECO stage
+could not end within the session, and the B0 trial B15 needed the memory (the
+top's detailed route and B15's stood at 19 and 18 GB with 4 GB free).
+
+How the run ended
+~~~~~~~~~~~~~~~~~
+
+With the top's finish stage stopped, make went on as for a failed level.
+The top's A0 sign-off run found no final layout and failed (``SIGNOFF FAIL
+bse_top``, 6 passed). Being run with ``--record``, it wrote its nine
+figures over the top's rows of the clone's runs/signoff.csv; those rows were
+not taken into the repository, which keeps M4's. The partition's B0 session
+was stopped by hand as it began (03:52), for the memory of the B0 trial and
+since its route at four threads could not end within the session, so the B0
+sign-off runs and B0 checks failed for want of a B0 database, and the top's
+B0 stage was skipped. The top's A0 checks and flat timing of both revisions
+failed for want of the top's database and netlists. make ended at 04:05
+with its error.
+
+Not done: the top's finish, ECO, GDS and views; its sign-off run and own
+checks; B0 at both levels; flat timing; the hand-off views. Every stage that
+ended is kept in the run's build folder, so a later ``make signoff`` there
+starts with the top's finish stage and the partition's B0 stage.

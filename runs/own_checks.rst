@@ -462,3 +462,35 @@ should::
 
 Run at the partition before the top has figures, the check gives the
 partition's figure alone and passes; the top's run gives the design's.
+
+M5: the partition on the mended RTL
+-----------------------------------
+
+``make -k LEVEL=bse_panel STAGE=eco THREADS=4 checks``, M5's side job on
+M5's partition ECO database (layout of 41f5fed, RTL of e890516). The top was
+not finished, so the design's idle figure and the checks across both levels
+were not run.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, RTL       0 unknown control outputs      pass
+four-state reset, panel     0 unknown control outputs      pass
+utilization (``4_scan``)    0.536 (0.53 +- 0.01)           pass
+SLVT share                  0.86% (at most 32%)            pass
+hold buffers                6.69% of cell area (under 10%) pass
+scan shift                  0 wrong bits, 8 chains         pass
+idle power, partition       0.1083 of full load: 1.7402    figure only
+                            against 16.0672 mW of
+                            standard cells
+clock arrivals, SS          10,954 registers, mean 310.6   pass
+                            ps, spread 160.3 ps
+clock arrivals, FF          mean 184.6 ps, spread 92.7 ps  pass
+=========================== ============================== ==========
+
+The idle power check's own lines::
+
+    POWER bse_panel full cells_mw 16.0672 sequential_mw 7.5202 combinational_mw 5.0922 clock_mw 3.4549 macro_mw 13.8712
+    POWER bse_panel idle cells_mw 1.7402 sequential_mw 0.6866 combinational_mw 0.2368 clock_mw 0.8168 macro_mw 13.8697
+    FIGURE bse_panel_idle_power_ratio 0.1083
+    the design's figure comes with the top's run, which has no figures in build/checks/idle_power/a0/bse_top yet
