@@ -435,8 +435,9 @@ if {![resuming_route]} {
       }
     }
     # A net of many loads keeps its most critical half on its driver: on B13 halves taken by place alone
-    # took setup at SS from +12.5 to -2.4 ps before the route
-    if {[llength $loads] >= $split_loads} {
+    # took setup at SS from +12.5 to -2.4 ps before the route. So does a register's net of two loads or more,
+    # since the register keeps its size: split by place, one put a buffer on the worst path of B15 (-8.1 ps).
+    if {[llength $loads] >= $split_loads || ([dict exists $clock_sinks [$driver getName]] && [llength $loads] > 1)} {
       set ranked {}
       foreach load $loads {
         set slack [get_property [get_pins [lindex $load 2]] slack_max]
@@ -617,7 +618,22 @@ if {![resuming_route]} {
   }
   puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of all $rerouted signal nets destroyed,\
     $clock_wires clock nets keep theirs"
+
+  # The incremental global route destroys the wire of every net whose pins a swap touched, so the clock wires
+  # are set aside while it runs: on B15 the 95 clock nets of registers that had tried a flavour lost theirs
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      set wire [$net getWire]
+      $wire detach
+      lappend clock_nets [list $net $wire]
+    }
+  }
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
+  foreach entry $clock_nets {
+    lassign $entry net wire
+    $wire attach $net
+  }
   set keep [dict create before $before added $added resized $resized moved $moved \
     slew_resized [llength [lsort -unique $slew_resized]] slew_buffers [llength $slew_buffers] hold_resized [llength [lsort -unique $hold_resized]] \
     hold_buffers $hold_buffers]
