@@ -272,3 +272,8 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - moderate
      - The pattern takes the first stage of every ``bse_sync`` (``*_sync.stage1*``, 556f0e9), and the bad floorplan case ends a chain on one
      - ``make check_floorplan_bad``, which requires that failure line
+   * - R52
+     - The B0 stage destroyed every wire but the supplies' before its full route, clock nets included, so every B0 route laid the frozen clock tree again at both levels (B9, B10). Sign-off's frozen check compares the tree's cells, places and sinks, not its wires, and passed
+     - serious
+     - The route session holds each clock net as a special net with its wire's shapes, and a non-default rule's spacing as bands, then attaches the wire again (48daaad, f1a2f49, 7c11e35); registers keep their footprint and place. ``make checks STAGE=b0`` compares every clock wire with A0's, and ``check_clock_wires_bad`` must fail on a moved segment. Open: on B16 the route left one violation and seven data nets over 110 ps at SS (130.7 ps), and the mended RTL's B0 has not been built with it
+     - B15, B16 (runs/b0_eco.rst)

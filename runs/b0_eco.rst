@@ -451,3 +451,46 @@ parasitics, with the B0 rules) passes in both modes::
 
 Setup across the hierarchy (+3.8 ps) is 3.3 ps under the top's own figure
 on the partition's views.
+
+B15 and B16: A0's clock wires held through the route
+----------------------------------------------------
+
+The B0 stage had destroyed every wire but the supplies' before its full
+route, so the route laid every clock net again, though the B0 rules freeze
+the clock tree. Sign-off's frozen check compares the tree's cells, places
+and sinks, not its wires, and passed. The stage now keeps the clock nets'
+wires: in the route session each clock net is made special with its
+segments, vias and patches as special shapes, which the router routes
+around, and its own wire is attached again after the route (48daaad). A
+clock net with a non-default rule also gets its extra spacing as an
+obstruction band beside each segment on M3 to M6 (f1a2f49). A register
+keeps its footprint and place, since a kept clock wire ends on its pin, so
+it may change only its flavour. ``make checks STAGE=b0`` now compares every
+clock net's wire with A0's (``scripts/check_clock_wires.tcl``), and
+``make check_clock_wires_bad`` moves one clock segment of A0 one track over
+in a scratch copy and must fail.
+
+Both trials ran at six threads on a partition A0 that the same engineer's
+build folder made from the RTL before e890516 (83bee8f's flow), beside M5.
+
+* B15 (f1a2f49) was stopped by hand before its route: the
+  incremental global route at the end of the ECO session had destroyed the
+  wires of the 95 clock nets whose registers had tried a flavour, and a
+  register net of 54 loads split by place put one half onto the worst path
+  (-8.1 ps at SS before the route). Both are fixed in 7c11e35: the clock
+  wires are set aside while the global route ends, and a split register net
+  keeps its most critical half on the register.
+* B16 (7c11e35): 144 cells added, 597 resized, 288 moved; 899 clock nets
+  held, 1,086 segments banded. Its route session was stopped once at 03:01
+  for memory beside M5's top route and run again from the same checkpoint:
+  40 minutes, peak 17.6 GB. The route did not end clean, leaving one
+  violation after its last passes (1 to 3 in each of the last twelve). The
+  stage's lines::
+
+      Routed: setup 9.6 ps at SS, hold 6.2 ps at SS and 0.3 ps at FF; data-net slew 151.6 ps at SS, 29 nets over 110 ps
+      Touched up: setup 9.6 ps at SS, hold 6.2 ps at SS and 1.6 ps at FF; data-net slew 130.7 ps at SS, 7 nets over 110 ps; 40 swaps
+
+B16's data nets came out slower than B9's (115.3 ps, three nets over) and
+B14's, and its route has a violation left. The clock-wire check was not run
+on B16 when this was written, and neither was a sign-off run. The B0 stage
+of the mended RTL has not run with this script.

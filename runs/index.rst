@@ -823,6 +823,28 @@ state the run was made from. A record of each decisive run is beside this file.
      - 8105
      - 41f5fed
      - make_signoff.rst
+   * - B15
+     - bse_panel
+     - B0 stage trial with A0's clock wires held through the route, on a partition of the RTL before e890516; stopped by hand before its route: the global route's end had destroyed 95 clock nets' wires, and a split register net went onto the worst path
+     - -8.1 (stage, before the route)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - f1a2f49
+     - b0_eco.rst
+   * - B16
+     - bse_panel
+     - as B15 with both fixed (7c11e35): 144 added, 597 resized, 288 moved, 899 clock nets held; route 40 min at six threads, one violation left; seven data nets over 110 ps at SS (130.7 ps) after the touch-up
+     - +9.6 (stage)
+     - 0
+     - FF +1.6 (stage)
+     - n/a
+     - 1
+     - n/a
+     - 7c11e35
+     - b0_eco.rst
 
 Function runs
 -------------
