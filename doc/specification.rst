@@ -706,8 +706,11 @@ clock tree is frozen. B0 is an ECO on each level's routed A0 database, first
 on the partition and then on the top, which reads the partition's B0 views
 and GDS. Every other target stands as for A0.
 
-The ECO keeps the function, the clock tree, the macros, the pins and the power
-grid of A0. It adds no flop and keeps every register's name. Hold is mended
+The ECO keeps the function, the clock tree with its wires, the macros, the
+pins and the power grid of A0. It adds no flop and keeps every register's
+name, and a register changes only its threshold voltage, since A0's clock
+wire ends on its pin. The route lays every signal net again around A0's
+clock wires. Hold is mended
 first by changes that add no instance: cells of a short path take a slower
 threshold voltage of the same footprint or a weaker size, and A0's hold
 buffers become delay cells. Only then are delay cells added. Data-net slew is

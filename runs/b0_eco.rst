@@ -490,7 +490,30 @@ build folder made from the RTL before e890516 (83bee8f's flow), beside M5.
       Routed: setup 9.6 ps at SS, hold 6.2 ps at SS and 0.3 ps at FF; data-net slew 151.6 ps at SS, 29 nets over 110 ps
       Touched up: setup 9.6 ps at SS, hold 6.2 ps at SS and 1.6 ps at FF; data-net slew 130.7 ps at SS, 7 nets over 110 ps; 40 swaps
 
-B16's data nets came out slower than B9's (115.3 ps, three nets over) and
-B14's, and its route has a violation left. The clock-wire check was not run
-on B16 when this was written, and neither was a sign-off run. The B0 stage
-of the mended RTL has not run with this script.
+The route session's first start was stopped from outside it (SIGTERM, for
+memory beside M5's top route), and its engineer ran the same route and
+touch-up commands again by hand from the saved checkpoint. The one violation
+lies between ``rst_n`` and two of the spacing bands on M5. The real gap to
+the clock wire is 72 nm against the rule's 48, and no marker stands there
+once the bands are removed. Five of the seven slow nets are register
+outputs, which B16 may no longer size up, and splitting them by place had put
+a buffer on the worst path (B15).
+
+=================================== ============================= ==================
+Check on B16                        Figure                        Verdict
+=================================== ============================= ==================
+clock wires against A0              899 of 899 clock nets equal   pass
+``check_clock_wires_bad``           one segment moved a track     fails, as it must
+clock arrivals, SS                  mean 311.5 ps (A0 313.9),     pass
+                                    spread 182.3 ps (A0 186.4)
+clock arrivals, FF                  mean 185.7 ps (A0 187.2)      pass
+sign-off, ``--only frozen,routing`` frozen and routing            pass
+``drt::check_drc`` markers          518 (A0: 528); 7 between a    no new marker
+                                    clock net and another net in
+                                    each
+=================================== ============================= ==================
+
+Rule-spacing bands stop at M3, since cell pins are reached on M2: B16 has 21
+M2 segments of rule nets closer than the rule's spacing, against A0's 5. The
+drc and lvs sign-off checks, B0's GDS and views, and the top's B0 were not
+run. The B0 stage of the mended RTL has not run with this script.
