@@ -9,9 +9,9 @@ A fresh clone of 78ee32e, with ``build/`` linked to an empty folder, ran::
     make signoff THREADS=10 SIGNOFF_FLAGS=--record
 
 Both levels were built from synthesis to GDS, then judged by ``signoff run``
-and by the project's own checks, all in one run. The clone has no
-``../shared/lock`` beside it, so sign-off's lock check read N/A there; the
-lock is compared in the working tree and by CI.
+and by the project's own checks, all in one run. The clone had no
+copy of the locked limits beside it, so sign-off's lock check read N/A
+there; the lock is compared in the working tree and by CI.
 
 =================================== ============== ==========================
 Step                                Wall time      Result
