@@ -658,7 +658,7 @@ Floorplan
 
 The outline is a rectangle of about 3:1 with the four panels in a row along
 the south edge (R0, R0, MY, MY) and the top's logic and table macros in a
-strip along the north edge. Partitions start at about 53% utilization, counted
+strip along the north edge. Partitions start at 53% utilization, counted
 as standard-cell area after scan insertion over the core less macros and
 their halos, and route on M1 to M6; the top routes to M7, and M8 and M9 carry
 power. Channels between partitions are at most 12 um wide. The panel width is

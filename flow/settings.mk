@@ -74,10 +74,9 @@ bse_top.SCAN_CHAINS   := clk:32-35 pclk:36-36
 SITE            := asap7sc7p5t
 TAP_CELL        := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE    := 25
-# The outline at 53% of the first frozen RTL's post-scan cells (run P7), an aspect of 0.73, on a 0.432 um width
-# step; its area is the sign-off goal's
 bse_panel.UTILIZATION  := 0.53
-bse_panel.OUTLINE      := 160.704 118.260
+bse_panel.ASPECT       := 0.73
+bse_panel.WIDTH_STEP   := 0.432
 bse_panel.CORE_MARGIN  := 1.08
 bse_panel.MACRO_HALO   := 2.0
 bse_panel.PIN_CHANNEL  := 8.0

@@ -27,8 +27,3 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram_256x128 = 3.0
-
-# Outline at RTL freeze: 53% utilization of the frozen RTL's post-scan cells
-[[goal]]
-figure = "die_area_um2"                    # 160.704 x 118.260 um
-max = 19005

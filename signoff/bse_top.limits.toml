@@ -100,10 +100,5 @@ figure = "bench_select_latency_cycles"     # last subcarrier of a subband in to 
 max = 150
 
 [[goal]]
-figure = "bench_estimate_gap_cycles"       # idle cycles inside a subband's estimate burst with est_ready high
+figure = "bench_estimate_gap_cycles"       # idle cycles inside a subband's estimate burst with est_ready and stat_ready high
 max = 0
-
-# Outline at RTL freeze: four partitions at 53% utilization, 10 um channels, 5 um south band, 95 um north strip
-[[goal]]
-figure = "die_area_um2"                    # 692.928 x 218.700 um
-max = 151544

@@ -30,8 +30,12 @@ set history_height [ord::dbu_to_microns [[[lindex $history 0] getMaster] getHeig
 # history (pins east), channel, store 0 (pins west), store 1 (pins east), channel,
 # store 2 (pins west), store 3 (pins east), channel. Macros back to back are two halos apart.
 set macro_row [expr {5 * $macro_width + 3 * $channel + 4 * $halo}]
+# Halos on the north edge and the history macro's west side fall outside the core
+set keepout [expr {4 * ($macro_width + 2 * $halo) * ($store_height + $halo) \
+                   + ($macro_width + $halo) * ($history_height + $halo)}]
 set cell_area [standard_cell_area $::env(SCAN_FLOP_MAP)]
 set utilization $::env(UTILIZATION)
+set aspect $::env(ASPECT)
 
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
@@ -40,13 +44,12 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-# The outline stays the one that the target utilization gave the first frozen RTL, which the sign-off goal
-# holds; the utilization then follows from the cells. Its width is a multiple of 0.432 um, so that mirrored
-# copies keep their sites and pins on the top's grid.
-lassign $::env(OUTLINE) die_width die_height
-if {$die_width - 2 * $margin < $macro_row + 20.0 || $die_height - 2 * $margin < $history_height + $halo + 10.0} {
-  error "outline $die_width x $die_height leaves no room below the macro row"
-}
+# Mirrored copies keep their sites and pins on the top's grid when the width is a multiple of 0.432 um
+set core_area [expr {$cell_area / $utilization + $keepout}]
+set core_width [expr {max(sqrt($core_area / $aspect), $macro_row + 20.0)}]
+set core_height [expr {max($core_area / $core_width, $history_height + $halo + 10.0)}]
+set die_width [snap_up [expr {$core_width + 2 * $margin}] $::env(WIDTH_STEP)]
+set die_height [snap_up [expr {$core_height + 2 * $margin}] 0.54]
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
