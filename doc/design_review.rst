@@ -277,3 +277,8 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - serious
      - The route session holds each clock net as a special net with its wire's shapes, and a non-default rule's spacing as bands, then attaches the wire again (48daaad, f1a2f49, 7c11e35); registers keep their footprint and place. ``make checks STAGE=b0`` compares every clock wire with A0's, and ``check_clock_wires_bad`` must fail on a moved segment. Open: on B16 the route left one violation and seven data nets over 110 ps at SS (130.7 ps), and the mended RTL's B0 has not been built with it
      - B15, B16 (runs/b0_eco.rst)
+   * - R53
+     - A DMRS record that a queue overflow pushed out while the panel's one lost record was still waiting vanished without a header. With panel 0 inside slot s's symbol 0 and strobes 16 cycles apart, slot s symbol 1 waited as the lost record and slot s+1 symbol 2 was pushed out after it: panels 1 to 3 held ``ing_ready`` low at the first beat of that symbol's subband 2 for good. With four panels in step and symbols 1 to 6 strobed inside symbol 0, symbol 2 sent nothing and ``ERR_COUNT`` read 47 where 54 were due. An overflow while a first beat waited behind the lost record lost its record the same way
+     - serious
+     - The ingress keeps a store of two lost records, sent oldest first in their place among the panel's records. A record dropped into a full store takes the place of the older one, and the join drops the other panels' headers of that symbol as older than the dropping panel's next header, so the other panels are held at most until the dropping panel's symbol in progress and any symbol whose first beat it holds have ended
+     - ``lostqueue``

@@ -353,10 +353,14 @@ Errors and recovery
 ============================================== ==================================================
 Event                                          Handling
 ============================================== ==================================================
-Record arrives with the queue full             Oldest record dropped, ``err_overflow``
+Record arrives with the queue full             Oldest record dropped, ``err_overflow``; a
+                                               DMRS one is lost as in the next row
 ``ing_first`` with no matching record          Symbol's beats dropped with ready high,
                                                ``err_norecord``
-Matching record behind older ones              Older records dropped, no error
+Matching record behind older ones              Older records dropped; a DMRS one is sent as
+                                               bad headers, so its subbands are lost at the
+                                               join (``IRQ_STATUS[4]`` when every panel
+                                               dropped it)
 ``ing_first`` before the symbol's last beat    Symbol ends; the subband in progress and the
                                                rest are sent as bad headers, ``err_framing``
                                                (a subband whose last subcarrier arrived is
@@ -380,12 +384,31 @@ that finds the queue empty is a symbol without a record.
 
 A DMRS record that a panel drops, behind a matching record or at an overflow,
 is sent as for a cut: a bad header for each of its subbands, in its place
-among the panel's records. The join then settles those subbands under its
-rules, and the other panels' buffers are released. A non-DMRS record sends
-nothing. Because records match by slot and symbol, a lost record or a symbol
-that the FFT dropped costs that symbol alone, and the next symbol is processed
-normally. The other panels can be held inside that symbol until the dropping
-panel's next first beat, or until the record arrival that overflows its queue.
+among the panel's records. Such lost records wait in a store of two in the
+ingress until the DMRS symbol in progress has ended, and a lost record newer
+than a taken record also waits for that record's symbol. They then go to the
+filter's record queue one a cycle while it has room. The join settles their
+subbands under its rules, and the other panels' buffers are released. A
+non-DMRS record sends nothing. Because records match by slot and symbol, a
+lost record or a symbol that the FFT dropped costs that symbol alone, and the
+next symbol is processed normally.
+
+Strobes may come 16 cycles apart for as long as a DMRS symbol lasts, so no
+store can hold every lost record. A DMRS record dropped while the store is
+full takes the place of the older stored record, which then sends nothing. At
+the join the other panels' headers of that symbol are older than the dropping
+panel's next header, so they are dropped as a tag mismatch (``IRQ_STATUS[3]``)
+and their buffers are released. The newest records are kept because the
+header that settles a pushed-out symbol then comes from a record that the
+panel already holds. Keeping the oldest would hold the other panels until
+the dropping panel's next DMRS record, which may never come.
+
+The other panels can be held inside a lost symbol only until the dropping
+panel has ended its DMRS symbol in progress (at its last beat or at a cut)
+and the symbol of a first beat that it already holds, and has sent its lost
+records after them. At full rate the two symbols take 96 cycles per PRB each,
+and the lost records then leave in one cycle each while the filter's record
+queue has room.
 
 Flow control
 ------------
@@ -397,7 +420,9 @@ A panel holds ``ing_ready`` low:
 * at a cut while the panel holds three subband records not yet sent to the
   top;
 * at a first beat for one cycle for each older record dropped ahead of it,
-  and while a dropped DMRS record waits for room in the filter's record queue.
+  one more for each dropped DMRS record that a DMRS record follows (the next
+  one dropped or the matching one), and while a dropped DMRS record waits for
+  room in the filter's record queue.
 
 ``ing_ready`` is registered, so the panel takes up to two beats of such a
 subband before the stall shows.

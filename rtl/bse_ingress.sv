@@ -103,10 +103,10 @@ module bse_ingress #(
   logic hand_matched;
   logic [99:0] hand;
   logic        lost_valid;
-  logic        lost_first;        // the lost record is older than the taken one
+  logic        lost_first;        // the oldest lost record is older than the taken one
   logic        lost_load;
   logic        lost_push;
-  logic [29:0] lost;              // {PRBs, ports, table, symbol, slot, sequence}
+  logic [29:0] lost;              // oldest lost record, {PRBs, ports, table, symbol, slot, sequence}
 
   // SKID ENTRY
   logic        skid_valid;
@@ -228,7 +228,7 @@ module bse_ingress #(
     end
   end
 
-  // Older records leave one a cycle, and a DMRS one waits for the lost entry
+  // Older records leave one a cycle, and a DMRS one waits while a lost record is held
   assign take_pending  = (port_pending | skid_pending) & ~hand_valid;
   assign take_record   = take_pending && (age_match[0] || !matched);
   assign take_drop     = take_pending && matched && !age_match[0] && !(oldest[17] && lost_valid);
@@ -389,37 +389,68 @@ module bse_ingress #(
   // A dropped DMRS record goes to the filter as a cut record, all bad, in
   // its place among the panel's records: after the symbol in progress, and
   // after the taken record when it was dropped while that record waited.
-  logic        lost_clk;
-  logic [4:0]  lost_last_subband;
+  // Two are kept. A drop into a full store pushes out the oldest one, whose
+  // subbands the join then drops on the other panels, as older than this
+  // panel's next header. Keeping the oldest instead would hold the others
+  // until this panel's next DMRS record.
+  logic [1:0]       lost_count;
+  logic [1:0][29:0] lost_entries;   // by age, 0 = oldest
+  logic [1:0]       lost_ahead;     // the entry is older than the taken record
+  logic             lost_discard;
+  logic             lost_shift;
+  logic [1:0]       lost_index;     // entry that a loaded record takes
+  logic [29:0]      lost_new;
+  logic [4:0]       lost_last_subband;
 
-  assign lost_load = oldest[17] && (take_drop || (overflow && !lost_valid));
-  assign lost_push = lost_valid && record_room && mode != MODE_DMRS && (!hand_valid || lost_first);
+  assign lost_valid   = lost_count != 2'd0;
+  assign lost_first   = lost_ahead[0];
+  assign lost         = lost_entries[0];
+  assign lost_load    = oldest[17] && (take_drop || overflow);
+  assign lost_push    = lost_valid && record_room && mode != MODE_DMRS && (!hand_valid || lost_first);
+  assign lost_discard = lost_load && lost_count == 2'd2 && !lost_push;
+  assign lost_shift   = lost_push || lost_discard;
+  assign lost_index   = lost_count - 2'(lost_shift);
+  assign lost_new     = {oldest[27:19], oldest[30:28], oldest[18], oldest[8:5], oldest[4:0], oldest[16:9]};
   assign lost_last_subband = 5'((lost[29:21] - 9'd1) >> 4);
 
-  bse_clock_gate u_lost_gate (
-    .clk         (clk),
-    .enable      (lost_load),
-    .test_enable (scan_en),
-    .gated_clk   (lost_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_lost
+    logic        lost_clk;
+    logic        lost_write;
+    logic        lost_move;       // the newer entry moves down
+    logic [29:0] lost_entry;
 
-  always_ff @(posedge lost_clk) begin
-    lost <= {oldest[27:19], oldest[30:28], oldest[18], oldest[8:5], oldest[4:0], oldest[16:9]};
+    assign lost_move  = e == 0 && lost_shift && lost_count == 2'd2;
+    assign lost_write = lost_move || (lost_load && lost_index == 2'(e));
+
+    bse_clock_gate u_lost_gate (
+      .clk         (clk),
+      .enable      (lost_write),
+      .test_enable (scan_en),
+      .gated_clk   (lost_clk)
+    );
+
+    always_ff @(posedge lost_clk) begin
+      lost_entry <= lost_move ? lost_entries[1] : lost_new;
+    end
+
+    assign lost_entries[e] = lost_entry;
   end
 
   always_ff @(posedge clk) begin
+    logic [1:0] ahead_after;
     if (!rst_n) begin
-      lost_valid <= 1'b0;
-      lost_first <= 1'b0;
+      lost_count <= '0;
+      lost_ahead <= '0;
     end else begin
-      if (lost_load) begin
-        lost_valid <= 1'b1;
-        lost_first <= ~hand_valid;
-      end else if (lost_push) begin
-        lost_valid <= 1'b0;
-      end else if (take_record) begin
-        lost_first <= 1'b1;
+      ahead_after = lost_shift ? {1'b0, lost_ahead[1]} : lost_ahead;
+      if (take_record) begin
+        ahead_after = 2'b11;
       end
+      if (lost_load) begin
+        ahead_after[lost_index[0]] = ~hand_valid;
+      end
+      lost_ahead <= ahead_after;
+      lost_count <= lost_count - 2'(lost_shift) + 2'(lost_load);
     end
   end
 
