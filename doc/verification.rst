@@ -52,6 +52,9 @@ Directive                                 Bench action
 ``idle CYCLES``                           No strobe and no data for that many cycles
 ``timing FIELD VALUE ...``                Sets the bench's timing from the next directive on, in place of the
                                           run's options (table below); the model ignores it
+``errors N``                              Waits until every panel has taken its last beat and every output
+                                          beat has come, then reads ``ERR_COUNT``, which must be N; the model
+                                          ignores it
 ========================================= ==================================================================
 
 The fields of ``stage`` and ``config`` are the staging registers, written by
@@ -100,7 +103,9 @@ Symbol flag      Meaning
                  tag must not be used by any other symbol line of the run
 ``lost``         The strobe is given but no panel sends data (a symbol that the FFT lost, or an
                  extra strobe)
-``nostrobe``     Every panel sends the data but no strobe is given
+``nostrobe``     Every panel sends the data but no strobe is given. Data that finds a record
+                 queued by an earlier ``lost`` line is taken with it, so that a strobe can run
+                 several symbols ahead of its data
 ``drop=P``       Panel P sends nothing for this symbol; may be repeated for several panels
 ``cut=P:SC``     Panel P sends subcarriers 0 to SC-1 only and then the first beat of the next
                  symbol line's data, which must send data on panel P; SC is below the symbol's
@@ -141,7 +146,8 @@ on it as follows.
   beat takes the oldest queued record with that slot and symbol and drops the
   older ones. With no such record the data is dropped (``IRQ_STATUS[1]``). A
   taken record without the DMRS flag ends there. A DMRS record that is dropped
-  either way sends one bad header for each of its subbands, as for a cut.
+  either way sends one bad header for each of its subbands, as for a cut, in
+  its place among the panel's records.
 * For a DMRS symbol a panel sends one header for every subband. A subband is
   complete when all its subcarriers arrived before an early first beat; the
   subband in progress and the rest are bad. A subband selects when its
@@ -201,6 +207,9 @@ The expected outputs hold for any timing within these limits:
   and every output beat has been transferred. A reset ``during=symbol`` comes
   after that symbol's first beat and after the last output beat of earlier
   symbols, and the bench sends no more of that symbol's beats.
+* A panel holds at most two dropped DMRS records waiting while it is inside
+  a symbol (specification, "Errors and recovery"), so a scenario must not
+  push a third out of its queue before that symbol ends.
 * With ``drop``, the other panels may stall inside the symbol until the
   dropped panel's next first beat, or the strobe that pushes the record out
   of its queue, so each panel's driver must run on its own ready.
@@ -244,10 +253,14 @@ number, DMRS flag, table, PRB count, port count, estimate shift, filter
 shift, subcarriers to send, subbands that selected, ``sel``, ``est`` and
 ``stat`` beats tagged with this symbol, the ``IRQ_STATUS`` bits that it
 raises, the two ``c_init`` values and the two advanced x2 states of its
-record. Columns that need a record are ``-`` for a ``nostrobe`` symbol.
+record. Columns that need a record are ``-`` for a ``nostrobe`` symbol that
+finds none. One that finds a record shows it, with strobe 0, and its outputs
+are counted on its own line and not on the ``lost`` line that strobed it.
 
 The model does not predict cycle timing, latency, ``ERR_COUNT``, ``STATUS``
-or register read-back. ``irq_status`` is given for the bench to compare with
+or register read-back. An ``errors`` line gives ``ERR_COUNT`` as counted by
+hand under the interface note's rule, which the scenario's comments work
+out. ``irq_status`` is given for the bench to compare with
 ``IRQ_STATUS`` at the end of a run that has no APB reset after its errors.
 
 The self-checks run with ``python3 -m unittest discover tests/model`` in a few
@@ -407,6 +420,7 @@ Interrupts           ``IRQ_STATUS`` differs from the model's bits (before each A
                      ``IRQ_STATUS`` and ``IRQ_ENABLE``, ``ERR_COUNT`` is zero with
                      an error or non-zero without one, or ``irq`` stays high after
                      the write-one-to-clear
+Error total          ``ERR_COUNT`` differs from the count of an ``errors`` line
 Error count          (``+flood``) ``ERR_COUNT`` differs from its value before the
                      bench's own events plus their number, or from 65,535 once
                      they pass it; a write of ones to ``IRQ_STATUS`` clears an
@@ -491,16 +505,23 @@ Run                 Bench timing                      What it shows             
 ``framing``                                           Early first beat and extra beats on one panel, a  R7, R26
                                                       lost subband, the history of a bad subband kept
 ``missing``         then ``timing spacing 16``;       A lost first DMRS symbol, a symbol dropped on     R1, R21, R23
-                    then ``timing hold 0:400``        one panel, data without a strobe, an extra
-                                                      strobe; then a DMRS symbol dropped on one panel
-                                                      and settled by its next first beat, with the
-                                                      next slot enabled and disabled, one that does
-                                                      not select, one pushed out of the queue by four
+                    then ``timing hold 0:400``;       one panel, data without a strobe, an extra
+                    then ``timing lead 32``           strobe; then a DMRS symbol dropped on one panel
+                    ``spacing 20``; then ``timing``   and settled by its next first beat, with the
+                    ``spacing 16 ahead 3``            next slot enabled and disabled, one that does
+                    ``hold 0:3500``                   not select, one pushed out of the queue by four
                                                       lost strobes, and the symbols after each
                                                       processed; then one pushed out while panel 0,
                                                       400 cycles behind, is still inside the slot's
                                                       first DMRS symbol, so its bad headers wait for
-                                                      that symbol's last subband
+                                                      that symbol's last subband; then, each after an
+                                                      APB reset and checked on ``ERR_COUNT``, two
+                                                      records pushed out of every queue by strobes
+                                                      while the panels are inside a symbol, and two
+                                                      dropped by panel 0, 3,500 cycles behind, and
+                                                      pushed out while it is inside a symbol, one of
+                                                      them a slot's first DMRS record that the other
+                                                      panels hold in their estimate buffers
 ``reset_core``                                        Half-written staging through a core reset, a      R5, R14, R24
                                                       reset inside a commit, a table read cut off by a
                                                       reset, a beat and an APB access in the first
@@ -629,8 +650,8 @@ Three mutants were caught by checks added for them:
   the filter while the panel is inside a DMRS symbol, so its bad headers
   come between that symbol's subbands. The specification (Errors and
   recovery) sends them in the record's place among the panel's records,
-  after the symbol in progress. The last part of ``missing``
-  holds panel 0 400 cycles behind the others, so that the slot's second DMRS
+  after the symbol in progress. The part of ``missing`` with ``timing hold
+  0:400`` holds panel 0 400 cycles behind the others, so that the slot's second DMRS
   symbol, which panel 0 drops, is pushed out of its queue by four lost
   strobes while panel 0 is still in the last subband of the first. With the
   mutant applied by hand to ``u_panel0`` the run fails at its end with

@@ -364,6 +364,11 @@ class BeamSpaceEstimator:
             if record is None:
                 log.irq |= IRQ_NO_RECORD
                 continue
+            if not log.strobe:
+                # Data without a strobe that finds its record, strobed by a lost line: outputs count here
+                record.log = log
+                log.record = record
+                log.subcarriers = chain.SUBCARRIERS_PER_PRB * record.config["nprb"]
             if not record.dmrs:
                 continue
             full = chain.SUBCARRIERS_PER_PRB * record.config["nprb"]
@@ -400,7 +405,7 @@ class BeamSpaceEstimator:
                     self.reset_apb()
                 if domain in ("core", "both"):
                     self.reset_core()
-            elif kind in ("idle", "timing"):
+            elif kind in ("idle", "timing", "errors"):
                 pass
         if any(self.fifos):
             raise ScenarioError("the run ends with subband records waiting at the join, so panels would stall")
@@ -499,8 +504,8 @@ def write_summary(path, model):
             continue
         config = record.config
         lines.append(
-            f"symbol {log.line} {log.slot} {log.symbol} 1 {record.sequence} {int(record.dmrs)} {record.table} "
-            f"{config['nprb']} {config['ports']} {config['eshift']} {config['ashift']} "
+            f"symbol {log.line} {log.slot} {log.symbol} {int(log.strobe)} {record.sequence} {int(record.dmrs)} "
+            f"{record.table} {config['nprb']} {config['ports']} {config['eshift']} {config['ashift']} "
             f"{chain.SUBCARRIERS_PER_PRB * config['nprb']} {log.selecting} {log.sel} {log.est} {log.stat} "
             f"0x{log.irq:02x} 0x{record.c_init[0]:08x} 0x{record.c_init[1]:08x} "
             f"0x{record.x2_state[0]:08x} 0x{record.x2_state[1]:08x}")

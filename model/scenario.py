@@ -183,6 +183,15 @@ def parse_scenario(text):
         elif kind == "timing":
             directives.append(Directive(line_number, kind, parse_timing(arguments, line_number)))
 
+        elif kind == "errors":
+            # ERR_COUNT as the bench reads it, which the model does not predict
+            if len(arguments) != 1:
+                raise ScenarioError(f"line {line_number}: errors takes one count")
+            count = parse_integer(arguments[0], line_number)
+            if not 0 <= count <= 0xFFFF:
+                raise ScenarioError(f"line {line_number}: errors must be 0 to 65535")
+            directives.append(Directive(line_number, kind, {"count": count}))
+
         elif kind == "idle":
             if len(arguments) != 1:
                 raise ScenarioError(f"line {line_number}: idle takes a cycle count")

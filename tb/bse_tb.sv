@@ -489,7 +489,7 @@ module bse_tb;
                        BEAMS));
       if (tokens[0] == "symbol" && has_flag("nocheck")) nocheck_tag[to_int(tokens[1]) * 16 + to_int(tokens[2])] = 1;
       if (!(tokens[0] inside {"beams", "source", "stage", "config", "clear", "symbol", "reset", "idle", "timing",
-                              "repeat", "end"}))
+                              "errors", "repeat", "end"}))
         fail({"unknown directive ", tokens[0]});
     end
     in_scenario = 1'b0;
@@ -1643,6 +1643,16 @@ module bse_tb;
     end
   endtask
 
+  // ERR_COUNT against a scenario's count, once every beat is in and the events have reached the APB side
+  task automatic check_error_total(int expected);
+    logic [31:0] count;
+    drain();
+    settle_events();
+    apb_read(ADDR_ERR_COUNT, count);
+    if (count[15:0] != 16'(expected))
+      fail($sformatf("ERR_COUNT is %0d, the scenario's %0d", count[15:0], expected));
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // ERROR COUNT AND CLEARING WRITES
   // Panel 0 sends first beats whose slot no strobe names. Each is dropped with err_norecord in its own cycle,
@@ -1856,6 +1866,7 @@ module bse_tb;
           repeat (to_int(tokens[1])) @(posedge clk);
         end
         "timing": set_timing();
+        "errors": check_error_total(to_int(tokens[1]));
         "repeat": begin
           repeat_start.push_back(pc);
           repeat_left.push_back(to_int(tokens[1]));

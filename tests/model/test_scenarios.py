@@ -65,6 +65,13 @@ class TableAndSelectionTest(unittest.TestCase):
         self.assertEqual(model.logs[2].record.table, 1)
         self.assertEqual(model.logs[2].selecting, 2)
 
+    def test_unannounced_symbol_takes_a_record_strobed_earlier(self):
+        model = run("symbol 0 2 lost\nsymbol 0 2 nostrobe\n")
+        self.assertEqual(model.logs[1].irq, 0)
+        self.assertIs(model.logs[1].record, model.logs[0].record)
+        self.assertEqual((model.logs[0].selecting, model.logs[1].selecting), (0, 2))
+        self.assertEqual(model.logs[1].subcarriers, 240)
+
     def test_ties_go_to_lower_beam(self):
         model = run("source noise 16 tone 0\nconfig eshift 15\nsymbol 0 2\n")
         beams = [beat["beam"] for beat in tagged(model.sel, decode_sel, 0, 2) if beat["port"] == 0]
@@ -173,6 +180,17 @@ class HistoryTest(unittest.TestCase):
         model = run("symbol 0 2 drop=0\nsymbol 0 4 lost\nsymbol 0 5 lost\nsymbol 0 6 lost\nsymbol 0 7 lost\n")
         self.assertEqual(model.logs[0].irq, bse_model.IRQ_TAG_MISMATCH)
         self.assertEqual(model.logs[4].irq, bse_model.IRQ_OVERFLOW)
+        self.assertFalse(any(model.fifos))
+
+    def test_two_records_pushed_out_are_both_sent_as_bad(self):
+        model = run("config mask 0x7f\nsymbol 0 0\n"
+                    + "".join(f"symbol 0 {symbol} lost\n" for symbol in range(1, 7))
+                    + "".join(f"symbol 0 {symbol} nostrobe\n" for symbol in range(3, 7)))
+        self.assertEqual([log.irq for log in model.logs[1:7]], [bse_model.IRQ_SUBBAND_LOST] * 2 + [0, 0]
+                         + [bse_model.IRQ_OVERFLOW] * 2)
+        self.assertEqual([log.sel for log in model.logs[1:7]], [0] * 6)
+        self.assertEqual([log.sel for log in model.logs[7:]], [2 * 4 * 8] * 4)
+        self.assertEqual([log.record.sequence for log in model.logs[7:]], [3, 4, 5, 6])
         self.assertFalse(any(model.fifos))
 
 
