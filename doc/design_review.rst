@@ -281,4 +281,4 @@ named by their ``+test`` argument (doc/verification.rst, "Runs").
      - A DMRS record that a queue overflow pushed out while the panel's one lost record was still waiting vanished without a header. With panel 0 inside slot s's symbol 0 and strobes 16 cycles apart, slot s symbol 1 waited as the lost record and slot s+1 symbol 2 was pushed out after it: panels 1 to 3 held ``ing_ready`` low at the first beat of that symbol's subband 2 for good. With four panels in step and symbols 1 to 6 strobed inside symbol 0, symbol 2 sent nothing and ``ERR_COUNT`` read 47 where 54 were due. An overflow while a first beat waited behind the lost record lost its record the same way
      - serious
      - The ingress keeps a store of two lost records, sent oldest first in their place among the panel's records. A record dropped into a full store takes the place of the older one, and the join drops the other panels' headers of that symbol as older than the dropping panel's next header, so the other panels are held at most until the dropping panel's symbol in progress and any symbol whose first beat it holds have ended
-     - ``lostqueue``
+     - bench run ``missing``, its last two parts

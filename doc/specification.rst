@@ -360,7 +360,8 @@ Record arrives with the queue full             Oldest record dropped, ``err_over
 Matching record behind older ones              Older records dropped; a DMRS one is sent as
                                                bad headers, so its subbands are lost at the
                                                join (``IRQ_STATUS[4]`` when every panel
-                                               dropped it)
+                                               dropped it, ``IRQ_STATUS[3]`` for a selecting
+                                               subband that another panel sent)
 ``ing_first`` before the symbol's last beat    Symbol ends; the subband in progress and the
                                                rest are sent as bad headers, ``err_framing``
                                                (a subband whose last subcarrier arrived is
