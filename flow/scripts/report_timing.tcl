@@ -13,15 +13,20 @@ report_checks -path_delay max -group_path_count 100 -format end > ${prefix}_setu
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
 check_setup -verbose > ${prefix}_check_setup.txt
 
-set summary [open ${prefix}_summary.txt w]
+# A path end lives only until the next timing query, so its points are read at once
 set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+set worst_points {}
+if {$worst ne ""} {
+  set worst_points [list [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}
+set summary [open ${prefix}_summary.txt w]
 puts $summary [format "setup_wns_ps   %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "setup_tns_ps   %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "hold_wns_ps    %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "hold_tns_ps    %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-if {$worst ne ""} {
-  puts $summary "worst_start    [get_full_name [get_property $worst startpoint]]"
-  puts $summary "worst_end      [get_full_name [get_property $worst endpoint]]"
+if {[llength $worst_points]} {
+  puts $summary "worst_start    [lindex $worst_points 0]"
+  puts $summary "worst_end      [lindex $worst_points 1]"
 }
 set violations 0
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0] {
