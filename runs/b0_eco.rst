@@ -517,3 +517,144 @@ Rule-spacing bands stop at M3, since cell pins are reached on M2: B16 has 21
 M2 segments of rule nets closer than the rule's spacing, against A0's 5. The
 drc and lvs sign-off checks, B0's GDS and views, and the top's B0 were not
 run. The B0 stage of the mended RTL has not run with this script.
+
+B17 and B18: spacing strips, register splits and the global route
+-----------------------------------------------------------------
+
+Both trials ran on M5's partition (the mended RTL) at six threads. The
+stage's sessions were called directly with the make rule's environment, with
+B0_FROM on M5's build folder and B0_OUT in a scratch folder, so that the ECO
+session could be judged before its route was started. Read under the B0 rules,
+M5's partition is::
+
+    A0 under the B0 rules: setup 5.8 ps at SS, hold 12.8 ps at SS and -1.7 ps at FF; data-net slew 129.3 ps at SS, 111 nets over 110 ps
+
+Spacing strips
+~~~~~~~~~~~~~~
+
+A0's tree was built with the CTS_NDR rules, which double the spacing from M3
+up (36 nm on M3, 48 nm on M4 and M5, 64 nm on M6). A0's own route kept every
+rule net's segment on M3 to M6 that far from other nets. On M4 and M5 the
+nearest neighbour then sits two tracks over, 72 nm from the clock wire, as on
+B16. We put B16's bands back on its routed database and ran
+``drt::check_drc``: the whole die gave 448 markers, one of them against a band
+(the rst_n marker of the route). On a 30 um box round that marker, the bands
+gave 39 markers and the strips that replace them 38, none against a strip. A
+strip is no wider than a wire, so the router holds the plain spacing to it
+whatever width it reads. The whole-die check with strips was stopped for
+memory (over 14 GB, beside other runs), so only the box was compared.
+
+Slew on the global route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage judged its edits on A0's extracted wires, but the route lays every
+signal net again. On B16's edits, the global route's estimate read the routed
+slew within 2.7 ps (standard deviation, 1.5 ps high on average), and 26 of the
+29 nets over 110 ps after the route were over 100 ps on it. With A0's
+extracted parasitics put in for the clock nets, it read hold at +6.1 ps at SS
+and +0.8 ps at FF, against +6.2 and +0.3 ps after the route. It read setup
+16 ps low. It also showed why five of B16's seven slow nets were register
+outputs: the split of a register's net took the half of its loads with the
+most slack, mostly the next scan input beside the register, and left the far
+loads, 25 to 40 um away, on the register's own SDFHx1.
+
+B18's stage changes three things:
+
+* A register's slow net with a load over 8 um away gets a buffer beside the
+  register, and every load with 30 ps of setup slack or more goes behind it,
+  the near scan input too. In a first try the scan input stayed on the
+  register, and the estimate read hold at -5.7 ps at SS and -11.1 ps at FF,
+  since the scan input then lay on a short, fast net.
+* Once the edits are placed, the design is routed globally in full, with the
+  layer adjustments of A0's route stage, and timed on the global route's
+  estimate for the data nets and on A0's SPEF for the clock nets. Each data
+  net over 100 ps is mended again, by a size of its driver or else by a buffer,
+  and the new and resized cells are placed and routed globally again.
+* No moving cell is placed in a row under a kept clock wire on M2 (B17 below).
+
+Trials
+~~~~~~
+
+B17 is B16's stage with the strips. Its ECO session took 14 minutes, the route
+session 59 minutes (49 minutes of detailed route, peak 18.2 GB). The route
+passes ended at 13,890, 2,799, 2,182, 102, 7, 3 and 3 violations and then one.
+That one is a short on M2, not a strip::
+
+    violation type: Short
+    	srcs: net:net3207 net:clknet_leaf_9_u_despread.g_group\[1\].odd_clk
+    	bbox = (88.7260, 64.0260) - (88.7630, 64.0440) on Layer M2
+
+The stage had resized ``place3207`` from BUFx5 to BUFx8, and legalization put
+it one row up, so that its output pin lay under the kept M2 wire of that clock
+leaf, and the router could reach the pin only through the wire. The route
+session then stopped in its touch-up on a Tcl error, since the stage's script
+had been edited while the session ran. The touch-up was run again with the
+same code in a fresh session from ``b0_routed.odb``::
+
+    Routed: setup -1.7 ps at SS, hold 8.3 ps at SS and 1.7 ps at FF; data-net slew 159.1 ps at SS, 27 nets over 110 ps
+    Touched up: setup 3.0 ps at SS, hold 8.3 ps at SS and 1.7 ps at FF; data-net slew 137.8 ps at SS, 7 nets over 110 ps; 37 swaps
+
+On B17's edits the global route's estimate had read 35 nets over 110 ps
+(159.6 ps at worst), and setup at -8.0 ps.
+
+B18 is the stage of this change. Its ECO session took 20 minutes::
+
+    Global route: setup -9.6 ps at SS, hold 8.8 ps at SS and 1.7 ps at FF; data-net slew 173.2 ps at SS, 13 nets over 110 ps, 53 over 100 ps
+    Slew on the global route: 41 drivers resized, 12 nets to split
+    Global route after repair: setup 0.2 ps at SS, hold 8.8 ps at SS and 1.7 ps at FF; data-net slew 108.9 ps at SS, 0 nets over 110 ps, 5 over 100 ps
+    B0 edits: 166 cells added, 581 resized, 313 moved; wires of all 46932 signal nets destroyed, 942 clock nets keep theirs
+
+Its route did not end. The passes ended at 13,573, 2,917, 2,023, 98, 28 and
+28 violations, and in the seventh the session grew from 17 to 29.4 GB beside
+another engineer's run and was killed by the kernel's out-of-memory killer
+49 minutes in. It wrote no database and no violation report, so we do not know
+where the 28 violations lay, and no routed figure of B18 exists. B17's route
+had stood at 7 after the same pass, and B18's stage differs from B17's in the
+new buffers beside the registers, the full global route (new guides for every
+net) and the rows kept free under clock wires. Which of them held the route up
+is not known.
+
+=================================== ============ ============ ===================
+Figure                              A0 (M5)      B17          B18 (stage, on the
+                                                              global route)
+=================================== ============ ============ ===================
+Setup, SS                           +5.8 ps      +3.0 ps      +0.2 ps
+Hold, SS                            +12.8 ps     +8.3 ps      +8.8 ps
+Hold, FF                            -1.7 ps      +1.7 ps      +1.7 ps
+Worst data-net slew, SS             129.3 ps     137.8 ps     108.9 ps
+Data nets over 110 ps, SS           111          7 (6 by the  0
+                                                 own check)
+Instances added                     -            154          166
+Instances resized                   -            542          581
+Instances moved                     -            271          313
+Router violations at the end        -            1 (a short   killed at 28
+                                                 on M2)
+Clock nets with A0's wires          -            942 of 942   not built
+=================================== ============ ============ ===================
+
+A0's and B17's figures are the stage's own, on extracted wires. B18's are the
+stage's estimate before its route. On B17's edits the same estimate read
+setup 6.3 ps lower than the route gave (-8.0 against -1.7 ps).
+
+Checks on B17: ``check_clock_wires`` passes (942 of 942 clock nets keep A0's
+wires), and ``check_b0_rules`` passes the hold uncertainty (10.0 ps in both
+modes) and fails the slew rule::
+
+    CHECK bse_panel_func_data_slew 137.8 110.0 FAIL
+
+Sign-off on B17 (``signoff run signoff/bse_panel_b0.toml --only
+frozen,routing``) passes frozen (6 of 6 items) and fails routing on the short
+alone::
+
+    fail shorts: 1 shorts: clknet_leaf_9_u_despread.g_group[1].odd_clk to net3207 on M2 at 88.737 64.035 um
+
+``drt::check_drc`` on B17's database, where the strips are gone, was run
+against A0's in 24 tiles of the same grid. B17 has 439 markers against A0's
+498, and 41 name a clock net against A0's 46. Four of B17's clock markers are
+not A0's: the short above and three corner-spacing markers on M3 between a
+data net and a clock leaf wire (``net3911``, ``net2636`` and ``net10105``),
+which the router had not counted while the clock nets were special. So B17
+gives up no spacing to the strips, but it leaves the short and these three
+corners against A0's clock wires. B18 was not checked, since it has no routed
+database. The other own checks, the GDS, the views and the top's B0 were not
+run.

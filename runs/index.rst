@@ -845,6 +845,28 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - 7c11e35
      - b0_eco.rst
+   * - B17
+     - bse_panel
+     - B0 stage trial on M5's partition: B16's stage with the bands beside clock wires replaced by narrow spacing strips; 154 added, 542 resized, 271 moved; route 49 min at six threads, no violation against a strip, one short left on M2 between a resized buffer's output and a kept clock wire; seven data nets over 110 ps at SS (137.8 ps) after the touch-up; 942 of 942 clock wires kept, sign-off frozen passes, routing fails on the short
+     - +3.0 (stage)
+     - 0
+     - FF +1.7 (stage)
+     - n/a
+     - 1
+     - n/a
+     - 074e71c with this change's strips
+     - b0_eco.rst
+   * - B18
+     - bse_panel
+     - B0 stage trial on M5's partition: as B17 with register nets buffered beside the register, a second repair on the global route's estimate, and no moving cell under a kept M2 clock wire; 166 added, 581 resized, 313 moved; on the estimate 0 data nets over 110 ps (108.9 ps); the route was killed by the out-of-memory killer after 49 min, at 28 violations and 29.4 GB, and wrote no database
+     - +0.2 (stage, global route estimate)
+     - n/a
+     - FF +1.7 (stage, global route estimate)
+     - n/a
+     - killed at 28
+     - n/a
+     - this change
+     - b0_eco.rst
 
 Function runs
 -------------

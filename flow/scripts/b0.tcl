@@ -74,6 +74,127 @@ proc slacks {} {
     [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min]]
 }
 
+# PARASITICS ON THE GLOBAL ROUTE
+# The estimate on the global route covers every net, clock nets too, whose kept wires it cannot see; with
+# its own clock parasitics hold on B16's edits read -10.6 ps at SS against +6.2 ps after the route. The clock
+# nets therefore take A0's extracted parasitics instead, copied from A0's SPEF into each corner's estimate,
+# with names for indices and in the estimate's units. Hold on B16's edits then read +6.1 ps at SS and +0.8 ps
+# at FF, against +6.2 and +0.3 ps after the route.
+proc spef_lines {path} {
+  set source [open $path]
+  set lines [split [read $source] "\n"]
+  close $source
+  return $lines
+}
+
+proc spef_units {lines} {
+  set units [dict create]
+  foreach line $lines {
+    if {[regexp {^\*(C|R)_UNIT\s+(\S+)\s+(\S+)} $line whole kind value unit]} {
+      dict set units $kind [expr {$value * [dict get {PF 1e-12 FF 1e-15 NF 1e-9 OHM 1.0 KOHM 1e3} $unit]}]
+    }
+    if {$line eq "*NAME_MAP"} {
+      break
+    }
+  }
+  return $units
+}
+
+proc spef_name_map {lines} {
+  set names [dict create]
+  set reading 0
+  foreach line $lines {
+    if {$line eq "*NAME_MAP"} {
+      set reading 1
+    } elseif {$reading && [regexp {^(\*[0-9]+) (.+)$} $line whole index name]} {
+      dict set names $index $name
+    } elseif {$reading && $line ne ""} {
+      break
+    }
+  }
+  return $names
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# The D_NET sections of the named nets, with indices written out and values scaled by the unit ratios
+proc spef_sections {lines nets names cap_scale res_scale} {
+  set found {}
+  set keep 0
+  set section ""
+  foreach line $lines {
+    if {[string match {\*D_NET *} $line]} {
+      set index [lindex [split $line " "] 1]
+      set keep [dict exists $nets [plain_name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]]]
+    }
+    if {!$keep} {
+      continue
+    }
+    set tokens {}
+    foreach token [regexp -all -inline {\S+} $line] {
+      if {[regexp {^(\*[0-9]+)(.*)$} $token whole index rest] && [dict exists $names $index]} {
+        set token [dict get $names $index]$rest
+      }
+      lappend tokens $token
+    }
+    if {[lindex $tokens 0] eq "*D_NET"} {
+      lset tokens 2 [expr {[lindex $tokens 2] * $cap_scale}]
+    } elseif {[string match {\**} [lindex $tokens 0]]} {
+      set section [lindex $tokens 0]
+    } elseif {$section eq "*CAP" && [llength $tokens] > 1} {
+      lset tokens end [expr {[lindex $tokens end] * $cap_scale}]
+    } elseif {$section eq "*RES" && [llength $tokens] > 1} {
+      lset tokens end [expr {[lindex $tokens end] * $res_scale}]
+    }
+    lappend found [join $tokens " "]
+    if {[lindex $tokens 0] eq "*END"} {
+      set keep 0
+    }
+  }
+  return $found
+}
+
+proc read_route_estimate {} {
+  set clock_nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [plain_name [$net getName]] 1
+    }
+  }
+  set base $::env(OUT)/b0_estimate
+  estimate_parasitics -global_routing -spef_file $base.spef
+  foreach corner {ss ff} {
+    set lines [spef_lines ${base}_$corner.spef]
+    if {![info exists ::a0_clock]} {
+      set a0 [spef_lines $::env(B0_FROM)/eco.spef]
+      set units [spef_units $lines]
+      set a0_units [spef_units $a0]
+      set ::a0_clock [spef_sections $a0 $clock_nets [spef_name_map $a0] \
+        [expr {[dict get $a0_units C] / [dict get $units C]}] [expr {[dict get $a0_units R] / [dict get $units R]}]]
+    }
+    set names [spef_name_map $lines]
+    set merged [open ${base}_$corner.spef w]
+    set keep 1
+    foreach line $lines {
+      if {[string match {\*D_NET *} $line]} {
+        set index [lindex [split $line " "] 1]
+        set keep [expr {![dict exists $clock_nets [plain_name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]]]}]
+      }
+      if {$keep} {
+        puts $merged $line
+      }
+      if {$line eq "*END"} {
+        set keep 1
+      }
+    }
+    puts $merged [join $::a0_clock "\n"]
+    close $merged
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+}
+
 # CELLS THAT MAY CHANGE
 # Clock-tree cells, clock gates and macros are frozen. No cell changes its function: a cell gives way only
 # to one of the same stem and pins. A register keeps its footprint and place, since the route keeps A0's
@@ -287,7 +408,6 @@ if {![resuming_route]} {
     dict set start [$inst getName] [list [$inst getMaster] [list [$inst getLocation] [$inst getOrient]]]
   }
   remove_fillers
-  global_route -start_incremental
 
   # DATA-NET SLEW BY SIZING
   # Nets are repaired to 95 ps against the 110 ps limit, since the full route after the edits moves the slew
@@ -325,6 +445,28 @@ if {![resuming_route]} {
   proc load_count {net} {
     return [llength [lsearch -all -inline [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
   }
+  proc resize_for_slew {net target} {
+    set driver [driver_of $net]
+    set master [$driver getMaster]
+    set inputs [lmap input [input_nets $driver] {list $input [expr {max($::slew_limit, [net_slew $input])}]}]
+    set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+    set hold_floor [expr {min(2.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+    foreach other [slew_candidates $driver] {
+      swap $driver $other
+      set fits [expr {[net_slew $net] <= $target && [timing_holds $setup_floor $hold_floor]}]
+      foreach input $inputs {
+        lassign $input input_net bound
+        if {[net_slew $input_net] > $bound} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        return $other
+      }
+    }
+    swap $driver $master
+    return ""
+  }
   set slew_resized {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set slow [lmap entry [slow_nets $long_target] {
@@ -351,27 +493,8 @@ if {![resuming_route]} {
         lappend unsized $name
         continue
       }
-      set master [$driver getMaster]
-      set inputs [lmap input [input_nets $driver] {list $input [expr {max($slew_limit, [net_slew $input])}]}]
-      set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
-      set hold_floor [expr {min(2.0, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
-      set chosen ""
-      foreach other [slew_candidates $driver] {
-        swap $driver $other
-        set fits [expr {[net_slew $net] <= $target && [timing_holds $setup_floor $hold_floor]}]
-        foreach input $inputs {
-          lassign $input input_net bound
-          if {[net_slew $input_net] > $bound} {
-            set fits 0
-          }
-        }
-        if {$fits} {
-          set chosen $other
-          break
-        }
-      }
+      set chosen [resize_for_slew $net $target]
       if {$chosen eq ""} {
-        swap $driver $master
         # A long net that no size takes under 85 ps stays as it is where it is under the short-net target already
         if {$slew > $slew_target} {
           lappend unsized $name
@@ -393,8 +516,8 @@ if {![resuming_route]} {
   # A net that no size of its driver brings under the target, or one of 32 loads or more, is split. Its
   # loads are halved along the longer side of the net, and the half farther from the driver gets a buffer at
   # its centre: the driver's own cell in LVT where the driver is a buffer, else an LVT BUFx4. The extracted
-  # parasitics still hold the net as it was and the new net has none, so the split nets are judged on their
-  # routed wires, in the reports.
+  # parasitics still hold the net as it was and the new net has none, so the split nets are judged on the
+  # global route's wires below.
   proc centre {loads} {
     set x 0.0
     set y 0.0
@@ -404,61 +527,91 @@ if {![resuming_route]} {
     }
     return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
   }
-  set slew_buffers {}
-  foreach name $unsized {
-    set net [$block findNet $name]
+
+  # A register keeps its size, so its slow net is one whose loads lie far from it. Such a net, with a load over
+  # 8 um from the register, gets a buffer beside the register, and every load with 30 ps of setup slack at
+  # SS or more goes behind it, so the register drives a short net and the buffer the long one. A load with
+  # less slack stays on the register. The near loads go behind the buffer too: the next scan input beside the
+  # register, left on a short net, would lose the hold margin that the long wire gave it. On B16 the
+  # register splits took the half of the loads with the most slack, mostly that scan input, and left the far
+  # loads on the register: five of its seven nets over 110 ps after the route were such register nets.
+  set register_reach [ord::microns_to_dbu 8.0]
+  set critical_slack 30.0
+  proc split_net {net} {
+    set name [$net getName]
     set driver [driver_of $net]
     if {$driver eq ""} {
       puts "Slew on $name: no driving cell to split from"
-      continue
+      return 0
     }
     lassign [$driver getLocation] driver_x driver_y
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
-        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+          [expr {[string is double -strict $slack] ? $slack : 1e9}]]
+      } elseif {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found output_x output_y
       }
     }
-    set xs [concat $driver_x [lmap load $loads {lindex $load 0}]]
-    set ys [concat $driver_y [lmap load $loads {lindex $load 1}]]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set far [lrange $sorted $half end]
-    if {$half > 0} {
-      set near [lrange $sorted 0 [expr {$half - 1}]]
-      lassign [centre $near] near_x near_y
-      lassign [centre $far] far_x far_y
-      if {abs($near_x - $driver_x) + abs($near_y - $driver_y) > abs($far_x - $driver_x) + abs($far_y - $driver_y)} {
-        set far $near
-      }
-    }
-    # A net of many loads keeps its most critical half on its driver: on B13 halves taken by place alone
-    # took setup at SS from +12.5 to -2.4 ps before the route. So does a register's net of two loads or more,
-    # since the register keeps its size: split by place, one put a buffer on the worst path of B15 (-8.1 ps).
-    if {[llength $loads] >= $split_loads || ([dict exists $clock_sinks [$driver getName]] && [llength $loads] > 1)} {
-      set ranked {}
+    if {[dict exists $::clock_sinks [$driver getName]]} {
+      set reach 0
+      set far {}
       foreach load $loads {
-        set slack [get_property [get_pins [lindex $load 2]] slack_max]
-        lappend ranked [list {*}$load [expr {[string is double -strict $slack] ? $slack : 1e9}]]
+        lassign $load x y pin slack
+        if {abs($x - $output_x) + abs($y - $output_y) > $::register_reach} {
+          set reach 1
+        }
+        if {$slack >= $::critical_slack} {
+          lappend far $load
+        }
       }
-      set ranked [lsort -real -decreasing -index 3 $ranked]
-      set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+      if {!$reach || ![llength $far]} {
+        puts "Slew on $name: no far load of the register can take a buffer"
+        return 0
+      }
+      set x $output_x
+      set y $output_y
+    } else {
+      set xs [concat $driver_x [lmap load $loads {lindex $load 0}]]
+      set ys [concat $driver_y [lmap load $loads {lindex $load 1}]]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -integer -index $axis $loads]
+      set half [expr {[llength $sorted] / 2}]
+      set far [lrange $sorted $half end]
+      if {$half > 0} {
+        set near [lrange $sorted 0 [expr {$half - 1}]]
+        lassign [centre $near] near_x near_y
+        lassign [centre $far] far_x far_y
+        if {abs($near_x - $driver_x) + abs($near_y - $driver_y) > abs($far_x - $driver_x) + abs($far_y - $driver_y)} {
+          set far $near
+        }
+      }
+      # A net of many loads keeps its most critical half on its driver: on B13 halves taken by place alone
+      # took setup at SS from +12.5 to -2.4 ps before the route
+      if {[llength $loads] >= $::split_loads} {
+        set ranked [lsort -real -decreasing -index 3 $loads]
+        set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+      }
+      lassign [centre $far] x y
     }
-    lassign [centre $far] x y
-    set pins {}
-    foreach load $far {
-      lappend pins [get_pins [lindex $load 2]]
-    }
+    set pins [lmap load $far {get_pins [lindex $load 2]}]
     set cell BUFx4_ASAP7_75t_L
     if {[string match BUF* [[$driver getMaster] getName]]} {
       set cell [regsub {_ASAP7_75t_(R|SL)$} [[$driver getMaster] getName] {_ASAP7_75t_L}]
     }
     insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name slew_b0 \
       -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]]
-    lappend slew_buffers $name
     puts [format "Slew split %s: %d of %d loads behind a new %s" $name [llength $far] [llength $loads] $cell]
+    return 1
+  }
+  set slew_buffers {}
+  foreach name $unsized {
+    if {[split_net [$block findNet $name]]} {
+      lappend slew_buffers $name
+    }
   }
   puts "[llength $slew_buffers] buffers for slew; [slacks]"
 
@@ -541,33 +694,168 @@ if {![resuming_route]} {
   # PLACEMENT OF NEW AND RESIZED CELLS
   # A flavour twin has the footprint and pins of the cell it replaces, so it stays where it is. Only new cells
   # and cells of another size move. They stand one site clear of their neighbours, as new cells do in the
-  # finish stage.
-  set changed {}
-  set kept {}
-  set new_cells {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name]} {
-      lappend changed $inst
-      lappend new_cells $name
-    } elseif {[footprint [lindex [dict get $start $name] 0]] ne [footprint [$inst getMaster]]} {
-      lappend changed $inst
-    } else {
-      lappend kept [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
+  # finish stage. No moving cell lands in a row under a kept clock wire on M2, since its pins would lie
+  # beneath a wire that the route may not move: on B17 a placement buffer resized to BUFx8 went one row up,
+  # under a clock leaf wire, and the route ended with its output shorted to that wire.
+  proc clock_wire_boxes {net top_level} {
+    set boxes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] <= $top_level} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    return $boxes
+  }
+  proc place_edits {start} {
+    set block [ord::get_db_block]
+    set rows [lmap row [$block getRows] {
+      set bounds [$row getBBox]
+      list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]
+    }]
+    set blockages {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      foreach box [clock_wire_boxes $net 2] {
+        lassign $box x0 y0 x1 y1
+        foreach row $rows {
+          lassign $row row_x0 row_y0 row_x1 row_y1
+          if {$row_y1 > $y0 && $row_y0 < $y1 && $row_x1 > $x0 && $row_x0 < $x1} {
+            lappend blockages [odb::dbBlockage_create $block $x0 $row_y0 $x1 $row_y1]
+          }
+        }
+      }
+    }
+    set changed {}
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $start $name] || [footprint [lindex [dict get $start $name] 0]] ne [footprint [$inst getMaster]]} {
+        lappend changed [$inst getName]
+      } else {
+        lappend kept [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    if {[llength $changed]} {
+      set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+    }
+    detailed_placement
+    if {[llength $changed]} {
+      set_placement_padding -instances [get_cells $changed] -left 0 -right 0
+    }
+    foreach entry $kept {
+      lassign $entry inst status
+      $inst setPlacementStatus $status
+    }
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
     }
   }
-  set moving [lmap inst $changed {$inst getName}]
-  if {[llength $moving]} {
-    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+  place_edits $start
+
+  # WIRES FOR THE ROUTE
+  # Every signal wire is destroyed and the global route's guides stay, so that the detailed route below is a
+  # full one. An incremental route of the edited nets alone stopped on DRT-1231 (a pin without an access
+  # point) on nets that no edit touched in every trial (B1, B3, B6, R47), and the routes that followed it,
+  # or that read the access points again first (M4), took as long as a full route and more sessions. The
+  # clock nets keep A0's wires, which the route holds in place (ROUTE below).
+  set rerouted 0
+  set clock_wires 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_wires
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
-  detailed_placement
-  if {[llength $moving]} {
-    set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+
+  # The global route destroys the wire of every net that it routes, so the clock wires are set aside while it
+  # runs: on B15 the 95 clock nets of registers that had tried a flavour lost theirs to the incremental route.
+  # The first global route after the edits is a full one, with the layer adjustments of A0's route stage, so
+  # that every net has the global route's wires for the estimate below.
+  proc hold_clock_wires {command} {
+    set clock_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        set wire [$net getWire]
+        $wire detach
+        lappend clock_nets [list $net $wire]
+      }
+    }
+    uplevel #0 $command
+    foreach entry $clock_nets {
+      lassign $entry net wire
+      $wire attach $net
+    }
   }
-  foreach entry $kept {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-M6 0.15
+  hold_clock_wires [list global_route -congestion_iterations 30 -congestion_report_file ${prefix}_congestion.rpt]
+
+  # DATA-NET SLEW ON THE GLOBAL ROUTE
+  # The route lays every signal net again, so once the edits stand the global route's wires foretell the
+  # routed slew better than A0's: on B16's edits the global route's estimate read the routed slew of the data
+  # nets within 2.7 ps (standard deviation, 1.5 ps high on average), and 26 of the 29 nets over 110 ps after
+  # the route were over 100 ps on it, though the sizing above had left none over 95 ps on A0's wires. Each
+  # data net over 100 ps on the estimate is mended once more, by a size of its driver where one serves and
+  # otherwise by a buffer, and the new and resized cells are placed and routed globally again.
+  set route_target 100.0
+  read_route_estimate
+  lassign [slew_figures $slew_limit] worst over
+  puts [format "Global route: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps, %d over %.0f ps" [slacks] $worst \
+    $over $slew_limit [llength [slow_nets $route_target]] $route_target]
+  set route_resized 0
+  set route_split {}
+  foreach entry [slow_nets $route_target] {
+    lassign $entry slew name
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver ne "" && [may_change $driver] && ![dict exists $clock_sinks [$driver getName]]
+        && [load_count $net] < $split_loads} {
+      set chosen [resize_for_slew $net $slew_target]
+      if {$chosen ne ""} {
+        lappend slew_resized [$driver getName]
+        incr route_resized
+        puts [format "Slew on the global route %s to %s: %s from %.1f to %.1f ps" [$driver getName] [$chosen getName] \
+          $name $slew [net_slew $net]]
+        continue
+      }
+    }
+    lappend route_split $name
+  }
+
+  # Splits come last and are placed on estimates from the placement: a buffer cannot be inserted while nets
+  # resized on the global route's parasitics wait for a new estimate (EST-0104), and a split net has no
+  # global route until the global route runs again
+  estimate_parasitics -placement
+  foreach name $route_split {
+    if {[split_net [$block findNet $name]]} {
+      lappend slew_buffers $name
+    }
+  }
+  puts [format "Slew on the global route: %d drivers resized, %d nets to split" $route_resized [llength $route_split]]
+  place_edits $start
+  hold_clock_wires [list global_route -congestion_iterations 30 -congestion_report_file ${prefix}_congestion_repair.rpt]
+  read_route_estimate
+  lassign [slew_figures $slew_limit] worst over
+  puts [format "Global route after repair: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps, %d over %.0f ps" \
+    [slacks] $worst $over $slew_limit [llength [slow_nets $route_target]] $route_target]
+  foreach entry [lrange [slow_nets $slew_limit] 0 9] {
+    puts [format "Over %.0f ps on the global route: %s %.1f ps" $slew_limit [lindex $entry 1] [lindex $entry 0]]
   }
 
   # COUNTS AGAINST A0
@@ -597,43 +885,8 @@ if {![resuming_route]} {
       error "B0 edits moved the clock pin of $name, where a kept clock wire ends"
     }
   }
-  # WIRES FOR THE ROUTE
-  # Every signal wire is destroyed and the global route's guides stay, so that the detailed route below is a
-  # full one. An incremental route of the edited nets alone stopped on DRT-1231 (a pin without an access
-  # point) on nets that no edit touched in every trial (B1, B3, B6, R47), and the routes that followed it,
-  # or that read the access points again first (M4), took as long as a full route and more sessions. The
-  # clock nets keep A0's wires, which the route holds in place (ROUTE below).
-  set rerouted 0
-  set clock_wires 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_wires
-    } else {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
   puts "B0 edits: $added cells added, $resized resized, $moved moved; wires of all $rerouted signal nets destroyed,\
     $clock_wires clock nets keep theirs"
-
-  # The incremental global route destroys the wire of every net whose pins a swap touched, so the clock wires
-  # are set aside while it runs: on B15 the 95 clock nets of registers that had tried a flavour lost theirs
-  set clock_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-      set wire [$net getWire]
-      $wire detach
-      lappend clock_nets [list $net $wire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-  foreach entry $clock_nets {
-    lassign $entry net wire
-    $wire attach $net
-  }
   set keep [dict create before $before added $added resized $resized moved $moved \
     slew_resized [llength [lsort -unique $slew_resized]] slew_buffers [llength $slew_buffers] hold_resized [llength [lsort -unique $hold_resized]] \
     hold_buffers $hold_buffers]
@@ -668,10 +921,17 @@ if {![resuming_route]} {
 # as special shapes, and its own wire set aside. Its guides are cleared, since the router checks the guides
 # of special nets too (DRT-0218), and so are the access points of its pins, without which the router's
 # write-back crashed in dbITerm::setAccessPoint. A non-default rule's wider spacing holds only between the
-# router's own wires, so each segment of such a net from M3 to the top clock layer is widened by the extra
-# spacing as an obstruction of the layer's own width for spacing. Below M3 the cells' pins are reached, and
-# A0's route left rule nets at the plain spacing there too. After the route the shapes and obstructions go, and
-# the set-aside wires are attached again, so each clock net ends with A0's wire.
+# router's own wires, so each segment of such a net from M3 to the top clock layer gets the extra spacing as
+# obstructions beside it: a strip along each side and one across each end, each as deep as the extra
+# spacing, so that the router's plain spacing to them makes up the rule's. Below M3 the cells' pins are
+# reached, and A0's route left rule nets at the plain spacing there too. After the route the shapes and
+# obstructions go, and the set-aside wires are attached again, so each clock net ends with A0's wire.
+#
+# A single band over the segment and both margins is 72 nm wide, and wide metal needs 72 nm on M4 and M5:
+# on B16 the router counted rst_n, two tracks from a 96 nm clock stub on M5 (72 nm from the wire, against the
+# rule's 48), as a spacing violation of that stub's band, and no marker stood there once the band was gone.
+# A strip is no wider than a wire, so the plain spacing holds to it whatever width the router reads. The
+# strips stop 1 nm short of one another at the corners, so that they never close into a ring.
 set tech [ord::get_db_tech]
 set band_levels [list 3 [[$tech findLayer [lindex [split $::env(CLOCK_ROUTING) -] end]] getRoutingLevel]]
 set paths [odb::dbWirePathItr]
@@ -680,6 +940,7 @@ set path_shape [odb::dbWirePathShape]
 set decoder [odb::dbWireDecoder]
 set held {}
 set bands {}
+set banded 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
     continue
@@ -715,10 +976,22 @@ foreach net [$block getNets] {
         continue
       }
       set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-      set band [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
-        [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]]
-      $band setEffectiveWidth [$layer getWidth]
-      lappend bands $band
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      if {$x1 - $x0 > $y1 - $y0} {
+        set strips [list [list $x0 [expr {$y0 - $extra}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $extra}]] \
+          [list [expr {$x0 - $extra}] [expr {$y0 + 1}] $x0 [expr {$y1 - 1}]] \
+          [list $x1 [expr {$y0 + 1}] [expr {$x1 + $extra}] [expr {$y1 - 1}]]]
+      } else {
+        set strips [list [list [expr {$x0 - $extra}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $extra}] $y1] \
+          [list [expr {$x0 + 1}] [expr {$y0 - $extra}] [expr {$x1 - 1}] $y0] \
+          [list [expr {$x0 + 1}] $y1 [expr {$x1 - 1}] [expr {$y1 + $extra}]]]
+      }
+      foreach strip $strips {
+        set band [odb::dbObstruction_create $block $layer {*}$strip]
+        $band setEffectiveWidth [$layer getWidth]
+        lappend bands $band
+      }
+      incr banded
     }
   }
   # Patches, which the path iterator leaves out, are read from the raw encoding (an opcode of 14 and three
@@ -753,7 +1026,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held [list $net $wire]
 }
-puts "[llength $held] clock nets held in place, [llength $bands] segments with spacing bands"
+puts "[llength $held] clock nets held in place, $banded segments with spacing strips ([llength $bands] obstructions)"
 
 detailed_route -output_drc ${prefix}_drc.rpt -droute_end_iter 24 -verbose 1
 
