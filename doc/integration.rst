@@ -9,12 +9,12 @@ interface note.
 Outline
 -------
 
-The outline is fixed. The die of ``bse_top`` is 692.928 x 218.700 um
-(151,543 um2, aspect 3.17), and each ``bse_panel`` is 160.704 x 118.260 um.
-The partition's outline is the one at which the standard cells of the first
-frozen RTL took 53% of the core less its macros and halos (run P7), and those
-of the present RTL take 53.7% (run M5). The top's figure follows from its
-floorplan script with that partition.
+The outline is fixed. The die of ``bse_top`` is 698.112 x 219.240 um
+(153,054 um2, aspect 3.18), and each ``bse_panel`` is 162.000 x 118.800 um
+(19,246 um2). The partition's outline is derived from 53% utilization of the
+present RTL's post-scan standard cells over the core less its macros and
+halos, and its floorplan reads 0.529 (run M6). The top's outline follows from
+its floorplan script with that partition.
 
 Clocks
 ------
