@@ -577,12 +577,16 @@ We ran ``signoff run signoff/NAME.toml --only mutants`` at ``-j 2`` on the
 bench before the checks for top H1 mutant 22 and partition H1 mutant 0 (runs
 H1) and ``--only design,bench,mutants`` on the bench of 4ac7875 (runs H2),
 both on the RTL before 3719e14. Runs H3 are ``--only
-lock,design,bench,coverage,mutants`` on the present RTL (e890516) and the
+lock,design,bench,coverage,mutants`` on the RTL of e890516 and the
 bench of 314a30a, at ``-j 5`` for the top (660 s for the mutants) and ``-j 4``
 for the partition (250 s). Run H4 is the partition's ``--only
 lock,design,bench,mutants`` at ``-j 3`` on the bench of d2f097e (266 s for
-the mutants). The H2 to H4 runs pass the design and all twelve
-bench runs. In each run one control mutant was proved equivalent and replaced,
+the mutants). Run H5 is CI's ``--only
+lock,design,bench,coverage,mutants`` at ``-j 5`` on bd62cd8, the present
+RTL (475b250) with the bench of 5c65ff5, for both levels; the partition's
+sign-off run S22 (``-j 4``) drew and caught the same. The H2 to H5 runs pass
+the design and all twelve bench runs, and H5's survivors are those of H3 and
+H4 by number and change. In each run one control mutant was proved equivalent and replaced,
 and in H3 one more of the top's 30. The record race adds 10,836 cycles to
 ``faults`` (128,833 cycles in the top's H1 run without mutants, 139,669 in
 H2), and the mutant checks took 1163 s and 1159 s for the top and 335 s and
@@ -598,6 +602,8 @@ bse_panel H1    before deeee59     28 of 30         18 of 20
 bse_panel H2    4ac7875            29 of 30         18 of 20
 bse_panel H3    314a30a            29 of 30         18 of 20
 bse_panel H4    d2f097e            29 of 30         19 of 20
+bse_top   H5    5c65ff5            28 of 30         15 of 20
+bse_panel H5    5c65ff5            29 of 30         19 of 20
 ========= ===== ================== ================ =================
 
 Survivors

@@ -854,7 +854,7 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - 1
      - n/a
-     - 074e71c with this change's strips
+     - 074e71c with the strips of 1fa9d78
      - b0_eco.rst
    * - B18
      - bse_panel
@@ -865,7 +865,7 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - killed at 28
      - n/a
-     - this change
+     - 1fa9d78
      - b0_eco.rst
 
 Function runs
@@ -936,3 +936,15 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - pass, 12 runs
      - mutants 29 of 30 and 19 of 20 caught
      - d16d512
+   * - H5
+     - bse_top
+     - lock, design, bench, coverage, mutants (CI)
+     - pass, 12 runs
+     - lines 99.87%, branches 99.72%, mutants 28 of 30 and 15 of 20 caught
+     - bd62cd8
+   * - H5
+     - bse_panel
+     - lock, design, bench, coverage, mutants (CI)
+     - pass, 12 runs
+     - lines 100%, branches 100%, mutants 29 of 30 and 19 of 20 caught
+     - bd62cd8
