@@ -867,6 +867,28 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - 1fa9d78
      - b0_eco.rst
+   * - M6
+     - bse_panel
+     - ``make signoff`` on the RTL of 475b250, outline from 53% (162.000 x 118.800 um): synthesis to views, route and finish clean; own checks pass
+     - +15.3 (sign-off, S22)
+     - 0
+     - FF +9.0 (sign-off, S22)
+     - 0
+     - 0
+     - 8156 (sign-off)
+     - c9f1e3e
+     - make_signoff.rst, own_checks.rst
+   * - S22
+     - bse_panel
+     - M6's sign-off run of the partition with ``--record``, four threads: SIGNOFF PASS, 27 passed
+     - +15.3
+     - 0
+     - FF +9.0
+     - n/a
+     - 0
+     - 8156
+     - c9f1e3e
+     - make_signoff.rst
 
 Function runs
 -------------

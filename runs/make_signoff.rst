@@ -628,3 +628,90 @@ Not done: the top's finish, ECO, GDS and views; its sign-off run and own
 checks; B0 at both levels; flat timing; the hand-off views. Every stage that
 ended is kept in the run's build folder, so a later ``make signoff`` there
 starts with the top's finish stage and the partition's B0 stage.
+
+M6: ``make signoff`` on the RTL of 475b250
+------------------------------------------
+
+M6 lays the design out on the RTL of 475b250, whose ingress keeps two lost
+DMRS records (review R53), with the partition's outline derived again from
+53% of the post-scan cells (5e97c32) and the locked limits without the
+outline goals. A clone with ``build/`` linked to an empty folder ran::
+
+    make signoff THREADS=10 SIDE_THREADS=4 SIGNOFF_FLAGS=--record
+
+It was started twice. The first start (05:15, 475b250) was stopped by hand
+in the partition's route, since the placement report had to change
+(c9f1e3e: CI's placement at four threads had stopped with signal 11 in
+``get_property`` on a path end read after the slack queries that followed
+it), and the change would have made a later make rerun the partition from
+placement. The second start (05:43, c9f1e3e) kept synthesis to scan and
+placed again. The B0 stage's script was brought to 1fa9d78 (B17 and B18,
+runs/b0_eco.rst) before the partition's B0 stage began; no A0 stage reads
+it. The top's synthesis ran beside the partition at four threads.
+
+The partition
+~~~~~~~~~~~~~
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Synthesis                           about 5 min    40,024 cells
+Floorplan                           1 min          162.000 x 118.800 um,
+                                                   utilization 0.529
+Placement, clock tree               7 min          setup +64.9 ps at SS
+                                                   after the tree
+Route                               57 min         50 min of detailed route,
+                                                   clean; peak 20.5 GB
+Finish, repair and full route       64 min         257 cells repaired; clean,
+                                                   peak 23.4 GB
+ECO, GDS, views                     20 min         setup +15.3 ps at SS
+Sign-off run S22 (4 threads)        49 min         SIGNOFF PASS, 27 passed
+=================================== ============== ==========================
+
+The route stage read setup +70.5 ps at SS and hold +2.3 ps at FF; the
+finish stage's repair put 257 new or resized cells in, mostly for hold, and
+its full route ran eight passes (16,551, 2,908 and 2,399 violations after the
+first three, then down to 0). The larger outline gave the placer the room
+that M5's held outline had not: M5's route stage had read +11.4 ps.
+
+================================= ================= =================
+Figure                            Finish            ECO
+================================= ================= =================
+Setup at SS                       +70.5 ps          +15.3 ps
+Hold at SS and FF                 +17.4 and +9.0 ps +17.3 and +9.0 ps
+Cells, cell area                  50,290, 8,226.3   as finish
+                                  um2
+SLVT share of cells               4.6%              0.8% (sign-off
+                                                  netlist)
+Hold buffers                      5,717, 7.01%      as finish
+================================= ================= =================
+
+The ECO stage swapped 27,426 of 28,947 logic cells with over 40 ps of setup
+slack one flavour slower; no data net was over 150 ps and no clock driver
+over 62 ps, so nothing went to SLVT.
+
+Sign-off of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S22, the side job's run at four threads beside the top's flow, 49 minutes::
+
+    SIGNOFF PASS bse_panel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``goals`` has nothing to judge, since the limits hold no outline goal until
+the RTL freeze.
+
+==================================== ============================================
+Figure                               S22
+==================================== ============================================
+Setup, SS                            +15.3 ps, ``u_beam_energy.input_word[63]``
+                                     to ``square_rows[108]``
+Hold, SS and FF                      +17.3 and +9.0 ps
+Data-net slew, SS                    136.6 ps (limit 160)
+Clock-pin slew, TT                   38.7 ps (limit 60)
+Port-register skew, SS               17.7 ps (func), 24.6 ps (shift)
+IR drop                              0.125% VDD, 0.090% VSS (limit 1%)
+Power, workload at TT                38.91 mW
+Placed cells, cell area              47,870, 8,155.7 um2
+Bench, coverage                      15 runs pass; lines and branches 100%
+Mutants                              29 of 30, control 19 of 20
+==================================== ============================================
