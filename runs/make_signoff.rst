@@ -681,8 +681,7 @@ Setup at SS                       +70.5 ps          +15.3 ps
 Hold at SS and FF                 +17.4 and +9.0 ps +17.3 and +9.0 ps
 Cells, cell area                  50,290, 8,226.3   as finish
                                   um2
-SLVT share of cells               4.6%              0.8% (sign-off
-                                                  netlist)
+SLVT share of cells               4.6%              0.8%
 Hold buffers                      5,717, 7.01%      as finish
 ================================= ================= =================
 
