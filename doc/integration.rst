@@ -178,7 +178,7 @@ B0        ``build/flow/LEVEL/b0.odb`` of the B0 ECO, each mode's constraints, th
 ========= ========================================== ====================================
 
 The views now in the hand-off are of the RTL before e890516, which the
-present RTL replaces. A0's were built by ``make handoff REVISION=A0
+present RTL (475b250) replaces. A0's were built by ``make handoff REVISION=A0
 THREADS=2`` from run M4's databases, in the clean clone of that run, and B0's
 by ``make handoff REVISION=B0 THREADS=2`` from the B0 databases of runs B9
 and B10, which the B0 stage made on M4's (runs/handoff.rst). That B0 misses
@@ -186,8 +186,8 @@ the B0 data-net slew rule by one to three nets a level and is not signed off.
 In plain OpenSTA at SS its constraints read setup +9.5 ps and hold +4.4 ps for
 the partition and +7.1 ps and +9.7 ps for the top in functional mode, with
 the B0 rules' 10 ps of hold uncertainty. Views of the present RTL have not
-been built, since its layout (run M5) has not reached sign-off at both
-levels.
+been built, since its layout (run M6) has reached sign-off only at the
+partition's A0 (S22).
 
 Each view was checked on the runs it was built from:
 
