@@ -878,6 +878,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 8156 (sign-off)
      - c9f1e3e
      - make_signoff.rst, own_checks.rst
+   * - M6
+     - bse_top
+     - the same run's top on M6's partition views: routed clean (65 min, peak 36.3 GB); one hold miss left to the finish stage, which was still running when the session closed; no sign-off run
+     - +14.4 (route stage)
+     - 0
+     - FF -6.9 (route stage, one endpoint)
+     - 0
+     - 0
+     - 4933 (route stage)
+     - c9f1e3e
+     - make_signoff.rst
    * - S22
      - bse_panel
      - M6's sign-off run of the partition with ``--record``, four threads: SIGNOFF PASS, 27 passed

@@ -714,3 +714,53 @@ Placed cells, cell area              47,870, 8,155.7 um2
 Bench, coverage                      15 runs pass; lines and branches 100%
 Mutants                              29 of 30, control 19 of 20
 ==================================== ============================================
+
+The partition's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The side job's ``make -k LEVEL=bse_panel STAGE=eco THREADS=4 checks`` on
+M6's partition ECO database: four-state reset (RTL and netlist) 0 unknown,
+utilization 0.528 (0.53 +- 0.01), SLVT share 0.80%, hold buffers 7.11% of
+cell area, scan shift 0 wrong bits in 8 chains, all pass
+(runs/own_checks.rst). The idle power check's gate-level simulation and the
+clock arrival check had not ended when the session closed.
+
+The top
+~~~~~~~
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Synthesis (beside the partition)    about 4 min    20,138 cells
+Floorplan to scan                   5 min          698.112 x 219.240 um
+Placement, clock tree               14 min         setup +5.6 ps, hold +8.5
+                                                   ps at FF after the tree
+Route                               65 min         global route repaired to
+                                                   setup +4.8 ps; 53 min of
+                                                   detailed route, clean;
+                                                   peak 36.3 GB
+Finish                              (running)      312 cells repaired before
+                                                   its full route
+=================================== ============== ==========================
+
+The route stage's summary::
+
+    ss_setup_wns_ps   14.4
+    ss_hold_wns_ps    -6.3
+    ff_hold_wns_ps    -6.9
+    router_drc        0
+
+The one hold miss is at ``u_gather.g_capture[0].word_q[1]``, the top's
+capture register of panel 0's ``rd_data``, and is left to the finish stage's
+hold repair. M5's top had read setup -11.9 ps at this stage, on
+``u_panel3/sym_data[56]``; on M6 that path has slack.
+
+How the session ended
+~~~~~~~~~~~~~~~~~~~~~
+
+The session closed with the top's finish stage in its full route and the
+partition's side job in its idle power check, so both were ended there. Not
+done: the top's finish, ECO, GDS and views, its sign-off run, own checks and
+flat timing; B0 at both levels; the hand-off views. Every stage that ended is
+kept in the run's build folder, so a later ``make signoff`` there starts with
+the top's finish stage and the partition's remaining checks and B0 stage.

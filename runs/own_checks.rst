@@ -494,3 +494,25 @@ The idle power check's own lines::
     POWER bse_panel idle cells_mw 1.7402 sequential_mw 0.6866 combinational_mw 0.2368 clock_mw 0.8168 macro_mw 13.8697
     FIGURE bse_panel_idle_power_ratio 0.1083
     the design's figure comes with the top's run, which has no figures in build/checks/idle_power/a0/bse_top yet
+
+M6: the partition of 475b250
+----------------------------
+
+``make -k LEVEL=bse_panel STAGE=eco THREADS=4 checks``, M6's side job on
+M6's partition ECO database (layout of c9f1e3e). The idle power and clock
+arrival checks had not ended when the session closed, and the top was not
+finished, so the design's idle figure and the checks across both levels were
+not run.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, RTL       0 unknown control outputs      pass
+four-state reset, panel     0 unknown control outputs      pass
+utilization (``4_scan``)    0.528 (0.53 +- 0.01)           pass
+SLVT share                  0.80% (at most 32%)            pass
+hold buffers                7.11% of cell area (under 10%) pass
+scan shift                  0 wrong bits, 8 chains         pass
+idle power, partition       not ended                      open
+clock arrivals              not run                        open
+=========================== ============================== ==========
