@@ -721,9 +721,10 @@ The partition's own checks
 The side job's ``make -k LEVEL=bse_panel STAGE=eco THREADS=4 checks`` on
 M6's partition ECO database: four-state reset (RTL and netlist) 0 unknown,
 utilization 0.528 (0.53 +- 0.01), SLVT share 0.80%, hold buffers 7.11% of
-cell area, scan shift 0 wrong bits in 8 chains, all pass
-(runs/own_checks.rst). The idle power check's gate-level simulation and the
-clock arrival check had not ended when the session closed.
+cell area, scan shift 0 wrong bits in 8 chains, clock arrivals within the
+tree (SS mean 313.7 ps, spread 52.8 ps), all pass, and the partition's idle
+figure 0.1046 (runs/own_checks.rst). The side job then began the partition's
+B0 stage at 10:08.
 
 The top
 ~~~~~~~
@@ -759,8 +760,9 @@ How the session ended
 ~~~~~~~~~~~~~~~~~~~~~
 
 The session closed with the top's finish stage in its full route and the
-partition's side job in its idle power check, so both were ended there. Not
+partition's B0 stage running, so both were ended there. Not
 done: the top's finish, ECO, GDS and views, its sign-off run, own checks and
 flat timing; B0 at both levels; the hand-off views. Every stage that ended is
 kept in the run's build folder, so a later ``make signoff`` there starts with
-the top's finish stage and the partition's remaining checks and B0 stage.
+the top's finish stage and the partition's sign-off run and checks (which
+make reruns in full) before its B0 stage.

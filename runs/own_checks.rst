@@ -499,10 +499,8 @@ M6: the partition of 475b250
 ----------------------------
 
 ``make -k LEVEL=bse_panel STAGE=eco THREADS=4 checks``, M6's side job on
-M6's partition ECO database (layout of c9f1e3e). The idle power and clock
-arrival checks had not ended when the session closed, and the top was not
-finished, so the design's idle figure and the checks across both levels were
-not run.
+M6's partition ECO database (layout of c9f1e3e). The top was not finished,
+so the design's idle figure and the checks across both levels were not run.
 
 =========================== ============================== ==========
 Check                       Figure                         Verdict
@@ -513,6 +511,10 @@ utilization (``4_scan``)    0.528 (0.53 +- 0.01)           pass
 SLVT share                  0.80% (at most 32%)            pass
 hold buffers                7.11% of cell area (under 10%) pass
 scan shift                  0 wrong bits, 8 chains         pass
-idle power, partition       not ended                      open
-clock arrivals              not run                        open
+idle power, partition       0.1046 of full load: 1.6746    figure only
+                            against 16.0144 mW of
+                            standard cells
+clock arrivals, SS          10,986 registers, mean 313.7   pass
+                            ps, spread 52.8 ps
+clock arrivals, FF          mean 186.9 ps, spread 39.6 ps  pass
 =========================== ============================== ==========
