@@ -880,13 +880,13 @@ state the run was made from. A record of each decisive run is beside this file.
      - make_signoff.rst, own_checks.rst
    * - M6
      - bse_top
-     - the same run's top on M6's partition views: routed clean (65 min, peak 36.3 GB); one hold miss left to the finish stage, which was still running when the session closed; no sign-off run
-     - +14.4 (route stage)
+     - the same run's top on M6's partition views: routed clean (65 min, peak 36.3 GB), finish stage's repair and full route clean; the ECO stage was running when the session closed; no sign-off run
+     - +15.3 (finish stage)
      - 0
-     - FF -6.9 (route stage, one endpoint)
+     - FF +9.6 (finish stage)
      - 0
      - 0
-     - 4933 (route stage)
+     - 4955 (finish stage)
      - c9f1e3e
      - make_signoff.rst
    * - S22

@@ -740,8 +740,8 @@ Route                               65 min         global route repaired to
                                                    setup +4.8 ps; 53 min of
                                                    detailed route, clean;
                                                    peak 36.3 GB
-Finish                              (running)      312 cells repaired before
-                                                   its full route
+Finish, repair and full route       76 min         312 cells repaired; clean
+ECO                                 (running)
 =================================== ============== ==========================
 
 The route stage's summary::
@@ -753,16 +753,24 @@ The route stage's summary::
 
 The one hold miss is at ``u_gather.g_capture[0].word_q[1]``, the top's
 capture register of panel 0's ``rd_data``, and is left to the finish stage's
-hold repair. M5's top had read setup -11.9 ps at this stage, on
+hold repair, after which the finish stage reads setup +15.3 ps at SS and
+hold +13.9 ps at SS and +9.6 ps at FF, 1,398 hold buffers (2.83% of cell
+area), router violations 0. M5's top had read setup -11.9 ps at this stage, on
 ``u_panel3/sym_data[56]``; on M6 that path has slack.
 
 How the session ended
 ~~~~~~~~~~~~~~~~~~~~~
 
-The session closed with the top's finish stage in its full route and the
+The partition's B0 stage, at four threads, had reached its global route when
+the session closed. Its own lines there::
+
+    Global route after repair: setup -19.1 ps at SS, hold 10.8 ps at SS and 2.4 ps at FF; data-net slew 124.7 ps at SS, 3 nets over 110 ps, 6 over 100 ps
+
+so on the estimate it misses setup by 19.1 ps and the B0 slew rule on three
+nets before its route. The session closed with the top's ECO stage and the
 partition's B0 stage running, so both were ended there. Not
-done: the top's finish, ECO, GDS and views, its sign-off run, own checks and
+done: the top's ECO, GDS and views, its sign-off run, own checks and
 flat timing; B0 at both levels; the hand-off views. Every stage that ended is
 kept in the run's build folder, so a later ``make signoff`` there starts with
-the top's finish stage and the partition's sign-off run and checks (which
+the top's ECO stage and the partition's sign-off run and checks (which
 make reruns in full) before its B0 stage.
