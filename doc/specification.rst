@@ -742,9 +742,11 @@ threshold voltage of the same footprint or a weaker size, and A0's hold
 buffers become delay cells. Only then are delay cells added. Data-net slew is
 mended by sizing the driver, and only then by a buffer that takes the far
 half of the net's loads. Cells that keep their footprint stay where they are
-during legalization, so only new and resized cells move. After the route, a
-touch-up on the extracted wires changes only threshold voltages at the same
-footprint, so that no wire changes.
+during legalization, so only new and resized cells move. Setup that these
+changes and the new wires cost is won back by a faster threshold voltage at
+the same footprint, on the global route's estimate before the route. After
+the route, a touch-up on the extracted wires changes only threshold voltages
+at the same footprint, for setup, slew and hold, so that no wire changes.
 
 The bounds on the ECO are counted over every instance of the A0 database
 except fill and tap cells: standard cells, clock-tree cells and macros, with

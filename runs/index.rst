@@ -900,6 +900,28 @@ state the run was made from. A record of each decisive run is beside this file.
      - 8156
      - c9f1e3e
      - make_signoff.rst
+   * - M7
+     - bse_panel
+     - the design laid out again on a new machine from 6ab0ffc (A0 flow inputs of c9f1e3e): synthesis to views, route and finish clean; own checks pass
+     - +17.3 (sign-off, S23)
+     - 0
+     - FF +7.8 (sign-off, S23)
+     - 0
+     - 0
+     - 8157 (sign-off)
+     - 6ab0ffc
+     - make_signoff.rst, own_checks.rst
+   * - S23
+     - bse_panel
+     - M7's sign-off run of the partition with ``--record``, four threads: SIGNOFF PASS, 27 passed
+     - +17.3
+     - 0
+     - FF +7.8
+     - n/a
+     - 0
+     - 8157
+     - 6ab0ffc
+     - make_signoff.rst
 
 Function runs
 -------------

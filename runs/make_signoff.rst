@@ -774,3 +774,83 @@ flat timing; B0 at both levels; the hand-off views. Every stage that ended is
 kept in the run's build folder, so a later ``make signoff`` there starts with
 the top's ECO stage and the partition's sign-off run and checks (which
 make reruns in full) before its B0 stage.
+
+M7: the design laid out again on a new machine
+----------------------------------------------
+
+The machine that held M6's build folder was replaced, so M7 lays the design
+out again from the committed files (6ab0ffc; the flow inputs of A0 are those
+of c9f1e3e, as in M6). A clone with ``build/`` linked to an empty folder ran
+the steps of ``make signoff`` one by one, so that the B0 trials (B19, B20,
+runs/b0_eco.rst) could be started where memory allowed::
+
+    make LEVEL=bse_panel THREADS=10 gds views picture    # beside: make LEVEL=bse_top THREADS=4 synth
+    make LEVEL=bse_top THREADS=10 gds picture views      # beside: the partition's sign-off run and checks
+    signoff run signoff/bse_panel.toml -j 4 --record
+    make -k LEVEL=bse_panel STAGE=eco THREADS=4 checks
+
+Synthesis gave the same cell counts as M6 (40,024 at the partition, 20,138 at
+the top), and the partition's tree stage read the same setup (+64.9 ps at
+SS). From the route on the figures differ from M6's by a few picoseconds,
+so the routers' results at ten threads did not repeat across the two
+machines.
+
+The partition
+~~~~~~~~~~~~~
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Synthesis                           1 min          40,024 cells
+Floorplan, grid, scan               1 min          162.000 x 118.800 um,
+                                                   utilization 0.529
+Placement, clock tree               8 min          setup +64.9 ps at SS
+                                                   after the tree
+Route                               66 min         56 min of detailed route,
+                                                   clean; peak 20.3 GB
+Finish, repair and full route       58 min         267 cells repaired; clean,
+                                                   50 min of detailed route,
+                                                   peak 19.8 GB
+ECO, GDS, views, picture            20 min         setup +17.2 ps at SS
+Sign-off run S23 (4 threads)        32 min         SIGNOFF PASS, 27 passed
+=================================== ============== ==========================
+
+The route stage read setup +70.1 ps at SS and hold +12.4 ps at SS and
++2.9 ps at FF. The finish stage's full route ran eight passes (16,267, 2,937,
+2,353, 143, 8, 1 and 1 violations, then 0).
+
+================================= ================= =================
+Figure                            Finish            ECO
+================================= ================= =================
+Setup at SS                       +71.6 ps          +17.2 ps
+Hold at SS and FF                 +15.0 and +8.1 ps +14.6 and +8.1 ps
+Cells, cell area                  50,299, 8,227.7   as finish
+                                  um2
+SLVT share of cells               4.6%              0.8%
+Hold buffers                      5,722, 7.01%      as finish
+================================= ================= =================
+
+The ECO stage swapped 27,399 logic cells one flavour slower and needed no
+setup, hold, slew or clock-pin swap.
+
+S23, four threads beside the top's flow, 32 minutes::
+
+    SIGNOFF PASS bse_panel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==================================== ============================================
+Figure                               S23
+==================================== ============================================
+Setup, SS                            +17.3 ps, ``u_beam_energy.input_word[25]``
+                                     to ``square_rows[17]``
+Hold, SS and FF                      +14.6 ps; +8.1 ps (func), +7.8 ps (shift,
+                                     ``scan_en`` to an SE pin)
+Data-net slew, SS                    128.5 ps (limit 160)
+Clock-pin slew, TT                   39.3 ps (limit 60)
+Port-register skew, SS               16.8 ps (func), 25.2 ps (shift)
+IR drop                              0.125% VDD, 0.089% VSS (limit 1%)
+Power, workload at TT                38.91 mW
+Standard cells, cell area            47,879 (own check's count), 8,157.1 um2
+Bench, coverage                      15 runs pass; lines and branches 100%
+Mutants                              29 of 30, control 19 of 20 (survivors 1
+                                     and 98, as S22)
+==================================== ============================================

@@ -518,3 +518,26 @@ clock arrivals, SS          10,986 registers, mean 313.7   pass
                             ps, spread 52.8 ps
 clock arrivals, FF          mean 186.9 ps, spread 39.6 ps  pass
 =========================== ============================== ==========
+
+M7: the partition of 475b250, laid out again
+--------------------------------------------
+
+``make -k LEVEL=bse_panel STAGE=eco THREADS=4 checks`` on M7's partition ECO
+database (layout of c9f1e3e, on a new machine), beside the top's flow.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, RTL       0 unknown control outputs      pass
+four-state reset, panel     0 unknown control outputs      pass
+utilization (``4_scan``)    0.528 (0.53 +- 0.01)           pass
+SLVT share                  0.83% (at most 32%)            pass
+hold buffers                7.11% of cell area (under 10%) pass
+scan shift                  0 wrong bits, 8 chains         pass
+idle power, partition       0.1046 of full load: 1.6760    figure only
+                            against 16.0195 mW of
+                            standard cells
+clock arrivals, SS          10,986 registers, mean 313.9   pass
+                            ps, spread 51.0 ps
+clock arrivals, FF          mean 187.0 ps, spread 38.7 ps  pass
+=========================== ============================== ==========

@@ -7,18 +7,18 @@ bse_panel,bench_idle_end_ns,170486
 bse_panel,bench_idle_start_ns,143833
 bse_panel,bench_ingress_cycles,26208
 bse_panel,bench_select_latency_cycles,122
-bse_panel,cell_area_um2,8155.73
+bse_panel,cell_area_um2,8157.1
 bse_panel,core_area_um2,18643.7
 bse_panel,die_area_um2,19245.6
 bse_panel,excepted_endpoints,0
 bse_panel,exceptions,3
-bse_panel,hold_slack_ns,0.008989
+bse_panel,hold_slack_ns,0.007797
 bse_panel,period_ns,1.017
-bse_panel,power_mw,38.9087
-bse_panel,setup_slack_ns,0.015318
+bse_panel,power_mw,38.9111
+bse_panel,setup_slack_ns,0.01725
 bse_panel,synth_cells,40024
 bse_panel,timed_endpoints,56102
-bse_panel,wire_length_um,264641
+bse_panel,wire_length_um,264774
 bse_panel_b0,bench_cycles,211577
 bse_panel_b0,bench_estimate_gap_cycles,0
 bse_panel_b0,bench_full_end_ns,99149

@@ -394,6 +394,83 @@ proc hold_candidates {inst} {
   return [lmap entry [lsort -real -index 1 [lsort -integer -index 0 $found]] {lindex $entry 2}]
 }
 
+# A twin one flavour faster, of the same footprint and pins
+proc faster_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)R$} [$master getName] -> stem]} {
+    set twin [[ord::get_db] findMaster ${stem}L]
+  } elseif {[regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> stem]} {
+    set twin [[ord::get_db] findMaster ${stem}SL]
+  } else {
+    return ""
+  }
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# Setup repair that changes no footprint: the cells of each path at SS short of TARGET, clock cells, macros and
+# delay cells aside, go one flavour faster from the launch on until the endpoint meets TARGET. A swap stands if
+# the endpoint's slack rises and hold at SS and FF stays at HOLD_TARGET or its value before. Returns the swaps
+# as pairs of instance and master names.
+proc setup_by_flavour {target hold_target} {
+  set block [ord::get_db_block]
+  set swaps {}
+  for {set round 0} {$round < 6} {incr round} {
+    # Names first: a swap rebuilds the timing graph, and the paths found before it must not be read after it
+    set jobs {}
+    foreach path [find_timing_paths -scenes ss -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $target] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {$name ni $cells} {
+          lappend cells $name
+        }
+      }
+      lappend jobs [list [get_full_name [get_property $path endpoint]] $cells]
+    }
+    if {![llength $jobs]} {
+      break
+    }
+    set before [llength $swaps]
+    foreach job $jobs {
+      lassign $job endpoint cells
+      set pin [get_pins $endpoint]
+      foreach name $cells {
+        set slack [get_property $pin slack_max]
+        if {$slack >= $target} {
+          break
+        }
+        set inst [$block findInst $name]
+        if {![may_change $inst] || [regexp {^(hold|scan_hold|scan_enable_hold)} $name]} {
+          continue
+        }
+        set master [$inst getMaster]
+        set twin [faster_twin $master]
+        if {$twin eq ""} {
+          continue
+        }
+        set hold_floor [expr {min($hold_target, [sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+        swap $inst $twin
+        if {[get_property $pin slack_max] > $slack && [sta::worst_slack -scene ss -min] >= $hold_floor
+            && [sta::worst_slack -scene ff -min] >= $hold_floor} {
+          lappend swaps [list $name [$twin getName]]
+        } else {
+          swap $inst $master
+        }
+      }
+    }
+    puts [format "Setup round %d: %d endpoints short of %.0f ps, %d flavour swaps; %s" $round [llength $jobs] $target \
+      [expr {[llength $swaps] - $before}] [slacks]]
+    if {[llength $swaps] == $before} {
+      break
+    }
+  }
+  return $swaps
+}
+
 if {![resuming_route]} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::env(B0_FROM)/eco.spef
@@ -512,12 +589,90 @@ if {![resuming_route]} {
     }
   }
 
+  # HOLD BY SLOWER CELLS
+  # Each path short of 2 ps beyond the B0 uncertainty at SS or FF is tried cell by cell from its launch on,
+  # the capturing register and the clock tree aside: first as a slower flavour of the same footprint, then
+  # as a weaker size of its own flavour, and a hold buffer of A0 as a delay cell. A swap stands if the path's
+  # slack rises, setup at SS stays at 5 ps or its value before, and the cell's output net stays within the
+  # slew target.
+  set hold_target 2.0
+  set hold_resized {}
+  for {set round 0} {$round < 3} {incr round} {
+    set jobs [short_paths $hold_target]
+    if {![llength $jobs]} {
+      break
+    }
+    set before_round [llength $hold_resized]
+    foreach job $jobs {
+      lassign $job endpoint cells
+      set slack [hold_slack_at [get_pins $endpoint]]
+      foreach name $cells {
+        if {$slack >= $hold_target} {
+          break
+        }
+        set inst [$block findInst $name]
+        if {![may_change $inst]} {
+          continue
+        }
+        set master [$inst getMaster]
+        set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
+        set net [output_net $inst]
+        foreach other [hold_candidates $inst] {
+          swap $inst $other
+          set trial [hold_slack_at [get_pins $endpoint]]
+          if {$trial > $slack && [sta::worst_slack -scene ss -max] >= $setup_floor
+              && ($net eq "" || [net_slew $net] <= $slew_target)} {
+            puts [format "Hold swap %s from %s to %s: %s from %.1f to %.1f ps" $name [$master getName] [$other getName] \
+              $endpoint $slack $trial]
+            set slack $trial
+            set master $other
+            lappend hold_resized $name
+          } else {
+            swap $inst $master
+          }
+        }
+      }
+    }
+    puts [format "Hold round %d: %d endpoints short of %.0f ps, %d swaps; %s" $round [llength $jobs] $hold_target \
+      [expr {[llength $hold_resized] - $before_round}] [slacks]]
+    if {[llength $hold_resized] == $before_round} {
+      break
+    }
+  }
+
+  # HOLD BY DELAY CELLS
+  # An endpoint still short gets an RVT HB4xp67 delay cell in front of it, the cell of A0's hold repair,
+  # if its setup slack at SS leaves room for it; otherwise an RVT BUFx2
+  set hold_buffers 0
+  for {set round 0} {$round < 3} {incr round} {
+    set jobs [short_paths $hold_target]
+    if {![llength $jobs]} {
+      break
+    }
+    foreach job $jobs {
+      lassign $job endpoint
+      set pin [get_pins $endpoint]
+      if {[hold_slack_at $pin] >= $hold_target} {
+        continue
+      }
+      set room [get_property $pin slack_max]
+      set cell [expr {$room > 80.0 ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_b0
+      incr hold_buffers
+      puts [format "Hold buffer %s before %s, setup room %.1f ps: hold now %.1f ps" $cell $endpoint $room \
+        [hold_slack_at $pin]]
+    }
+    puts "Hold buffer round $round: [llength $jobs] endpoints short, $hold_buffers buffers in all; [slacks]"
+  }
+
   # DATA-NET SLEW BY BUFFERS
   # A net that no size of its driver brings under the target, or one of 32 loads or more, is split. Its
   # loads are halved along the longer side of the net, and the half farther from the driver gets a buffer at
   # its centre: the driver's own cell in LVT where the driver is a buffer, else an LVT BUFx4. The extracted
   # parasitics still hold the net as it was and the new net has none, so the split nets are judged on the
-  # global route's wires below.
+  # global route's wires below. The splits come after the hold steps, whose setup floor is the worst slack
+  # before each swap: on M6's partition that read -497.5 ps once the splits stood on the old parasitics, so
+  # the hold swaps were held to no real floor.
   proc centre {loads} {
     set x 0.0
     set y 0.0
@@ -614,82 +769,6 @@ if {![resuming_route]} {
     }
   }
   puts "[llength $slew_buffers] buffers for slew; [slacks]"
-
-  # HOLD BY SLOWER CELLS
-  # Each path short of 2 ps beyond the B0 uncertainty at SS or FF is tried cell by cell from its launch on,
-  # the capturing register and the clock tree aside: first as a slower flavour of the same footprint, then
-  # as a weaker size of its own flavour, and a hold buffer of A0 as a delay cell. A swap stands if the path's
-  # slack rises, setup at SS stays at 5 ps or its value before, and the cell's output net stays within the
-  # slew target.
-  set hold_target 2.0
-  set hold_resized {}
-  for {set round 0} {$round < 3} {incr round} {
-    set jobs [short_paths $hold_target]
-    if {![llength $jobs]} {
-      break
-    }
-    set before_round [llength $hold_resized]
-    foreach job $jobs {
-      lassign $job endpoint cells
-      set slack [hold_slack_at [get_pins $endpoint]]
-      foreach name $cells {
-        if {$slack >= $hold_target} {
-          break
-        }
-        set inst [$block findInst $name]
-        if {![may_change $inst]} {
-          continue
-        }
-        set master [$inst getMaster]
-        set setup_floor [expr {min(5.0, [sta::worst_slack -scene ss -max])}]
-        set net [output_net $inst]
-        foreach other [hold_candidates $inst] {
-          swap $inst $other
-          set trial [hold_slack_at [get_pins $endpoint]]
-          if {$trial > $slack && [sta::worst_slack -scene ss -max] >= $setup_floor
-              && ($net eq "" || [net_slew $net] <= $slew_target)} {
-            puts [format "Hold swap %s from %s to %s: %s from %.1f to %.1f ps" $name [$master getName] [$other getName] \
-              $endpoint $slack $trial]
-            set slack $trial
-            set master $other
-            lappend hold_resized $name
-          } else {
-            swap $inst $master
-          }
-        }
-      }
-    }
-    puts [format "Hold round %d: %d endpoints short of %.0f ps, %d swaps; %s" $round [llength $jobs] $hold_target \
-      [expr {[llength $hold_resized] - $before_round}] [slacks]]
-    if {[llength $hold_resized] == $before_round} {
-      break
-    }
-  }
-
-  # HOLD BY DELAY CELLS
-  # An endpoint still short gets an RVT HB4xp67 delay cell in front of it, the cell of A0's hold repair,
-  # if its setup slack at SS leaves room for it; otherwise an RVT BUFx2
-  set hold_buffers 0
-  for {set round 0} {$round < 3} {incr round} {
-    set jobs [short_paths $hold_target]
-    if {![llength $jobs]} {
-      break
-    }
-    foreach job $jobs {
-      lassign $job endpoint
-      set pin [get_pins $endpoint]
-      if {[hold_slack_at $pin] >= $hold_target} {
-        continue
-      }
-      set room [get_property $pin slack_max]
-      set cell [expr {$room > 80.0 ? "HB4xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_b0
-      incr hold_buffers
-      puts [format "Hold buffer %s before %s, setup room %.1f ps: hold now %.1f ps" $cell $endpoint $room \
-        [hold_slack_at $pin]]
-    }
-    puts "Hold buffer round $round: [llength $jobs] endpoints short, $hold_buffers buffers in all; [slacks]"
-  }
 
   # PLACEMENT OF NEW AND RESIZED CELLS
   # A flavour twin has the footprint and pins of the cell it replaces, so it stays where it is. Only new cells
@@ -818,45 +897,65 @@ if {![resuming_route]} {
   lassign [slew_figures $slew_limit] worst over
   puts [format "Global route: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps, %d over %.0f ps" [slacks] $worst \
     $over $slew_limit [llength [slow_nets $route_target]] $route_target]
-  set route_resized 0
-  set route_split {}
-  foreach entry [slow_nets $route_target] {
-    lassign $entry slew name
-    set net [$block findNet $name]
-    set driver [driver_of $net]
-    if {$driver ne "" && [may_change $driver] && ![dict exists $clock_sinks [$driver getName]]
-        && [load_count $net] < $split_loads} {
-      set chosen [resize_for_slew $net $slew_target]
-      if {$chosen ne ""} {
-        lappend slew_resized [$driver getName]
-        incr route_resized
-        puts [format "Slew on the global route %s to %s: %s from %.1f to %.1f ps" [$driver getName] [$chosen getName] \
-          $name $slew [net_slew $net]]
-        continue
+  # The global route after a repair lays every net again and can take a net that no edit touched over the
+  # target (on B19 two placement-buffer nets read 157 ps after the second global route), so the repair runs
+  # again, up to three rounds, while any data net stays over 100 ps.
+  for {set repair 0} {$repair < 3 && [llength [slow_nets $route_target]]} {incr repair} {
+    set route_resized 0
+    set route_split {}
+    foreach entry [slow_nets $route_target] {
+      lassign $entry slew name
+      set net [$block findNet $name]
+      set driver [driver_of $net]
+      if {$driver ne "" && [may_change $driver] && ![dict exists $clock_sinks [$driver getName]]
+          && [load_count $net] < $split_loads} {
+        set chosen [resize_for_slew $net $slew_target]
+        if {$chosen ne ""} {
+          lappend slew_resized [$driver getName]
+          incr route_resized
+          puts [format "Slew on the global route %s to %s: %s from %.1f to %.1f ps" [$driver getName] \
+            [$chosen getName] $name $slew [net_slew $net]]
+          continue
+        }
+      }
+      lappend route_split $name
+    }
+
+    # Splits come last and are placed on estimates from the placement: a buffer cannot be inserted while nets
+    # resized on the global route's parasitics wait for a new estimate (EST-0104), and a split net has no
+    # global route until the global route runs again
+    estimate_parasitics -placement
+    foreach name $route_split {
+      if {[split_net [$block findNet $name]]} {
+        lappend slew_buffers $name
       }
     }
-    lappend route_split $name
-  }
-
-  # Splits come last and are placed on estimates from the placement: a buffer cannot be inserted while nets
-  # resized on the global route's parasitics wait for a new estimate (EST-0104), and a split net has no
-  # global route until the global route runs again
-  estimate_parasitics -placement
-  foreach name $route_split {
-    if {[split_net [$block findNet $name]]} {
-      lappend slew_buffers $name
+    puts [format "Slew on the global route, round %d: %d drivers resized, %d nets to split" $repair $route_resized \
+      [llength $route_split]]
+    place_edits $start
+    hold_clock_wires [list global_route -congestion_iterations 30 \
+      -congestion_report_file ${prefix}_congestion_repair$repair.rpt]
+    read_route_estimate
+    lassign [slew_figures $slew_limit] worst over
+    puts [format "Global route after repair %d: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps, %d over %.0f ps" \
+      $repair [slacks] $worst $over $slew_limit [llength [slow_nets $route_target]] $route_target]
+    foreach entry [lrange [slow_nets $slew_limit] 0 9] {
+      puts [format "Over %.0f ps on the global route: %s %.1f ps" $slew_limit [lindex $entry 1] [lindex $entry 0]]
     }
   }
-  puts [format "Slew on the global route: %d drivers resized, %d nets to split" $route_resized [llength $route_split]]
-  place_edits $start
-  hold_clock_wires [list global_route -congestion_iterations 30 -congestion_report_file ${prefix}_congestion_repair.rpt]
-  read_route_estimate
-  lassign [slew_figures $slew_limit] worst over
-  puts [format "Global route after repair: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps, %d over %.0f ps" \
-    [slacks] $worst $over $slew_limit [llength [slow_nets $route_target]] $route_target]
-  foreach entry [lrange [slow_nets $slew_limit] 0 9] {
-    puts [format "Over %.0f ps on the global route: %s %.1f ps" $slew_limit [lindex $entry 1] [lindex $entry 0]]
-  }
+
+  # SETUP BY FASTER FLAVOURS
+  # A0's ECO stage slowed every logic cell with over 40 ps of setup slack by one flavour and stopped at 15 ps,
+  # and the estimate on the new global route reads setup lower than the extracted wires: on B19 the edits
+  # stood at +8.4 ps at SS on A0's wires and at -19.7 ps here (B17's estimate read 6.3 ps under its routed
+  # figure). The cells of each path under the target are tried one flavour faster, RVT to LVT
+  # before LVT to SLVT, from the launch on, until the endpoint meets it. A twin keeps the footprint and pins,
+  # so nothing moves and no guide changes. A swap stands if the endpoint's slack rises and hold at SS and FF
+  # stays at the hold target or its value before.
+  set setup_target 5.0
+  set setup_swaps [setup_by_flavour $setup_target $hold_target]
+  puts [format "Setup on the global route: %d flavour swaps for %.0f ps; %s" [llength $setup_swaps] $setup_target \
+    [slacks]]
 
   # COUNTS AGAINST A0
   # Taken over every instance but fill and tap cells, which the filler and tap stages own
@@ -889,7 +988,7 @@ if {![resuming_route]} {
     $clock_wires clock nets keep theirs"
   set keep [dict create before $before added $added resized $resized moved $moved \
     slew_resized [llength [lsort -unique $slew_resized]] slew_buffers [llength $slew_buffers] hold_resized [llength [lsort -unique $hold_resized]] \
-    hold_buffers $hold_buffers]
+    hold_buffers $hold_buffers setup_swaps [llength $setup_swaps]]
   dict for {name value} $keep {
     set ::$name $value
   }
@@ -1069,9 +1168,10 @@ if {[file exists ${prefix}_drc.rpt]} {
 }
 
 # TOUCH-UP ON THE ROUTED WIRES
-# The routed nets read slower or faster than before the route. With the extracted wires, each data net
-# over 105 ps at SS gets a faster flavour of its driver, and each endpoint short of 1 ps of hold a slower
-# flavour of a cell on its path, each at the same footprint, so no wire changes. A swap stands on the
+# The routed nets read slower or faster than before the route. With the extracted wires, each path short of
+# 2 ps of setup at SS gets faster flavours, each data net over 105 ps at SS a faster flavour of its driver,
+# and each endpoint short of 1 ps of hold a slower flavour of a cell on its path, each at the same footprint,
+# so no wire changes. A swap stands on the
 # conditions of the sizing and hold steps above.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -1081,7 +1181,8 @@ foreach corner {ss ff} {
 }
 lassign [slew_figures $slew_limit] worst over
 puts [format "Routed: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps" [slacks] $worst $over $slew_limit]
-set touchup {}
+# Setup first, to 2 ps on the extracted wires, by the same flavour swaps as before the route
+set touchup [setup_by_flavour 2.0 1.0]
 foreach entry [slow_nets 105.0] {
   lassign $entry slew name
   set net [$block findNet $name]
@@ -1149,7 +1250,7 @@ puts [format "Touched up: %s; data-net slew %.1f ps at SS, %d nets over %.0f ps;
 
 # Swaps and counts for the touch-up session
 set saved [open $out/b0_touchup.tcl w]
-foreach name {before added resized moved slew_resized slew_buffers hold_resized hold_buffers violations} {
+foreach name {before added resized moved slew_resized slew_buffers hold_resized hold_buffers setup_swaps violations} {
   puts $saved [list set ::$name [set $name]]
 }
 puts $saved [list set ::touchup $touchup]

@@ -82,6 +82,7 @@ if {[catch {
     "slew_buffers   $slew_buffers" \
     "hold_resized   $hold_resized" \
     "hold_buffers_added $hold_buffers" \
+    "setup_swaps    $setup_swaps (before the route)" \
     "touchup_swaps  [llength $touchup]" \
     "router_drc     $violations"] "\n"]
   close $summary
