@@ -186,8 +186,7 @@ the B0 data-net slew rule by one to three nets a level and is not signed off.
 In plain OpenSTA at SS its constraints read setup +9.5 ps and hold +4.4 ps for
 the partition and +7.1 ps and +9.7 ps for the top in functional mode, with
 the B0 rules' 10 ps of hold uncertainty. Views of the present RTL have not
-been built, since its layout (run M6) has reached sign-off only at the
-partition's A0 (S22).
+been built, since its layout (run M7) has no sign-off verdict of the top.
 
 Each view was checked on the runs it was built from:
 

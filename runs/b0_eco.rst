@@ -658,3 +658,62 @@ gives up no spacing to the strips, but it leaves the short and these three
 corners against A0's clock wires. B18 was not checked, since it has no routed
 database. The other own checks, the GDS, the views and the top's B0 were not
 run.
+
+B19 and B20: the present RTL's partition (M7)
+---------------------------------------------
+
+Both trials ran the stage on M7's partition ECO database (RTL of 475b250) at
+four threads, with ``make LEVEL=bse_panel THREADS=4 B0_OUT=SCRATCH b0`` in
+M7's clone, and with a scratch wrapper round ``openroad`` (not in the
+repository) that holds the route session until the top's detailed route has
+freed its memory. Read under the B0 rules, M7's partition is::
+
+    A0 under the B0 rules: setup 17.2 ps at SS, hold 9.6 ps at SS and -1.4 ps at FF; data-net slew 128.5 ps at SS, 105 nets over 110 ps
+
+M6's ECO session on the same RTL had read setup -19.1 ps on the global
+route's estimate, after its slew buffers had taken the reading on A0's
+extracted wires to -497.5 ps: the split nets kept their old parasitics
+there, and the hold steps that followed set their setup floor from that
+reading. The stage now (c23906f):
+
+* splits nets after the hold steps, so that the hold swaps are held to a
+  setup floor read on valid parasitics;
+* on the estimate of the global route after its repair, swaps the cells of
+  each path short of 5 ps of setup at SS one flavour faster at the same
+  footprint, RVT to LVT before LVT to SLVT, from the launch on, while hold at
+  SS and FF stays at 2 ps or its value before; the touch-up after the route
+  does the same to 2 ps on the extracted wires;
+* repeats the repair on the global route's estimate, up to three rounds,
+  while a data net is over 100 ps (B20 only).
+
+B19's ECO session (22 minutes)::
+
+    Hold buffer round 0: 7 endpoints short, 7 buffers in all; setup 8.4 ps at SS, hold 9.7 ps at SS and 2.1 ps at FF
+    Global route: setup -18.5 ps at SS, hold 10.1 ps at SS and 2.0 ps at FF; data-net slew 184.5 ps at SS, 17 nets over 110 ps, 65 over 100 ps
+    Global route after repair: setup -19.7 ps at SS, hold 10.1 ps at SS and 2.0 ps at FF; data-net slew 156.9 ps at SS, 2 nets over 110 ps, 9 over 100 ps
+    Setup on the global route: 7 flavour swaps for 5 ps; setup 6.3 ps at SS, hold 10.1 ps at SS and 2.0 ps at FF
+    B0 edits: 141 cells added, 611 resized, 316 moved; wires of all 47404 signal nets destroyed, 882 clock nets keep theirs
+
+So the setup that the estimate loses is mostly the estimate's own: the edits
+stood at +8.4 ps on A0's extracted wires, and the first global route read
+-18.5 ps before any repair on it. Seven faster flavours took it to +6.3 ps.
+The two nets left over 110 ps (``net2740`` at 156.9 ps, ``net3740`` at
+153.7 ps, both placement buffers' nets) had not been over 100 ps on the first
+global route and no edit touched them: the second global route laid them
+anew. B19's route was not run; B20 replaced it.
+
+B20's ECO session (24 minutes)::
+
+    Global route after repair 0: setup -19.7 ps at SS, hold 10.1 ps at SS and 2.0 ps at FF; data-net slew 156.9 ps at SS, 2 nets over 110 ps, 9 over 100 ps
+    Global route after repair 1: setup -16.8 ps at SS, hold 10.1 ps at SS and 2.0 ps at FF; data-net slew 121.3 ps at SS, 3 nets over 110 ps, 13 over 100 ps
+    Global route after repair 2: setup -16.8 ps at SS, hold 10.1 ps at SS and 2.0 ps at FF; data-net slew 133.4 ps at SS, 1 nets over 110 ps, 5 over 100 ps
+    Setup on the global route: 6 flavour swaps for 5 ps; setup 7.2 ps at SS, hold 10.1 ps at SS and 2.0 ps at FF
+    B0 edits: 147 cells added, 623 resized, 327 moved; wires of all 47404 signal nets destroyed, 882 clock nets keep theirs
+
+Each round mends the nets it finds, and the full global route after it lays
+one to three other placement-buffer nets over 110 ps (``net2718``,
+``net3887``, ``net3268``, then ``net2748`` at 133.4 ps). The rounds do not
+converge to none, since every round routes every net again; an incremental
+global route of the changed nets alone would not move the others, and was
+not tried. The edits stay within the bounds (147 of 1,393 added, 327 of
+2,321 moved).

@@ -854,3 +854,50 @@ Bench, coverage                      15 runs pass; lines and branches 100%
 Mutants                              29 of 30, control 19 of 20 (survivors 1
                                      and 98, as S22)
 ==================================== ============================================
+
+The partition's own checks (runs/own_checks.rst, M7) pass: utilization
+0.528, SLVT share 0.83%, hold buffers 7.11%, scan shift 0 wrong bits,
+four-state reset 0 unknown, clock arrivals SS mean 313.9 ps with a spread of
+51.0 ps; its idle figure is 0.1046.
+
+The top
+~~~~~~~
+
+=================================== ============== ==========================
+Step                                Wall time      Result
+=================================== ============== ==========================
+Synthesis (beside the partition)    1 min          20,138 cells
+Floorplan to scan                   4 min          698.112 x 219.240 um
+Placement, clock tree               9 min
+Route                               55 min         global route repaired to
+                                                   setup +4.2 ps; 45 min of
+                                                   detailed route, clean;
+                                                   peak 19.3 GB
+Finish, repair and full route       43 min         278 cells repaired; clean,
+                                                   29 min of detailed route,
+                                                   peak 18.5 GB
+ECO                                 17 min         setup +18.9 ps at SS
+GDS, picture, views                 about 10 min
+=================================== ============== ==========================
+
+The route stage read setup +25.8 ps at SS and hold +5.8 ps at SS and +6.9 ps
+at FF, with no hold miss (M6 had read -6.9 ps at FF on one capture register
+of ``rd_data`` here). The detailed routes ran 8 passes (route stage) and 9
+passes (finish stage) to zero violations.
+
+================================= ================= =================
+Figure                            Finish            ECO
+================================= ================= =================
+Setup at SS                       +27.3 ps          +18.9 ps
+Hold at SS and FF                 +14.5 and +9.6 ps as finish
+Cells, cell area                  38,681, 4,939.9   as finish
+                                  um2
+SLVT share of cells               6.2%              0.5%
+Hold buffers                      1,273, 2.58%      as finish
+================================= ================= =================
+
+The ECO stage swapped 16,648 of 17,331 logic cells with over 40 ps of setup
+slack one flavour slower, and needed no setup, hold, slew or clock-pin swap.
+The top's sign-off run (S24, six threads) and its own checks (four threads)
+were started at 16:33 beside the partition's B0 trial B20's route (four
+threads).
