@@ -717,3 +717,17 @@ converge to none, since every round routes every net again; an incremental
 global route of the changed nets alone would not move the others, and was
 not tried. The edits stay within the bounds (147 of 1,393 added, 327 of
 2,321 moved).
+
+B20's route session (started once the top's finish stage had ended, at
+four threads beside the top's sign-off run) routed clean in 57 minutes of
+detailed route (13,909, 2,793, 2,306, 147, 10, 6, 5 and 5 violations, then
+0; peak 17.3 GB), with 882 clock nets held in place. On the extracted wires
+and after the touch-up::
+
+    Routed: setup 10.9 ps at SS, hold 10.4 ps at SS and 1.7 ps at FF; data-net slew 143.9 ps at SS, 12 nets over 110 ps
+    Touched up: setup 10.9 ps at SS, hold 10.4 ps at SS and 1.7 ps at FF; data-net slew 113.3 ps at SS, 2 nets over 110 ps; 24 swaps
+
+So the stage now meets setup and the B0 hold rule on the present RTL's
+partition (stage figures, not sign-off's), and misses the data-net slew rule
+on two nets, at 113.3 ps at worst. B20's database is in a scratch folder of
+M7's build, not at the level's B0 path.

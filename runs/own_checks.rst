@@ -541,3 +541,30 @@ clock arrivals, SS          10,986 registers, mean 313.9   pass
                             ps, spread 51.0 ps
 clock arrivals, FF          mean 187.0 ps, spread 38.7 ps  pass
 =========================== ============================== ==========
+
+M7: the top of 475b250
+----------------------
+
+``make -k LEVEL=bse_top STAGE=eco THREADS=4 checks`` on M7's top ECO
+database, beside the top's sign-off run S24.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, netlists  0 unknown control outputs      pass
+SLVT share, top             0.66% (at most 32%)            pass
+hold buffers, top           3.05% of cell area (under 10%) pass
+scan shift, top             0 wrong bits, 37 chains        pass
+idle power, top             0.7863 of full load: 2.2129    figure only
+                            against 2.8142 mW
+idle power, the design      0.1333 (at most 0.15)          pass
+clock arrivals, SS          partition mean 313.9 ps,       pass
+                            spread 51.0 ps; top 5,624
+                            registers, mean 495.9 ps,
+                            spread 92.2 ps
+clock arrivals, FF          partition mean 187.0 ps,       pass
+                            spread 38.7 ps; top mean 289.6
+                            ps, spread 66.0 ps
+partitions' clock against   4.7 ps at SS, 27.0 ps at FF    pass
+the top's registers         (at most 51 ps)
+=========================== ============================== ==========
