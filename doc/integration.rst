@@ -177,51 +177,45 @@ B0        ``build/flow/LEVEL/b0.odb`` of the B0 ECO, each mode's constraints, th
           ``HANDOFF_GDS.B0.LEVEL`` name others       data-net slew 110 ps)
 ========= ========================================== ====================================
 
-The views now in the hand-off are of the RTL before e890516, which the
-present RTL (475b250) replaces. A0's were built by ``make handoff REVISION=A0
-THREADS=2`` from run M4's databases, in the clean clone of that run, and B0's
-by ``make handoff REVISION=B0 THREADS=2`` from the B0 databases of runs B9
-and B10, which the B0 stage made on M4's (runs/handoff.rst). That B0 misses
-the B0 data-net slew rule by one to three nets a level and is not signed off.
-In plain OpenSTA at SS its constraints read setup +9.5 ps and hold +4.4 ps for
-the partition and +7.1 ps and +9.7 ps for the top in functional mode, with
-the B0 rules' 10 ps of hold uncertainty. Views of the present RTL have not
-been built, since its layout (run M7) has no sign-off verdict of the top.
+A0's views are of the present RTL (475b250): ``make handoff REVISION=A0
+THREADS=2`` built them from run M7's ECO databases, in the clone of that
+run. In plain OpenSTA at SS their constraints read setup +17.2 ps and hold
++14.6 ps for the partition and +14.3 ps and +14.5 ps for the top in
+functional mode. The top's A0 sign-off run on the same databases is S24
+(runs/make_signoff.rst, M7). B0's views are still those of the RTL before
+e890516, built by ``make handoff REVISION=B0 THREADS=2`` from the B0
+databases of runs B9 and B10 on M4's layout (runs/handoff.rst); they miss the
+B0 data-net slew rule by one to three nets a level, are not signed off, and
+do not stand for the present RTL, whose B0 is not built at either level.
 
 Each view was checked on the runs it was built from:
 
 =========== ============================================ ====================================
 View        Checked with                                 Runs
 =========== ============================================ ====================================
-GDS         sign-off's drc and lvs                       A0: M4's sign-off runs, SIGNOFF PASS
-                                                         at both levels; B0: S18 and S20,
-                                                         SIGNOFF PASS
-LEF         the top's routing over the partition's       M4's and B10's tops routed to zero
-            abstract                                     violations; the top's own abstract
-                                                         has no parent to be used in
-Liberty     the top on the partition's views against     T15 and P10: agrees within 4.1 ps
-            flat timing, pin by pin at SS and FF in      into it and 10.4 ps out of it at
-            both modes; OpenSTA on the early and late    SS; the pair reads as the single
-            pair against the single file; yosys          file within 0.1 ps; yosys finds the
-            ``read_liberty``                             same cell and pins in both files of
-                                                         a corner. M4's and B9's views were
-                                                         judged only by the flat timing
-                                                         check and the top's sign-off runs,
-                                                         and TT was not compared
-Netlist     sign-off's equivalence and gate-level        A0: M4's sign-off runs; B0: S18 and
-            simulation                                   S20
+GDS         sign-off's drc and lvs                       A0: S23 (partition, SIGNOFF PASS)
+                                                         and S24 (top, see its record);
+                                                         B0: S18 and S20, on M4's layout
+LEF         the top's routing over the partition's       M7's top routed to zero violations
+            abstract                                     over the partition's abstract; the
+                                                         top's own abstract has no parent to
+                                                         be used in
+Liberty     the top's own checks, which compare the      M7: the top's check of the
+            partitions' clock pins in the views with     partitions' clock against its
+            the top's registers; the top's sign-off      registers passes (4.7 ps at SS,
+            run, which times the top on the views        27.0 ps at FF); S24. Flat timing
+                                                         against the views was not run on M7
+Netlist     sign-off's equivalence and gate-level        A0: S23 and S24; B0: S18 and S20
+            simulation
 SPEF        the flow's extraction (OpenRCX with the      sign-off extracts again; the two
             kit's rules)                                 were not compared here
-SDC         plain OpenSTA at SS, without the sign-off    worst slack as with the committed
-            helper: ``check_setup`` and the worst path   constraints in the same session,
-            of each mode                                 within 0.5 ps on P10 and T15; not
-                                                         compared on M4, B9 and B10
+SDC         plain OpenSTA at SS, without the sign-off    M7's A0 views: the figures above,
+            helper: ``check_setup`` and the worst path   not compared with the committed
+            of each mode                                 constraints' session
 =========== ============================================ ====================================
 
 The run record "Partition views against flat timing" gives the comparison of
-views and flat timing. In plain OpenSTA at SS, M4's hand-off constraints read
-setup +15.4 ps and hold +14.3 ps for the partition in functional mode and
-+15.9 ps and +20.9 ps for the top, with no unconstrained endpoint.
+views and flat timing on earlier layouts.
 
 Liberty form
 ~~~~~~~~~~~~

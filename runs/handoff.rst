@@ -110,3 +110,29 @@ Not done
   and the two were not compared.
 * The top's own views were written and read by OpenSTA and Yosys, but no
   parent times them, so they were not compared with flat timing.
+
+M7: A0 of the present RTL
+-------------------------
+
+``make handoff REVISION=A0 THREADS=2`` in M7's clone, on M7's ECO databases
+(RTL of 475b250), beside the top's sign-off run S24. It wrote every file of
+both levels and ``SHA256SUMS``. Plain OpenSTA read the hand-off constraints
+and views back at SS:
+
+=========================== ================
+Level, mode, check          Hand-off
+=========================== ================
+``bse_panel`` func setup    +17.2 ps
+``bse_panel`` func hold     +14.6 ps
+``bse_panel`` shift setup   +4573.2 ps
+``bse_panel`` shift hold    +14.6 ps
+``bse_top`` func setup      +14.3 ps
+``bse_top`` func hold       +14.5 ps
+``bse_top`` shift setup     +340.5 ps
+``bse_top`` shift hold      +14.5 ps
+=========================== ================
+
+The partition's figures are its ECO stage's at SS (+17.2 ps setup, +14.6 ps
+hold). The top's setup reads 4.6 ps under its ECO stage's +18.9 ps, since
+here the top is timed on the partition's hand-off views. No B0 hand-off of
+the present RTL was built.

@@ -922,6 +922,39 @@ state the run was made from. A record of each decisive run is beside this file.
      - 8157
      - 6ab0ffc
      - make_signoff.rst
+   * - M7
+     - bse_top
+     - the same run's top on M7's partition views: routed clean (55 min), finish stage's repair and full route clean (43 min), ECO; own checks pass (design idle figure 0.1333); A0 hand-off views built
+     - +18.9 (ECO stage)
+     - 0
+     - FF +9.6 (ECO stage)
+     - 0
+     - 0
+     - 4940 (ECO stage)
+     - 6ab0ffc
+     - make_signoff.rst, own_checks.rst, handoff.rst
+   * - B19
+     - bse_panel
+     - B0 stage on M7's partition with slew splits after the hold steps and setup by faster flavours on the global route's estimate: 141 added, 611 resized, 316 moved; on the estimate setup +6.3 ps and two data nets over 110 ps (156.9 ps); not routed
+     - +6.3 (stage, global route estimate)
+     - n/a
+     - FF +2.0 (stage, global route estimate)
+     - n/a
+     - not routed
+     - n/a
+     - c23906f
+     - b0_eco.rst
+   * - B20
+     - bse_panel
+     - as B19 with the global-route slew repair repeated up to three rounds: 147 added, 623 resized, 327 moved; routed clean with 882 clock nets held (57 min at four threads, peak 17.3 GB); after the touch-up two data nets over 110 ps (113.3 ps); not judged by sign-off
+     - +10.9 (stage, extracted)
+     - 0
+     - FF +1.7 with 10 ps uncertainty (stage, extracted)
+     - 0
+     - 0
+     - n/a
+     - c23906f
+     - b0_eco.rst
 
 Function runs
 -------------
