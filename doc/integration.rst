@@ -181,7 +181,7 @@ A0's views are of the present RTL (475b250): ``make handoff REVISION=A0
 THREADS=2`` built them from run M7's ECO databases, in the clone of that
 run. In plain OpenSTA at SS their constraints read setup +17.2 ps and hold
 +14.6 ps for the partition and +14.3 ps and +14.5 ps for the top in
-functional mode. The top's A0 sign-off run on the same databases is S24
+functional mode. The top's A0 sign-off run on the same databases is S24, SIGNOFF PASS
 (runs/make_signoff.rst, M7). B0's views are still those of the RTL before
 e890516, built by ``make handoff REVISION=B0 THREADS=2`` from the B0
 databases of runs B9 and B10 on M4's layout (runs/handoff.rst); they miss the
@@ -194,7 +194,7 @@ Each view was checked on the runs it was built from:
 View        Checked with                                 Runs
 =========== ============================================ ====================================
 GDS         sign-off's drc and lvs                       A0: S23 (partition, SIGNOFF PASS)
-                                                         and S24 (top, see its record);
+                                                         and S24 (top, SIGNOFF PASS);
                                                          B0: S18 and S20, on M4's layout
 LEF         the top's routing over the partition's       M7's top routed to zero violations
             abstract                                     over the partition's abstract; the

@@ -955,6 +955,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - n/a
      - c23906f
      - b0_eco.rst
+   * - S24
+     - bse_top
+     - M7's sign-off run of the top with ``--record``, six threads: SIGNOFF PASS, 29 passed
+     - +14.2
+     - 0
+     - FF +9.6
+     - n/a
+     - 0
+     - 4620
+     - 6ab0ffc
+     - make_signoff.rst
 
 Function runs
 -------------

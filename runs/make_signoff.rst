@@ -901,3 +901,27 @@ slack one flavour slower, and needed no setup, hold, slew or clock-pin swap.
 The top's sign-off run (S24, six threads) and its own checks (four threads)
 were started at 16:33 beside the partition's B0 trial B20's route (four
 threads).
+
+S24, the top's sign-off run with ``--record``, six threads beside the top's
+own checks, the hand-off and B20's route, 1 h 56 min::
+
+    SIGNOFF PASS bse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================== ============================================
+Figure                               S24
+==================================== ============================================
+Setup, SS                            +14.2 ps, ``sel_ready`` to ``sel_data[11]``
+Hold, SS and FF                      +14.5 ps; +9.6 ps (both modes)
+Data-net slew, SS                    147.7 ps (limit 160)
+Clock-pin slew, TT                   34.8 ps (limit 60)
+IR drop                              1.008% (limit 2%)
+Power, workload at TT                164.65 mW
+Cell area                            4,619.8 um2
+Mutants                              28 of 30, control 15 of 20
+==================================== ============================================
+
+So A0 is signed off at both levels on the present RTL: S23 and S24. Flat
+timing of A0 (``make check_flat_timing REVISION=A0``) was not run on M7.
+Not done: B0 at both levels' B0 paths (the partition's trial B20 is routed
+in a scratch folder, with no sign-off run), flat timing, and the B0
+hand-off.

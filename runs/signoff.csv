@@ -47,19 +47,19 @@ bse_top,bench_idle_end_ns,170486
 bse_top,bench_idle_start_ns,143833
 bse_top,bench_ingress_cycles,26208
 bse_top,bench_select_latency_cycles,122
-bse_top,cell_area_um2,4635.84
-bse_top,core_area_um2,149579
-bse_top,die_area_um2,151543
+bse_top,cell_area_um2,4619.78
+bse_top,core_area_um2,151077
+bse_top,die_area_um2,153054
 bse_top,excepted_endpoints,952
 bse_top,exceptions,14
-bse_top,hold_slack_ns,0.008044
+bse_top,hold_slack_ns,0.009559
 bse_top,max_delays_ns,1
 bse_top,period_ns,1.017
-bse_top,power_mw,164.52
-bse_top,setup_slack_ns,0.015916
+bse_top,power_mw,164.649
+bse_top,setup_slack_ns,0.014186
 bse_top,synth_cells,20138
 bse_top,timed_endpoints,33054
-bse_top,wire_length_um,310440
+bse_top,wire_length_um,308696
 bse_top_b0,bench_cycles,211577
 bse_top_b0,bench_estimate_gap_cycles,0
 bse_top_b0,bench_full_end_ns,99149
