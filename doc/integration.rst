@@ -203,8 +203,9 @@ LEF         the top's routing over the partition's       M7's top routed to zero
 Liberty     the top's own checks, which compare the      M7: the top's check of the
             partitions' clock pins in the views with     partitions' clock against its
             the top's registers; the top's sign-off      registers passes (4.7 ps at SS,
-            run, which times the top on the views        27.0 ps at FF); S24. Flat timing
-                                                         against the views was not run on M7
+            run, which times the top on the views        27.0 ps at FF); S24; flat timing
+                                                         passes, but was not compared pin by
+                                                         pin with the views on M7
 Netlist     sign-off's equivalence and gate-level        A0: S23 and S24; B0: S18 and S20
             simulation
 SPEF        the flow's extraction (OpenRCX with the      sign-off extracts again; the two

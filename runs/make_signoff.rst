@@ -921,7 +921,8 @@ Mutants                              28 of 30, control 15 of 20
 ==================================== ============================================
 
 So A0 is signed off at both levels on the present RTL: S23 and S24. Flat
-timing of A0 (``make check_flat_timing REVISION=A0``) was not run on M7.
+timing of A0 (``make check_flat_timing REVISION=A0``) passes in both modes
+at SS and FF (setup +10.8 ps at SS, hold +8.1 ps at FF; runs/own_checks.rst).
 Not done: B0 at both levels' B0 paths (the partition's trial B20 is routed
-in a scratch folder, with no sign-off run), flat timing, and the B0
+in a scratch folder, with no sign-off run), B0's flat timing, and the B0
 hand-off.

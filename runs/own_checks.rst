@@ -568,3 +568,21 @@ clock arrivals, FF          partition mean 187.0 ps,       pass
 partitions' clock against   4.7 ps at SS, 27.0 ps at FF    pass
 the top's registers         (at most 51 ps)
 =========================== ============================== ==========
+
+M7: flat timing of A0
+---------------------
+
+``make check_flat_timing REVISION=A0`` on S23's and S24's netlists and
+parasitics, both levels flat: every check passes.
+
+=================== ============ ============
+Mode, corner        Setup        Hold
+=================== ============ ============
+func, SS            +10.8 ps     +10.4 ps
+func, FF            +235.2 ps    +8.1 ps
+shift, SS           +340.5 ps    +10.4 ps
+shift, FF           +659.9 ps    +8.1 ps
+=================== ============ ============
+
+The worst setup path through a partition pin reads +19.2 ps at SS in
+functional mode.
