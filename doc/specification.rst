@@ -354,7 +354,8 @@ Errors and recovery
 Event                                          Handling
 ============================================== ==================================================
 Record arrives with the queue full             Oldest record dropped, ``err_overflow``; a
-                                               DMRS one is lost as in the next row
+                                               DMRS one is lost as for a matching record
+                                               behind older ones
 ``ing_first`` with no matching record          Symbol's beats dropped with ready high,
                                                ``err_norecord``
 Matching record behind older ones              Older records dropped; a DMRS one is sent as
@@ -420,10 +421,11 @@ A panel holds ``ing_ready`` low:
 * at the first beat of a subband while both estimate buffers are held;
 * at a cut while the panel holds three subband records not yet sent to the
   top;
-* at a first beat for one cycle for each older record dropped ahead of it,
-  one more for each dropped DMRS record that a DMRS record follows (the next
-  one dropped or the matching one), and while a dropped DMRS record waits for
-  room in the filter's record queue.
+* at a first beat for one cycle for each older lost record that still waits
+  to be sent, one cycle for each older record dropped at that beat and one
+  more for each of those that is a DMRS record followed by a DMRS record (the
+  next one dropped or the matching one), and while a dropped DMRS record
+  waits for room in the filter's record queue.
 
 ``ing_ready`` is registered, so the panel takes up to two beats of such a
 subband before the stall shows.
