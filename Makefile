@@ -288,7 +288,7 @@ signoff:
 	  if $(MAKE) LEVEL=bse_panel THREADS=$(SIDE_THREADS) b0 b0_gds b0_views; then touch $(PANEL_B0_READY); \
 	  else side=1; touch $(PANEL_B0_READY).failed; fi; \
 	  signoff run signoff/bse_panel_b0.toml -j $(SIDE_THREADS) $(SIGNOFF_FLAGS) || side=1; \
-	  $(MAKE) -k LEVEL=bse_panel STAGE=b0 THREADS=$(SIDE_THREADS) checks check_power_grid check_b0_rules || side=1; \
+	  $(MAKE) -k LEVEL=bse_panel STAGE=b0_final THREADS=$(SIDE_THREADS) checks check_power_grid check_b0_rules || side=1; \
 	  exit $$side ) > $(SIGNOFF_LOGS)/bse_panel.log 2>&1 & panel=$$!; \
 	$(MAKE) LEVEL=bse_top gds picture || status=1; \
 	signoff run signoff/bse_top.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/bse_top.log 2>&1 & \
@@ -304,7 +304,7 @@ signoff:
 	wait $$top_a0 || status=1; \
 	cat $(SIGNOFF_LOGS)/bse_top.log; \
 	if [ $$b0 -eq 0 ]; then \
-	  $(MAKE) -k LEVEL=bse_top STAGE=b0 THREADS=$(SIDE_THREADS) checks check_power_grid check_b0_rules \
+	  $(MAKE) -k LEVEL=bse_top STAGE=b0_final THREADS=$(SIDE_THREADS) checks check_power_grid check_b0_rules \
 	    > $(SIGNOFF_LOGS)/bse_top_b0_checks.log 2>&1 & top_b0_checks=$$!; \
 	  signoff run signoff/bse_top_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	  wait $$top_b0_checks || status=1; \

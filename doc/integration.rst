@@ -172,9 +172,10 @@ Revision  Databases                                  Constraints
 ========= ========================================== ====================================
 A0        ``build/flow/LEVEL/eco.odb``, the level's  each mode's constraints
           routed ECO database
-B0        ``build/flow/LEVEL/b0.odb`` of the B0 ECO, each mode's constraints, then the B0
-          unless ``HANDOFF_DATABASE.B0.LEVEL`` and   rules (hold uncertainty 10 ps,
-          ``HANDOFF_GDS.B0.LEVEL`` name others       data-net slew 110 ps)
+B0        ``build/flow/LEVEL/b0_final.odb`` of the   each mode's constraints, then the B0
+          B0 ECO, unless                             rules (hold uncertainty 10 ps,
+          ``HANDOFF_DATABASE.B0.LEVEL`` and          data-net slew 110 ps)
+          ``HANDOFF_GDS.B0.LEVEL`` name others
 ========= ========================================== ====================================
 
 A0's views are of the present RTL (475b250): ``make handoff REVISION=A0

@@ -748,7 +748,10 @@ during legalization, so only new and resized cells move. Setup that these
 changes and the new wires cost is won back by a faster threshold voltage at
 the same footprint, on the global route's estimate before the route. After
 the route, a touch-up on the extracted wires changes only threshold voltages
-at the same footprint, for setup, slew and hold, so that no wire changes.
+at the same footprint, for setup, slew and hold, so that no wire changes. A
+data net still over 108 ps at SS after that is split by a buffer that takes
+the far half of its loads with 25 ps of setup slack or more, and only the nets
+so changed are routed again; every other wire stays as the touch-up left it.
 
 The bounds on the ECO are counted over every instance of the A0 database
 except fill and tap cells: standard cells, clock-tree cells and macros, with

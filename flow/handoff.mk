@@ -11,8 +11,8 @@ HANDOFF_GDS.A0.bse_panel      := build/flow/bse_panel/final.gds
 HANDOFF_GDS.A0.bse_top        := build/flow/bse_top/final.gds
 HANDOFF_RULES.A0              :=
 
-HANDOFF_DATABASE.B0.bse_panel ?= build/flow/bse_panel/b0.odb
-HANDOFF_DATABASE.B0.bse_top   ?= build/flow/bse_top/b0.odb
+HANDOFF_DATABASE.B0.bse_panel ?= build/flow/bse_panel/b0_final.odb
+HANDOFF_DATABASE.B0.bse_top   ?= build/flow/bse_top/b0_final.odb
 HANDOFF_GDS.B0.bse_panel      ?= build/flow/bse_panel/b0.gds
 HANDOFF_GDS.B0.bse_top        ?= build/flow/bse_top/b0.gds
 # B0 is timed with its rules read after each mode's constraints

@@ -35,7 +35,7 @@ run_corner() {
   # Routed stages are read with their own extraction, earlier ones with placement parasitics
   local spef=""
   case $stage in
-    7_route|final|eco|b0)
+    7_route|final|eco|b0_final)
       spef=${CLOCK_TREE_DATABASES:-build/flow}/$of/$stage.spef
       [ -s "$spef" ] || fail "no parasitics $spef for the routed database"
       ;;

@@ -10,7 +10,7 @@ name=${level}_idle_power
 limit=${IDLE_POWER_LIMIT:-0.15}
 coverage_limit=0.95
 # A0 and B0 keep their figures apart, so that the design's figure pairs the levels of one revision
-revision=$([ "$stage" = b0 ] && echo b0 || echo a0)
+revision=$([ "$stage" = b0_final ] && echo b0 || echo a0)
 out=build/checks/idle_power/$revision/$level${IDLE_POWER_DATABASE:+_given}
 workload="+test=workload +lag +period=35072 +full +figures +junk=0 +table_words=48 +period_ns=1.017"
 verilate="verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module power_window_tb"

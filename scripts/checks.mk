@@ -24,7 +24,7 @@ CORNER_SETTINGS   = SLOW_CORNER_LIBS="$(SLOW_CORNER_LIBS)" FAST_CORNER_LIBS="$(F
 # The netlist reset check reads both levels' netlists, so it runs with the top's checks
 RESET_CHECKS = $(if $(filter bse_top,$(LEVEL)),check_reset_unknown_netlist,check_reset_unknown_rtl check_reset_unknown_panel)
 checks: $(RESET_CHECKS) check_cells check_scan_shift check_idle_power check_clock_tree \
-        $(if $(filter b0,$(STAGE)),check_clock_wires)
+        $(if $(filter b0_final,$(STAGE)),check_clock_wires)
 checks_bad: check_reset_unknown_bad check_cells_bad check_scan_shift_bad check_clock_tree_bad check_flat_timing_bad \
             check_idle_power_bad check_clock_wires_bad
 
@@ -92,7 +92,7 @@ check_idle_power_bad: $(SLOW_LIBS)
 # CLOCK TREE
 # At the top the check also reads the panel's database of the same stage, and the partition's views of the
 # same revision
-CLOCK_PANEL_VIEWS = $(if $(filter b0,$(STAGE)),$(B0_PANEL)/b0_views/bse_panel_ss.lib $(B0_PANEL)/b0_views/bse_panel_ff.lib,\
+CLOCK_PANEL_VIEWS = $(if $(filter b0_final,$(STAGE)),$(B0_PANEL)/b0_views/bse_panel_ss.lib $(B0_PANEL)/b0_views/bse_panel_ff.lib,\
                     $(call setting,BLOCK_LIBS) $(call setting,BLOCK_FF_LIBS))
 check_clock_tree: $(SLOW_LIBS)
 	@$(CORNER_SETTINGS) PANEL_SLOW_LIB="$(if $(call setting,BLOCK_LIBS),$(word 1,$(CLOCK_PANEL_VIEWS)))" \
@@ -115,7 +115,7 @@ CLOCK_WIRE_DUMPS := $(CHECKS_OUT)/clock_wires
 check_clock_wires:
 	@env LEVEL=$(LEVEL) CHECK_DB=$(B0_FROM)/eco.odb CLOCK_WIRE_DUMP=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_a0.txt \
 	  $(OPENROAD_RUN) scripts/check_clock_wires.tcl
-	@env LEVEL=$(LEVEL) CHECK_DB=$(B0_OUT)/b0.odb CLOCK_WIRE_DUMP=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_b0.txt \
+	@env LEVEL=$(LEVEL) CHECK_DB=$(B0_OUT)/b0_final.odb CLOCK_WIRE_DUMP=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_b0.txt \
 	  CLOCK_WIRE_START=$(CLOCK_WIRE_DUMPS)/$(LEVEL)_a0.txt $(OPENROAD_RUN) scripts/check_clock_wires.tcl
 
 # A copy of one clock segment of the A0 database, one track over

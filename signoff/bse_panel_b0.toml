@@ -10,7 +10,7 @@ b0 = "build/flow"
 
 [files]
 synth = "build/flow/bse_panel/1_synth.v"
-odb = "$b0/bse_panel/b0.odb"
+odb = "$b0/bse_panel/b0_final.odb"
 gds = "$b0/bse_panel/b0.gds"
 
 # B0 is an ECO on the routed A0 database: ports, logic, clock tree, pins and outline stay as A0 has them

@@ -12,7 +12,7 @@ panel_run = "build/signoff/bse_panel_b0"
 
 [files]
 synth = "build/flow/bse_top/1_synth.v"
-odb = "$b0/bse_top/b0.odb"
+odb = "$b0/bse_top/b0_final.odb"
 gds = "$b0/bse_top/b0.gds"
 
 # B0 is an ECO on the routed A0 database: ports, logic, clock tree, pins and outline stay as A0 has them

@@ -341,6 +341,12 @@ proc slew_candidates {inst} {
   return [lmap entry [lsort -integer -index 2 [lsort -integer -index 0 [lsort -real -index 1 $found]]] {lindex $entry 3}]
 }
 
+# An endpoint by its name: a register's pin, or an output port at the top
+proc endpoint_of {name} {
+  set pin [get_pins -quiet $name]
+  return [expr {[llength $pin] ? $pin : [get_ports $name]}]
+}
+
 proc hold_slack_at {pin} {
   set worst 1e9
   foreach path [find_timing_paths -to $pin -scenes {ss ff} -path_delay min -group_path_count 1] {
@@ -354,7 +360,10 @@ proc short_paths {target} {
   foreach path [find_timing_paths -scenes {ss ff} -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
                   -slack_max $target] {
     set endpoint [get_property $path endpoint]
-    set capture [[sta::sta_to_db_pin $endpoint] getInst]
+    set capture ""
+    if {![get_property $endpoint is_port]} {
+      set capture [[sta::sta_to_db_pin $endpoint] getInst]
+    }
     set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -437,7 +446,7 @@ proc setup_by_flavour {target hold_target} {
     set before [llength $swaps]
     foreach job $jobs {
       lassign $job endpoint cells
-      set pin [get_pins $endpoint]
+      set pin [endpoint_of $endpoint]
       foreach name $cells {
         set slack [get_property $pin slack_max]
         if {$slack >= $target} {
@@ -605,7 +614,7 @@ if {![resuming_route]} {
     set before_round [llength $hold_resized]
     foreach job $jobs {
       lassign $job endpoint cells
-      set slack [hold_slack_at [get_pins $endpoint]]
+      set slack [hold_slack_at [endpoint_of $endpoint]]
       foreach name $cells {
         if {$slack >= $hold_target} {
           break
@@ -619,7 +628,7 @@ if {![resuming_route]} {
         set net [output_net $inst]
         foreach other [hold_candidates $inst] {
           swap $inst $other
-          set trial [hold_slack_at [get_pins $endpoint]]
+          set trial [hold_slack_at [endpoint_of $endpoint]]
           if {$trial > $slack && [sta::worst_slack -scene ss -max] >= $setup_floor
               && ($net eq "" || [net_slew $net] <= $slew_target)} {
             puts [format "Hold swap %s from %s to %s: %s from %.1f to %.1f ps" $name [$master getName] [$other getName] \
@@ -651,8 +660,13 @@ if {![resuming_route]} {
     }
     foreach job $jobs {
       lassign $job endpoint
-      set pin [get_pins $endpoint]
+      set pin [endpoint_of $endpoint]
       if {[hold_slack_at $pin] >= $hold_target} {
+        continue
+      }
+      # A buffer goes before a register's pin; an output port keeps the port buffer that drives it
+      if {[get_property $pin is_port]} {
+        puts [format "Hold at port %s: %.1f ps, no buffer" $endpoint [hold_slack_at $pin]]
         continue
       }
       set room [get_property $pin slack_max]
@@ -1213,7 +1227,7 @@ foreach entry [slow_nets 105.0] {
 }
 foreach job [short_paths 1.0] {
   lassign $job endpoint cells
-  set slack [hold_slack_at [get_pins $endpoint]]
+  set slack [hold_slack_at [endpoint_of $endpoint]]
   foreach name $cells {
     set inst [$block findInst $name]
     if {$slack >= 1.0 || ![may_change $inst]} {
@@ -1228,7 +1242,7 @@ foreach job [short_paths 1.0] {
         continue
       }
       swap $inst $other
-      set trial [hold_slack_at [get_pins $endpoint]]
+      set trial [hold_slack_at [endpoint_of $endpoint]]
       if {$trial > $slack && [sta::worst_slack -scene ss -max] >= $setup_floor
           && ($net eq "" || [net_slew $net] <= 105.0)} {
         set slack $trial

@@ -22,9 +22,10 @@ pixel = top.bbox().width() / size
 
 # MACRO LEFS
 # The fakeram macros stand in the GDS as empty cells, so their outline and pin edge are drawn from their LEF.
-# The GDS stage's tech file beside the GDS lists the LEFs that the level was streamed with.
+# The GDS stage's tech file beside the GDS lists the LEFs that the level was streamed with: klayout.lyt,
+# or the one that -rd tech names (the B0 GDS's b0_klayout.lyt).
 folder = os.path.dirname(os.path.realpath(gds))
-tech = open(os.path.join(folder, "klayout.lyt")).read()
+tech = open(os.path.join(folder, globals().get("tech", "klayout.lyt"))).read()
 lef_files = [os.path.normpath(os.path.join(folder, path)) for path in re.findall(r"<lef-files>([^<]+)</lef-files>", tech)]
 
 macros = {}
