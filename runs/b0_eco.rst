@@ -731,3 +731,78 @@ So the stage now meets setup and the B0 hold rule on the present RTL's
 partition (stage figures, not sign-off's), and misses the data-net slew rule
 on two nets, at 113.3 ps at worst. B20's database is in a scratch folder of
 M7's build, not at the level's B0 path.
+
+B21: final slew ECO on B20's database
+-------------------------------------
+
+Since a full route lays every net again, a repair judged on one route is
+partly undone by the next, and B20's touch-up left two nets over 110 ps.
+A final stage now mends what is left on the routed wires themselves and
+routes only the nets that it changes (``make b0_final``,
+``flow/scripts/b0_final.tcl``, 8df2996). It splits each data net over 108 ps
+at SS: the far half of its loads, those with 25 ps of setup slack or more, go
+behind a new LVT BUFx4 at their centre. It places the new buffers with every
+other cell locked. For the route, every other net (48,431 of them, the clock
+nets included) is made special with its own wire's shapes, and is given its
+wire back afterwards. The B0 database is now ``b0_final.odb``.
+
+B21 is this stage on B20's database, at four threads in B20's folder; it took
+8 minutes::
+
+    B0 database: setup 10.9 ps at SS, hold 10.4 ps at SS and 1.7 ps at FF; data-net slew 113.3 ps at SS, 2 nets over 110 ps
+    Split net3934 at 113.3 ps: 11 of 22 loads behind slew_final_0
+    Split net2917 at 112.9 ps: 15 of 30 loads behind slew_final_1
+    48431 nets held in place, 4 nets to route, 4668 spacing strips
+    B0 final: setup 10.9 ps at SS, hold 10.6 ps at SS and 1.9 ps at FF; data-net slew 106.7 ps at SS, 0 nets over 110 ps
+
+The detailed route of the four nets ended with no violation, in three
+iterations. ``net3934`` was a BUFx5 (SLVT after the touch-up) at one end of a
+23 um row of 22 loads: 63.8 ps at its output and 113.3 ps at the far end.
+Neither split net lies on a path from or to a port. Even so, the partition's
+B0 views moved by up to 0.22 ps against B20's, since the new wires change
+the coupling of neighbouring clock wires (mean register arrival at SS
+328.0 to 328.1 ps). The top's B0 was therefore started again on B21's views.
+
+The B0 stage changed after B20 (8df2996): an output port may now be an
+endpoint of its setup and hold steps, where the top's first B0 session had
+stopped on one. The B20 result stands under the new script. Its ECO session,
+run again at four threads with it, wrote a checkpoint byte for byte
+identical to B20's (``b0_unrouted.odb``, same MD5). Its route session is the
+same code as B20's except for port endpoints, and B20's touch-up met none:
+any such endpoint would have stopped it. So B20's stamp was renewed for the
+script by hand (``make .../b0.sig``, then the database touched) rather than
+routed again for 57 minutes.
+
+B22: the top's B0 (M7)
+----------------------
+
+``make LEVEL=bse_top THREADS=8 B0_PANEL=... b0 b0_gds`` on M7's top A0
+database and B21's partition views (8df2996). A first start on B20's views
+stopped in the setup step on the global route, at an endpoint that was an
+output port (``get_pins`` of a port name). The stage now takes ports as
+endpoints, and it was started again on B21's views. ECO session, 13 minutes::
+
+    A0 under the B0 rules: setup 18.9 ps at SS, hold 12.9 ps at SS and 4.6 ps at FF; data-net slew 147.7 ps at SS, 111 nets over 110 ps
+    Slew pass 3: 108 data nets over 95 ps (85 ps if long), 0 drivers resized, 108 left; setup 20.8 ps at SS, hold 12.9 ps at SS and 2.5 ps at FF
+    Global route: setup -4.6 ps at SS, hold 12.9 ps at SS and 4.0 ps at FF; data-net slew 122.0 ps at SS, 17 nets over 110 ps, 78 over 100 ps
+    Global route after repair 2: setup -2.7 ps at SS, hold 12.9 ps at SS and 4.1 ps at FF; data-net slew 120.0 ps at SS, 4 nets over 110 ps, 7 over 100 ps
+    Setup on the global route: 2 flavour swaps for 5 ps; setup 12.0 ps at SS, hold 12.9 ps at SS and 4.1 ps at FF
+    B0 edits: 127 cells added, 646 resized, 355 moved; wires of all 26515 signal nets destroyed, 1802 clock nets keep theirs
+
+The edits stay within the top's bounds (127 of 945 added, 355 of 1,576
+moved). The route session held 1,802 clock nets in place and routed clean in
+36 minutes of detailed route at eight threads (11,902, 2,686, 2,110, 156, 22,
+1, 1 and 0 violations; peak 17.8 GB). On the extracted wires, after the
+touch-up's 21 flavour swaps, and after the final slew ECO (14 minutes, four
+nets routed, no violation)::
+
+    Routed: setup 29.6 ps at SS, hold 13.3 ps at SS and 2.1 ps at FF; data-net slew 122.2 ps at SS, 12 nets over 110 ps
+    Touched up: setup 29.6 ps at SS, hold 13.3 ps at SS and 2.1 ps at FF; data-net slew 113.1 ps at SS, 1 nets over 110 ps; 21 swaps
+    Split net5999 at 113.1 ps: 7 of 15 loads behind slew_final_0
+    Split net6005 at 109.2 ps: 9 of 19 loads behind slew_final_1
+    B0 final: setup 29.7 ps at SS, hold 13.3 ps at SS and 2.1 ps at FF; data-net slew 107.6 ps at SS, 0 nets over 110 ps
+
+``net5999`` is driven by a BUFx24, which had no faster flavour left after
+the touch-up. The top's B0 database is ``build/flow/bse_top/b0_final.odb``:
+38,810 cells, 4,968.0 um2 of cell area, hold buffers 2.57% of it (stage
+summary).

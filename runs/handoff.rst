@@ -136,3 +136,32 @@ The partition's figures are its ECO stage's at SS (+17.2 ps setup, +14.6 ps
 hold). The top's setup reads 4.6 ps under its ECO stage's +18.9 ps, since
 here the top is timed on the partition's hand-off views. No B0 hand-off of
 the present RTL was built.
+
+M7: B0 of the present RTL
+-------------------------
+
+``make handoff REVISION=B0 THREADS=2`` on B21's partition database (named
+by ``HANDOFF_DATABASE``'s default, which the level's build folder linked to
+B21's folder, and ``HANDOFF_GDS.B0.bse_panel`` naming its GDS) and on B22's
+top database, beside the top's B0 sign-off run S27. It wrote every file of
+both levels and ``SHA256SUMS`` (28 files). Plain OpenSTA read the hand-off
+constraints, with the B0 rules after them, and the views back at SS:
+
+=========================== ================
+Level, mode, check          Hand-off
+=========================== ================
+``bse_panel`` func setup    +6.6 ps
+``bse_panel`` func hold     +10.6 ps
+``bse_panel`` shift setup   +4570.1 ps
+``bse_panel`` shift hold    +10.6 ps
+``bse_top`` func setup      +24.2 ps
+``bse_top`` func hold       +13.3 ps
+``bse_top`` shift setup     +339.9 ps
+``bse_top`` shift hold      +13.3 ps
+=========================== ================
+
+The hold figures equal the B0 databases' stage figures at SS (+10.6 ps and
++13.3 ps). The partition's setup reads 4.3 ps under its stage's +10.9 ps and
+0.8 ps under sign-off's +7.4 ps (S26); the path behind the hand-off's figure
+was not printed or read. The top's reads 5.5 ps under its stage's
++29.7 ps, since here it is timed on the partition's hand-off views.

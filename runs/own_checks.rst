@@ -586,3 +586,73 @@ shift, FF           +659.9 ps    +8.1 ps
 
 The worst setup path through a partition pin reads +19.2 ps at SS in
 functional mode.
+
+B21: the partition's B0
+-----------------------
+
+``make -k LEVEL=bse_panel STAGE=b0_final B0_OUT=... THREADS=4 checks
+check_power_grid check_b0_rules`` on B21's database (B20's B0 with the final
+slew ECO), beside the top's B0 route. The B0 files lie in a folder of their
+own under /var/cache; the level's build folder held links to its
+``b0_final`` database, netlist and parasitics for the checks that read it
+there.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, RTL       0 unknown control outputs      pass
+four-state reset, panel     0 unknown control outputs      pass
+utilization (``4_scan``)    0.528 (0.53 +- 0.01)           pass
+SLVT share                  1.17% (at most 32%)            pass
+hold buffers                7.10% of cell area (under 10%) pass
+scan shift                  0 wrong bits, 8 chains         pass
+idle power, partition       0.1035 of full load: 1.5944    figure only
+                            against 15.4061 mW of
+                            standard cells
+clock arrivals, SS          10,986 registers, mean 313.2   pass
+                            ps, spread 51.2 ps
+clock arrivals, FF          mean 186.7 ps, spread 40.7 ps  pass
+clock wires                 882 of 882 clock nets keep     pass
+                            A0's wires
+power grid                  107,557 supply shapes, all     pass
+                            A0's
+B0 rules, func and shift    hold uncertainty 10.0 ps;      pass
+                            data-net slew 106.7 ps at SS
+                            (at most 110), 0 nets over
+=========================== ============================== ==========
+
+B22: the top's B0
+-----------------
+
+``make -k LEVEL=bse_top STAGE=b0_final B0_PANEL=... THREADS=4 checks
+check_power_grid check_b0_rules`` on B22's database and B21's partition
+views, beside the top's B0 sign-off run S27.
+
+=========================== ============================== ==========
+Check                       Figure                         Verdict
+=========================== ============================== ==========
+four-state reset, netlists  0 unknown control outputs      pass
+SLVT share, top             1.00% (at most 32%)            pass
+hold buffers, top           3.03% of cell area (under 10%) pass
+scan shift, top             0 wrong bits, 37 chains        pass
+idle power, top             0.7774 of full load: 2.0001    figure only
+                            against 2.5727 mW
+idle power, the design      0.1305 (at most 0.15), with    pass
+                            B21's partition figure
+clock arrivals, SS          partition mean 313.2 ps,       pass
+                            spread 51.2 ps; top 5,624
+                            registers, mean 494.4 ps,
+                            spread 90.8 ps
+clock arrivals, FF          partition mean 186.7 ps,       pass
+                            spread 40.7 ps; top mean 288.8
+                            ps, spread 65.9 ps
+partitions' clock against   6.0 ps at SS, 27.9 ps at FF    pass
+the top's registers         (at most 51 ps)
+clock wires                 1,802 of 1,802 clock nets keep pass
+                            A0's wires
+power grid                  535,980 supply shapes, all     pass
+                            A0's
+B0 rules, func and shift    hold uncertainty 10.0 ps;      pass
+                            data-net slew 107.6 ps at SS
+                            (at most 110), 0 nets over
+=========================== ============================== ==========

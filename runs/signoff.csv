@@ -27,18 +27,18 @@ bse_panel_b0,bench_idle_end_ns,170486
 bse_panel_b0,bench_idle_start_ns,143833
 bse_panel_b0,bench_ingress_cycles,26208
 bse_panel_b0,bench_select_latency_cycles,122
-bse_panel_b0,cell_area_um2,7967.74
-bse_panel_b0,core_area_um2,18407
-bse_panel_b0,die_area_um2,19004.9
+bse_panel_b0,cell_area_um2,8184.02
+bse_panel_b0,core_area_um2,18643.7
+bse_panel_b0,die_area_um2,19245.6
 bse_panel_b0,excepted_endpoints,0
 bse_panel_b0,exceptions,3
-bse_panel_b0,hold_slack_ns,0.001288
+bse_panel_b0,hold_slack_ns,0.001861
 bse_panel_b0,period_ns,1.017
-bse_panel_b0,power_mw,38.9136
-bse_panel_b0,setup_slack_ns,0.009478
-bse_panel_b0,synth_cells,39217
-bse_panel_b0,timed_endpoints,55188
-bse_panel_b0,wire_length_um,260932
+bse_panel_b0,power_mw,38.9343
+bse_panel_b0,setup_slack_ns,0.007431
+bse_panel_b0,synth_cells,40024
+bse_panel_b0,timed_endpoints,56102
+bse_panel_b0,wire_length_um,266750
 bse_top,bench_cycles,211577
 bse_top,bench_estimate_gap_cycles,0
 bse_top,bench_full_end_ns,99149
