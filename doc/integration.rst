@@ -178,42 +178,41 @@ B0        ``build/flow/LEVEL/b0_final.odb`` of the   each mode's constraints, th
           ``HANDOFF_GDS.B0.LEVEL`` name others
 ========= ========================================== ====================================
 
-A0's views are of the present RTL (475b250): ``make handoff REVISION=A0
-THREADS=2`` built them from run M7's ECO databases, in the clone of that
-run. In plain OpenSTA at SS their constraints read setup +17.2 ps and hold
-+14.6 ps for the partition and +14.3 ps and +14.5 ps for the top in
-functional mode. The top's A0 sign-off run on the same databases is S24, SIGNOFF PASS
-(runs/make_signoff.rst, M7). B0's views are still those of the RTL before
-e890516, built by ``make handoff REVISION=B0 THREADS=2`` from the B0
-databases of runs B9 and B10 on M4's layout (runs/handoff.rst); they miss the
-B0 data-net slew rule by one to three nets a level, are not signed off, and
-do not stand for the present RTL, whose B0 is not built at either level.
+Both revisions' views are of the present RTL (475b250), built from run M7's
+layout. ``make handoff REVISION=A0 THREADS=2`` built A0's from M7's ECO
+databases; in plain OpenSTA at SS their constraints read setup +17.2 ps and
+hold +14.6 ps for the partition and +14.3 ps and +14.5 ps for the top in
+functional mode. ``make handoff REVISION=B0 THREADS=2`` built B0's from the
+B0 databases of runs B21 (partition) and B22 (top); with the B0 rules they
+read setup +6.6 ps and hold +10.6 ps for the partition and +24.2 ps and
++13.3 ps for the top. The sign-off runs on the same databases are S23 and
+S24 for A0 and S28 and S29 for B0 (runs/make_signoff.rst, runs/handoff.rst).
 
 Each view was checked on the runs it was built from:
 
 =========== ============================================ ====================================
 View        Checked with                                 Runs
 =========== ============================================ ====================================
-GDS         sign-off's drc and lvs                       A0: S23 (partition, SIGNOFF PASS)
-                                                         and S24 (top, SIGNOFF PASS);
-                                                         B0: S18 and S20, on M4's layout
-LEF         the top's routing over the partition's       M7's top routed to zero violations
-            abstract                                     over the partition's abstract; the
-                                                         top's own abstract has no parent to
-                                                         be used in
-Liberty     the top's own checks, which compare the      M7: the top's check of the
-            partitions' clock pins in the views with     partitions' clock against its
-            the top's registers; the top's sign-off      registers passes (4.7 ps at SS,
-            run, which times the top on the views        27.0 ps at FF); S24; flat timing
-                                                         passes, but was not compared pin by
-                                                         pin with the views on M7
-Netlist     sign-off's equivalence and gate-level        A0: S23 and S24; B0: S18 and S20
+GDS         sign-off's drc and lvs                       A0: S23 (partition) and S24 (top);
+                                                         B0: S28 (partition) and S29 (top)
+LEF         the top's routing over the partition's       M7's top (A0) and B22 (B0) routed to
+            abstract                                     zero violations over the partition's
+                                                         abstract; the top's own abstract has
+                                                         no parent to be used in
+Liberty     the top's own checks, which compare the      the top's check of the partitions'
+            partitions' clock pins in the views with     clock against its registers passes
+            the top's registers; the top's sign-off      (A0: 4.7 ps at SS, 27.0 ps at FF;
+            run, which times the top on the views        B0: 6.0 and 27.9 ps); S24 and S29;
+                                                         flat timing passes for both, but
+                                                         was not compared pin by pin with
+                                                         the views on M7
+Netlist     sign-off's equivalence and gate-level        A0: S23 and S24; B0: S28 and S29
             simulation
 SPEF        the flow's extraction (OpenRCX with the      sign-off extracts again; the two
             kit's rules)                                 were not compared here
-SDC         plain OpenSTA at SS, without the sign-off    M7's A0 views: the figures above,
-            helper: ``check_setup`` and the worst path   not compared with the committed
-            of each mode                                 constraints' session
+SDC         plain OpenSTA at SS, without the sign-off    M7's A0 and B0 views: the figures
+            helper: ``check_setup`` and the worst path   above, not compared with the
+            of each mode                                 committed constraints' session
 =========== ============================================ ====================================
 
 The run record "Partition views against flat timing" gives the comparison of

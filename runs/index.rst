@@ -966,6 +966,72 @@ state the run was made from. A record of each decisive run is beside this file.
      - 4620
      - 6ab0ffc
      - make_signoff.rst
+   * - S25
+     - bse_panel
+     - sign-off run of B20's B0 database, four threads: SIGNOFF FAIL, 29 passed, failed only the comparison with the B0 rows of runs/signoff.csv (an earlier layout's); not recorded, B21 replaced B20
+     - +7.0
+     - 0
+     - FF +1.7 with 10 ps uncertainty
+     - n/a
+     - 0
+     - 8184
+     - 7b7b2c7
+     - make_signoff.rst
+   * - B21
+     - bse_panel
+     - final slew ECO stage on B20's database: two data nets over 108 ps split by a buffer each, only the 4 changed nets routed (48,431 held), 8 min; data-net slew 106.7 ps, none over 110 ps; own checks pass
+     - +10.9 (stage, extracted)
+     - 0
+     - FF +1.9 with 10 ps uncertainty (stage, extracted)
+     - 0
+     - 0
+     - 8184 (sign-off, S26)
+     - 8df2996
+     - b0_eco.rst, own_checks.rst
+   * - S26
+     - bse_panel
+     - sign-off run of B21's B0 database with ``--record``, three threads: SIGNOFF PASS, 29 passed
+     - +7.4
+     - 0
+     - FF +1.9 with 10 ps uncertainty
+     - n/a
+     - 0
+     - 8184
+     - 8df2996
+     - make_signoff.rst
+   * - B22
+     - bse_top
+     - B0 stage on M7's top and B21's views: 127 added, 646 resized, 355 moved; routed clean with 1,802 clock nets held (36 min of detailed route at eight threads, peak 17.8 GB); touch-up and final slew ECO (two nets split); data-net slew 107.6 ps; own checks pass (design idle 0.1305); B0 hand-off views built
+     - +29.7 (stage, extracted)
+     - 0
+     - FF +2.1 with 10 ps uncertainty (stage, extracted)
+     - 0
+     - 0
+     - 4968 (stage)
+     - 8df2996
+     - b0_eco.rst, own_checks.rst, handoff.rst
+   * - S27
+     - bse_top
+     - sign-off run of B22's top with ``--record``, eight threads: SIGNOFF FAIL, 29 passed, failed ``levels`` (S26 had read the partition's GDS outside the project, so its report named none; the top then counted no partition power)
+     - +23.0
+     - 0
+     - FF +2.1 with 10 ps uncertainty
+     - n/a
+     - 0
+     - 4648
+     - 8df2996
+     - make_signoff.rst
+   * - S28
+     - bse_panel
+     - S26 again with B21's files at the level's own paths, ``--record``, eight threads: SIGNOFF PASS, 29 passed
+     - +7.4
+     - 0
+     - FF +1.9 with 10 ps uncertainty
+     - n/a
+     - 0
+     - 8184
+     - c90bd39
+     - make_signoff.rst
 
 Function runs
 -------------

@@ -656,3 +656,25 @@ B0 rules, func and shift    hold uncertainty 10.0 ps;      pass
                             data-net slew 107.6 ps at SS
                             (at most 110), 0 nets over
 =========================== ============================== ==========
+
+M7: flat timing of B0
+---------------------
+
+``make check_flat_timing REVISION=B0`` on S26's and S27's netlists and
+parasitics, both levels flat, with the B0 rules read after each mode's
+constraints: every check passes. It ran while S27 was still in its later
+checks, once that run had written its netlist and parasitics.
+
+=================== ============ ============
+Mode, corner        Setup        Hold
+=================== ============ ============
+func, SS            +10.9 ps     +8.4 ps
+func, FF            +235.8 ps    +1.9 ps
+shift, SS           +339.9 ps    +8.4 ps
+shift, FF           +659.2 ps    +1.9 ps
+=================== ============ ============
+
+The worst setup path through a partition pin reads +26.5 ps at SS in
+functional mode. The worst hold at FF, +1.9 ps, equals S26's figure for the
+partition alone, whose path ends on a scan input of the filter's record
+queue; the flat run's path was not printed.

@@ -68,16 +68,16 @@ bse_top_b0,bench_idle_end_ns,170486
 bse_top_b0,bench_idle_start_ns,143833
 bse_top_b0,bench_ingress_cycles,26208
 bse_top_b0,bench_select_latency_cycles,122
-bse_top_b0,cell_area_um2,4638.67
-bse_top_b0,core_area_um2,149579
-bse_top_b0,die_area_um2,151543
+bse_top_b0,cell_area_um2,4647.93
+bse_top_b0,core_area_um2,151077
+bse_top_b0,die_area_um2,153054
 bse_top_b0,excepted_endpoints,952
 bse_top_b0,exceptions,14
-bse_top_b0,hold_slack_ns,0.002847
+bse_top_b0,hold_slack_ns,0.002078
 bse_top_b0,max_delays_ns,1
 bse_top_b0,period_ns,1.017
-bse_top_b0,power_mw,164.604
-bse_top_b0,setup_slack_ns,0.007106
+bse_top_b0,power_mw,9.00389
+bse_top_b0,setup_slack_ns,0.022997
 bse_top_b0,synth_cells,20138
 bse_top_b0,timed_endpoints,33054
-bse_top_b0,wire_length_um,310491
+bse_top_b0,wire_length_um,310406
