@@ -1032,6 +1032,17 @@ state the run was made from. A record of each decisive run is beside this file.
      - 8184
      - c90bd39
      - make_signoff.rst
+   * - S29
+     - bse_top
+     - S27 again on the partition's S28, ``--record``, fourteen threads: SIGNOFF PASS, 30 passed (IR drop 1.009%, 164.74 mW with the partitions' power)
+     - +23.0
+     - 0
+     - FF +2.1 with 10 ps uncertainty
+     - n/a
+     - 0
+     - 4648
+     - c90bd39
+     - make_signoff.rst
 
 Function runs
 -------------

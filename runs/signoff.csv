@@ -76,7 +76,7 @@ bse_top_b0,exceptions,14
 bse_top_b0,hold_slack_ns,0.002078
 bse_top_b0,max_delays_ns,1
 bse_top_b0,period_ns,1.017
-bse_top_b0,power_mw,9.00389
+bse_top_b0,power_mw,164.741
 bse_top_b0,setup_slack_ns,0.022997
 bse_top_b0,synth_cells,20138
 bse_top_b0,timed_endpoints,33054
