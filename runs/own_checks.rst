@@ -660,10 +660,10 @@ B0 rules, func and shift    hold uncertainty 10.0 ps;      pass
 M7: flat timing of B0
 ---------------------
 
-``make check_flat_timing REVISION=B0`` on S26's and S27's netlists and
+``make check_flat_timing REVISION=B0`` on the sign-off runs' netlists and
 parasitics, both levels flat, with the B0 rules read after each mode's
-constraints: every check passes. It ran while S27 was still in its later
-checks, once that run had written its netlist and parasitics.
+constraints: every check passes. It ran first on S26's and S27's files, and
+again on S28's and S29's, with the same figures both times.
 
 =================== ============ ============
 Mode, corner        Setup        Hold
