@@ -503,7 +503,10 @@ Run                 Bench timing                      What it shows             
 ``group``           ``+sel_ready=70 +est_ready=85``   CDM-group term on and off, three DMRS symbols a   R11, R12, R22,
                     ``+stat_ready=60``                slot, slots 3, 7, 11 and 15, a history clear      R25
 ``framing``                                           Early first beat and extra beats on one panel, a  R7, R26
-                                                      lost subband, the history of a bad subband kept
+                                                      lost subband, the history of a bad subband kept;
+                                                      every panel cut before subband 0's last
+                                                      subcarrier and taking the first beats of eight
+                                                      symbols without DMRS before its next DMRS symbol
 ``missing``         then ``timing spacing 16``;       A lost first DMRS symbol, a symbol dropped on     R1, R21, R23
                     then ``timing hold 0:400``;       one panel, data without a strobe, an extra
                     then ``timing lead 32``           strobe; then a DMRS symbol dropped on one panel
@@ -668,6 +671,38 @@ Three mutants were caught by checks added for them:
 
 Partition H1 mutant 110 (the filter's fetch delay not restarted, argued
 under "Timing" before) is not in the H3 draw.
+
+A fault outside the draw
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The framing's DMRS beat for a first beat taken outside a DMRS symbol is
+``symbol_start && accept``; the fault writes ``symbol_start || accept``. With
+it, every first beat that the framing takes without starting a DMRS symbol (a
+record without DMRS, or none) also goes to the DFT as a beat, at the position
+that the beat counters hold, and moves them on; a first beat that starts a
+DMRS symbol but waits goes as beat 0, which the symbol's own beat 0 then
+overwrites. The DFT completes a subcarrier only on a beat 7, and the counters
+restart with every DMRS symbol. After a complete symbol they stand at
+subcarrier 0 of PRB 0, so a despreader write-out (subcarrier 10 or 11) needs
+88 such first beats; after a cut they stand where the cut left them.
+
+``framing`` therefore cuts every panel after subcarrier 10 of subband 0's last
+PRB, in a subband that selects, so that ports 0 and 1 are complete, and then
+sends the first beats of eight symbols without DMRS. With the fault the eighth
+completes subcarrier 11 of that PRB: ports 2 and 3 of the withdrawn subband
+close too, the energy unit reports a summed subband, the filter keeps the
+report until its next job, and it reads out subband 0 of the next DMRS symbol
+before its energies are complete. Run H6 built the bench with
+Verilator, once on the RTL and once with the fault in ``bse_ingress``, and
+ran ``+test=framing`` on each. The RTL passes (48,618 cycles). The faulty copy
+fails at the end of the scenario with ``beat 504: expected sel 2ca002d4151
+(slot 5 symbol 11 subband 0 port 0 rank 0 beam 45 code 16721), got sel
+2ca000340f9 (slot 5 symbol 11 subband 0 port 0 rank 0 beam 3 code 16633)``
+and 19 more before the bench stops; the same copy passes the scenario without
+this part. H6 also ran it with the fault in one panel's ingress at a time (the
+faulty copy compares its instance name): each of the four runs fails, first on
+subband 0's list of slot 5 symbol 11, where a beam of that panel moves or
+changes its code (beam 3, 24, 45 and 50 for panels 0 to 3).
 
 Survivors that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
