@@ -589,7 +589,10 @@ lock,design,bench,coverage,mutants`` at ``-j 5`` on bd62cd8, the present
 RTL (475b250) with the bench of 5c65ff5, for both levels; the partition's
 sign-off run S22 (``-j 4``) drew and caught the same. The H2 to H5 runs pass
 the design and all twelve bench runs, and H5's survivors are those of H3 and
-H4 by number and change. In each run one control mutant was proved equivalent and replaced,
+H4 by number and change. Run H7 is CI's run of the same checks at ``-j 5`` on
+38799da, whose ``framing`` has the part described under "A fault outside the
+draw"; it passes the design and all twelve runs at both levels, with H5's
+coverage and H5's survivors by number and change. In each run one control mutant was proved equivalent and replaced,
 and in H3 one more of the top's 30. The record race adds 10,836 cycles to
 ``faults`` (128,833 cycles in the top's H1 run without mutants, 139,669 in
 H2), and the mutant checks took 1163 s and 1159 s for the top and 335 s and
@@ -607,6 +610,8 @@ bse_panel H3    314a30a            29 of 30         18 of 20
 bse_panel H4    d2f097e            29 of 30         19 of 20
 bse_top   H5    5c65ff5            28 of 30         15 of 20
 bse_panel H5    5c65ff5            29 of 30         19 of 20
+bse_top   H7    38799da            28 of 30         15 of 20
+bse_panel H7    38799da            29 of 30         19 of 20
 ========= ===== ================== ================ =================
 
 Survivors

@@ -1047,7 +1047,8 @@ state the run was made from. A record of each decisive run is beside this file.
 Function runs
 -------------
 
-Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench.
+Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench;
+H6 is the bench built by hand with Verilator, one run at a time.
 
 .. list-table::
    :header-rows: 1
@@ -1124,3 +1125,23 @@ Sign-off's function checks (``signoff run --only ...``) on the RTL and the bench
      - pass, 12 runs
      - lines 100%, branches 100%, mutants 29 of 30 and 19 of 20 caught
      - bd62cd8
+   * - H6
+     - bse_top
+     - bench ``+test=framing``, on the RTL and with the framing fault of
+       doc/verification.rst ("A fault outside the draw")
+     - RTL passes; the fault fails in all four panels and in each one alone,
+       and passes framing as it stood at 07cb1d5
+     - 48,618 cycles on the RTL; first miss at sel beat 504 of slot 5 symbol 11
+     - 38799da
+   * - H7
+     - bse_top
+     - lock, design, bench, coverage, mutants (CI)
+     - pass, 12 runs
+     - lines 99.87%, branches 99.72%, mutants 28 of 30 and 15 of 20 caught
+     - 38799da
+   * - H7
+     - bse_panel
+     - lock, design, bench, coverage, mutants (CI)
+     - pass, 12 runs
+     - lines 100%, branches 100%, mutants 29 of 30 and 19 of 20 caught
+     - 38799da
