@@ -689,8 +689,9 @@ DMRS symbol but waits goes as beat 0, which the symbol's own beat 0 then
 overwrites. The DFT completes a subcarrier only on a beat 7, and the counters
 restart with every DMRS symbol. After a complete symbol they stand at
 subcarrier 0 of PRB 0, so a despreader write-out (subcarrier 10 or 11) needs
-88 such first beats, which no run sends between two DMRS symbols of a panel;
-after a cut they stand where the cut left them.
+88 such first beats, which only the ``+flood`` part of ``faults`` sends,
+after its last DMRS symbol, so that no output follows them; after a cut they
+stand where the cut left them.
 
 ``framing`` therefore cuts every panel after subcarrier 10 of subband 0's last
 PRB, in a subband that selects, so that ports 0 and 1 are complete, and then
